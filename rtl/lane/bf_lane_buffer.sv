@@ -1,0 +1,136 @@
+// ============================================================================
+// bf_lane_buffer.sv
+// Elastic row buffer with Gray row pointer
+// ============================================================================
+
+module bf_lane_buffer #(
+  parameter int EB_DEPTH = 16
+) (
+  // Link side
+  input  logic                          link_clock,
+  input  logic                          link_reset_n,
+  input  logic                          scan_en,
+  input  logic [7:0]                    pair_data,
+  input  logic [4:0]                    pair_position,
+  input  logic                          locked,
+  input  logic                          profile,
+  output logic [$clog2(EB_DEPTH):0]     write_gray_rise,
+  output logic [$clog2(EB_DEPTH):0]     write_gray_fall,
+
+  // Core side
+  input  logic                          core_clock,
+  input  logic [EB_DEPTH*8-1:0]         read_select,
+  input  logic [$clog2(EB_DEPTH)-1:0]   flag_row,
+  output logic [31:0]                   read_word,
+  output logic                          head_flag,
+  output logic                          second_flag
+);
+
+  localparam int ROW_BITS     = $clog2(EB_DEPTH);
+  localparam int POINTER_BITS = ROW_BITS + 1;
+
+  // --------------------------------------------------------------------------
+  // Sample assembly
+  // --------------------------------------------------------------------------
+
+  logic [23:0] assembly;
+  logic [31:0] write_word;
+  logic        sample_done;
+  logic        row_done;
+
+  always_ff @(posedge link_clock)
+    assembly <= {assembly[15:0], pair_data};
+
+  assign write_word  = {assembly, pair_data};
+  assign sample_done = locked && pair_position[1:0] == 2'b11;
+  assign row_done    = locked && pair_position == 5'd31;
+
+  // --------------------------------------------------------------------------
+  // Write pointer
+  // --------------------------------------------------------------------------
+
+  logic [POINTER_BITS-1:0] write_binary;
+  logic [POINTER_BITS-1:0] write_binary_next;
+  logic [ROW_BITS-1:0]     write_row;
+
+  assign write_binary_next = write_binary + POINTER_BITS'(1);
+  assign write_row         = write_binary[ROW_BITS-1:0];
+
+  // The row pointer moves on the same edge as the last sample of the row
+  always_ff @(posedge link_clock) begin
+    if (!link_reset_n) begin
+      write_binary    <= '0;
+      write_gray_rise <= '0;
+    end else if (row_done) begin
+      write_binary    <= write_binary_next;
+      write_gray_rise <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  // Falling-edge copy, half a cycle later, for slip 0. Slip 0 captures the
+  // last interval of a snapshot one UI after slip 1 does, and with these two
+  // copies both slips see the pointer move 4 UI after that capture.
+  always_ff @(negedge link_clock) begin
+    if (!link_reset_n)
+      write_gray_fall <= '0;
+    else
+      write_gray_fall <= write_gray_rise;
+  end
+
+  // --------------------------------------------------------------------------
+  // Row storage
+  // --------------------------------------------------------------------------
+
+  logic [EB_DEPTH*8-1:0][31:0] stored_words;
+  logic [EB_DEPTH-1:0]         stored_flags;
+
+  for (genvar row = 0; row < EB_DEPTH; row++) begin : g_row
+    for (genvar sample = 0; sample < 8; sample++) begin : g_sample
+      logic        slot_clock;
+      logic [31:0] slot_word;
+
+      // One gate for each 32-bit slot, which loads once every 4 link cycles
+      bf_clock_gate u_gate (
+        .clock       (link_clock),
+        .enable      (sample_done && write_row == ROW_BITS'(row) && pair_position[4:2] == 3'(sample)),
+        .test_enable (scan_en),
+        .gated_clock (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock)
+        slot_word <= write_word;
+
+      assign stored_words[row*8+sample] = slot_word;
+
+      // Profile flag stored with the last sample of the row
+      if (sample == 7) begin : g_flag
+        logic slot_flag;
+
+        always_ff @(posedge slot_clock)
+          slot_flag <= profile;
+
+        assign stored_flags[row] = slot_flag;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core-side read
+  // --------------------------------------------------------------------------
+
+  logic [31:0] selected_word;
+
+  always_comb begin
+    selected_word = '0;
+    for (int slot = 0; slot < EB_DEPTH * 8; slot++)
+      selected_word |= stored_words[slot] & {32{read_select[slot]}};
+  end
+
+  // A row is read only after its pointer has crossed, when its slots are stable
+  always_ff @(posedge core_clock)
+    read_word <= selected_word;
+
+  assign head_flag   = stored_flags[flag_row];
+  assign second_flag = stored_flags[flag_row + ROW_BITS'(1)];
+
+endmodule
