@@ -33,8 +33,8 @@ module bf_lane #(
   input  logic        scan_clk,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  input  logic [4:0]  scan_in,
+  output logic [4:0]  scan_out
 );
 
   // --------------------------------------------------------------------------
@@ -70,7 +70,7 @@ module bf_lane #(
   logic unused_scan_in;
 
   assign unused_scan_in = ^scan_in;
-  assign scan_out       = 4'd0;
+  assign scan_out       = 5'd0;
 
   // --------------------------------------------------------------------------
   // Core-domain resets

@@ -1,0 +1,172 @@
+// ============================================================================
+// bf_release.sv
+// Lane alignment and common row release
+// ============================================================================
+
+module bf_release (
+  input  logic       core_clk,
+  input  logic       core_reset,
+  input  logic       run,
+  input  logic [7:0] lane_locked,
+  input  logic [7:0] lane_ready,
+  input  logic [7:0] lane_first,
+  input  logic [7:0] lane_eb_error,
+  output logic       row_release,
+  output logic [7:0] row_discard,
+  output logic       released,
+  output logic       released_first,
+  output logic       first_release,
+  output logic       aligned,
+  output logic       align_lost
+);
+
+  localparam int SNAPSHOT_CYCLES = 68;
+
+  // A lane registers row_discard and shows its new head two cycles later, so
+  // lane status is ignored for three cycles after every discard or release.
+  localparam logic [1:0] HOLDOFF_CYCLES = 2'd3;
+
+  typedef enum logic [1:0] {
+    OFF   = 2'd0,
+    SEEK  = 2'd1,
+    FLUSH = 2'd2,
+    RUN   = 2'd3
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+  logic [6:0]  spacing;
+  logic [1:0]  holdoff;
+  logic        guard;
+  logic        enabled;
+  logic        any_eb_error;
+  logic        status_valid;
+  logic        all_marked;
+  logic        all_ready;
+  logic        flags_agree;
+  logic        slot_due;
+  logic        seek_release;
+  logic        run_release;
+  logic        run_fault;
+  logic        release_now;
+  logic [7:0]  discard_now;
+
+  // --------------------------------------------------------------------------
+  // Lane status
+  // --------------------------------------------------------------------------
+
+  assign enabled      = run && (&lane_locked);
+  assign any_eb_error = |lane_eb_error;
+  assign status_valid = holdoff == 2'd0;
+  assign all_marked   = status_valid && (&(lane_ready & lane_first));
+  assign all_ready    = &lane_ready;
+  assign flags_agree  = (&lane_first) || !(|lane_first);
+
+  // The count runs from every release, so releases are never closer than one
+  // snapshot period, also when a new alignment follows a lost one quickly.
+  assign slot_due = spacing == 7'(SNAPSHOT_CYCLES - 1);
+
+  // --------------------------------------------------------------------------
+  // Release decisions
+  // --------------------------------------------------------------------------
+
+  // The first release waits one guard cycle after all marked rows are seen,
+  // so a later row pointer that resolves one cycle late still meets the count
+  assign seek_release = state == SEEK && enabled && !any_eb_error && all_marked && guard && slot_due;
+  assign run_fault    = state == RUN && (!(&lane_locked) || any_eb_error ||
+                                         (slot_due && !(all_ready && flags_agree)));
+  assign run_release  = state == RUN && run && slot_due && !run_fault;
+  assign release_now  = seek_release || run_release;
+
+  always_comb begin
+    discard_now = '0;
+    if (status_valid) begin
+      case (state)
+        OFF:     discard_now = lane_ready;
+        SEEK:    discard_now = (enabled && !any_eb_error) ? (lane_ready & ~lane_first) : '0;
+        FLUSH:   discard_now = lane_ready;
+        default: discard_now = '0;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      OFF:
+        if (enabled)
+          state_next = SEEK;
+      SEEK:
+        if (!enabled)
+          state_next = OFF;
+        else if (any_eb_error)
+          state_next = FLUSH;
+        else if (seek_release)
+          state_next = RUN;
+      FLUSH:
+        if (!enabled)
+          state_next = OFF;
+        else if (status_valid && !(|lane_ready) && !any_eb_error)
+          state_next = SEEK;
+      RUN:
+        if (!enabled)
+          state_next = OFF;
+        else if (run_fault)
+          state_next = SEEK;
+      default:
+        state_next = OFF;
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      state   <= OFF;
+      spacing <= 7'(SNAPSHOT_CYCLES - 1);
+      holdoff <= 2'd0;
+      guard   <= 1'b0;
+    end else begin
+      state <= state_next;
+
+      if (release_now)
+        spacing <= 7'd0;
+      else if (!slot_due)
+        spacing <= spacing + 7'd1;
+
+      if (release_now || (|discard_now))
+        holdoff <= HOLDOFF_CYCLES;
+      else if (holdoff != 2'd0)
+        holdoff <= holdoff - 2'd1;
+
+      guard <= state == SEEK && all_marked;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      row_release    <= 1'b0;
+      row_discard    <= '0;
+      released_first <= 1'b0;
+      first_release  <= 1'b0;
+      align_lost     <= 1'b0;
+    end else begin
+      row_release   <= release_now;
+      row_discard   <= discard_now;
+      first_release <= seek_release;
+      align_lost    <= run_fault && run;
+      if (release_now)
+        released_first <= lane_first[0];
+    end
+  end
+
+  assign released = row_release;
+  assign aligned  = state == RUN;
+
+endmodule
