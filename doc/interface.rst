@@ -52,8 +52,8 @@ s_axi_rready      in     1       north
 scan_clk          in     1       north scan shift clock, 100 MHz
 test_mode         in     1       north 1 selects scan_clk at every clock root
 scan_en           in     1       north scan shift enable
-scan_in           in     38      north chain inputs, [4N+3:4N] for lane N, [37:32] for the top
-scan_out          out    38      north chain outputs, numbered as scan_in
+scan_in           in     48      north chain inputs, [5N+4:5N] for lane N, [47:40] for the top
+scan_out          out    48      north chain outputs, numbered as scan_in
 ================= ====== ======= ===== ===========================================================
 
 The AXI slave has no PROT or WSTRB inputs.
@@ -89,8 +89,8 @@ cfg_rdata    out    32      east  the register selected by cfg_addr two cycles e
 scan_clk     in     1       east  scan clock
 test_mode    in     1       east  selects scan_clk for rx_fclk
 scan_en      in     1       east  scan shift enable
-scan_in      in     4       east  chain inputs
-scan_out     out    4       east  chain outputs
+scan_in      in     5       east  chain inputs
+scan_out     out    5       east  chain outputs
 ============ ====== ======= ===== =============================================================
 
 Digitizer link

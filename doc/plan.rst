@@ -30,19 +30,19 @@ Numbers used throughout
 
 The figures below follow from the sample rate and the core clock.
 
-============================  ===============================  ==================
-Quantity                      Derivation                       Value
-============================  ===============================  ==================
-Core period                   1 / 1.0625 GHz                   941.18 ps
-Snapshot (64 samples)         1 / 15.625 MS/s                  64 ns = 68 cycles
-Link bit rate per lane        8 samples x 32 bit / 64 ns       4 Gb/s on 4 pins
-Link clock                    1 Gb/s per pin, DDR              500 MHz
-Gate                          32 snapshots                     2176 cycles
-Profile                       GATES gates (1 to 32)            up to 69,632 cycles
-Output link                   4 bit x 2 edges x 265.6 MHz      2.125 Gb/s
-Output word                   32 bit / 4 bit a beat x 2 cycles 16 cycles
-Gate packet                   1 header + 64 beam words         1040 cycles, 47.8%
-============================  ===============================  ==================
+====================== ================================= ===================
+Quantity               Derivation                        Value
+====================== ================================= ===================
+Core period            1 / 1.0625 GHz                    941.18 ps
+Snapshot (64 samples)  1 / 15.625 MS/s                   64 ns = 68 cycles
+Link bit rate per lane 8 samples x 32 bit / 64 ns        4 Gb/s on 4 pins
+Link clock             1 Gb/s per pin, DDR               500 MHz
+Gate                   32 snapshots                      2176 cycles
+Profile                GATES gates (1 to 32)             up to 69,632 cycles
+Output link            4 bit x 2 edges x 265.6 MHz       2.125 Gb/s
+Output word            8 beats of 4 bit, 2 cycles a beat 16 cycles
+Gate packet            1 header + 64 beam words          1040 cycles, 47.8%
+====================== ================================= ===================
 
 Levels, clocks and modes
 ========================
@@ -208,11 +208,14 @@ Corner turn and column FFT
 --------------------------
 
 Each lane writes its bins into its own corner-turn bank (``fakeregfile_64x64``).
-A bank holds eight snapshots of eight bins. The column FFT reads the same bin
-of the same snapshot from all eight banks in one cycle, transforms the column
-with the FFT of section 3.3 and passes on its eight outputs at one beam per
-cycle. Beam b = 8 kx + ky, where kx is the row bin and ky the column bin.
-Beams leave in the order 0 to 63, 64 of every 68 cycles.
+A bank holds eight snapshots of eight bins. The column FFT is a streaming
+radix-2 FFT over the lanes. For each bin it reads the same address from two
+banks per cycle (lanes y and y+4), which shortens the first stage's delay
+line from 7 cycles to 3, and transforms the column with the arithmetic of
+section 3.3. Beam b = 8 kx + ky, where kx is the row bin and ky the column
+bin. The FFT produces ky in the order 0, 4, 2, 6, 1, 5, 3, 7, and the output
+queue restores the order, so beams reach the output link in the order 0 to
+63. The beam path handles 64 beams in every 68 cycles.
 
 Rotation and gate accumulation
 ------------------------------
@@ -229,12 +232,46 @@ accumulates in one half while gate n-1 drains from the other. A gate that is
 abandoned because the alignment ended leaves its half to the gate that
 restarts, so a gate that is still draining is never overwritten.
 
-Snapshots are counted from the released profile marker. A gate closes after
+Snapshots are counted from the released profile marker. The first profile
+after a core reset has number 0, and GATES is sampled at each profile start. A gate closes after
 32 snapshots and the gate number increments. After gate GATES-1 closes,
 snapshots are ignored until the next marker. A marker that arrives before
 gate GATES-1 has closed abandons the gate in progress and sets
 STATUS.PROFILE_ERROR. Every closed gate is tagged with its gate number and
 profile number, and the lag unit and the dump act on these tags.
+
+Memory port schedules
+---------------------
+
+The gate-sum RAM has one read port and one write port. Its use in each
+68-cycle snapshot is given below, in cycles from V, the cycle in which the
+lanes' first bin reaches the top.
+
+=================================================== ================================================
+Use                                                 Cycles
+=================================================== ================================================
+Accumulation read, snapshots 1 to 31 of a gate      V+10 to V+73
+Accumulation write                                  V+13 to V+76
+Beams 0 to 7 of a closing gate (from the adder      V+13 to V+20
+into the output queue, no read)
+Drain read of beam k (k >= 8)                       any cycle without an accumulation read, once
+                                                    beam k-8 has left the queue
+=================================================== ================================================
+
+After a gate closes, the read port is free for 4 cycles, then for the 68
+cycles of the next gate's first snapshot (which writes without reading), then
+for 4 cycles in every snapshot. The output link takes one word every 16
+cycles, 4.25 words a snapshot, against 4 free reads, so the queue must cover a
+deficit of about 3.5 words over 14 snapshots plus a burst of 4 between read
+bursts. The queue therefore has 8 slots (slot = beam mod 8), which also hold
+the first group of beams while their order is restored. The link must take
+beam 63 of a gate before beam 0 of the next gate arrives, which leaves it
+about 1,180 cycles from beam 0.
+
+The phase table (``fakeram7_64x28``) is read by the rotation in 64
+consecutive cycles of every snapshot. A register access takes one of the 4
+other cycles (any cycle while the design is not aligned), and its phase_ready
+follows 3 cycles later. The longest wait is one snapshot, 68 cycles.
 
 Output formatting
 -----------------
@@ -262,14 +299,15 @@ processed.
 
 Each gate slot has a written flag, cleared at a core reset and at the start of
 every integration. The first pass of a slot in an integration writes its
-words (zero for the lags that are not accumulated), and later passes add to
-them. The dump sends zero for a slot whose flag is clear. Old sums therefore
+words, sat32 of the shifted product (zero for the lags that are not
+accumulated), and later passes add to them. The dump sends zero for a slot whose flag is clear. Old sums therefore
 never reach a dump, whatever interrupted the integration before.
 
 Integration and dump
 --------------------
 
-An integration lasts INTEGRATION profiles, at least one. It starts at a
+An integration lasts INTEGRATION profiles, at least one. Integrations are
+numbered from 0 after a core reset. It starts at a
 profile boundary (a released marker) when no dump is pending. Every profile
 that starts counts, including one that an alignment loss cuts short. The
 integration ends when its last profile ends, at the next marker or at an
@@ -406,20 +444,24 @@ sampled), counted in whole core cycles. The limit is 72 cycles, and the value
 may vary by at most one cycle across resets with lane arrivals offset by up to
 8 UI.
 
-================================================= ============
-Step                                              Core cycles
-================================================= ============
-Last sample assembled and row pointer advanced    5
-Row pointer synchronizer                          3
-row_ready, guard cycle and row_release            4
-Buffer read, correction, row FFT to the first bin 16
-Lane output register and bank write               2
-Bank read and column FFT                          6
-Rotation and gate accumulation                    6
-Scaling and header                                2
-Wait for the next beat and launch                 2
-Total (plan)                                      46
-================================================= ============
+================================================= ============ ==============
+Step                                              Plan         Implemented
+================================================= ============ ==============
+Last UI captured to row_release                   12           about 10 (rest
+                                                               of the total)
+row_release to the lane's first bin               16           17
+First bin to beam 0 in the output queue           10           14
+Beam 0 to the header's first beat on tx_data      4            1
+Header beat to the tx_fclk edge that samples it   4            1
+Total                                             46           43 to 44
+================================================= ============ ==============
+
+The implemented column gives the fixed cycle counts of the RTL from the
+release on. Before the release, the row pointer moves 4 UI after the last UI
+is captured, its two-flop synchronizer and the lane's registers make the row
+visible about 4 cycles later, and the guard cycle and the random phase
+between the link and core clocks make up the rest. The total is the bench's
+measurement (tb/README.md).
 
 After alignment, releases follow the 68-cycle count and everything after the
 release is in the ``core_clk`` domain with a fixed length. The beat grid
@@ -464,7 +506,7 @@ DFT and clock gating
 Scan chains are stitched per clock tree, with a lockup latch wherever a chain
 crosses from one tree to another. Chains hold at most about 1,500 flops. No
 chain ends on the first stage of a synchronizer. Each lane has four chains
-(``scan_in[3:0]``), and the top adds six of its own, so the top has 38 chains.
+(``scan_in[4:0]``, three in the ``rx_fclk`` tree and two in ``core_clk``), and the top adds eight of its own, so the top has 48 chains.
 Clock gates are ICGx1 cells behind the ``bf_clock_gate`` wrapper, with their
 test enable tied to ``scan_en``.
 
