@@ -22,9 +22,10 @@ module bf_release (
 
   localparam int SNAPSHOT_CYCLES = 68;
 
-  // A lane registers row_discard and shows its new head two cycles later, so
-  // lane status is ignored for three cycles after every discard or release.
-  localparam logic [1:0] HOLDOFF_CYCLES = 2'd3;
+  // A lane registers row_discard and shows its new head two cycles later, and
+  // the status is registered once more here, so lane status is ignored for
+  // four cycles after every discard or release.
+  localparam logic [2:0] HOLDOFF_CYCLES = 3'd4;
 
   typedef enum logic [1:0] {
     OFF   = 2'd0,
@@ -36,7 +37,11 @@ module bf_release (
   state_t      state;
   state_t      state_next;
   logic [6:0]  spacing;
-  logic [1:0]  holdoff;
+  logic [2:0]  holdoff;
+  logic [7:0]  locked;
+  logic [7:0]  ready;
+  logic [7:0]  first;
+  logic [7:0]  eb_error;
   logic        guard;
   logic        enabled;
   logic        any_eb_error;
@@ -55,12 +60,28 @@ module bf_release (
   // Lane status
   // --------------------------------------------------------------------------
 
-  assign enabled      = run && (&lane_locked);
-  assign any_eb_error = |lane_eb_error;
-  assign status_valid = holdoff == 2'd0;
-  assign all_marked   = status_valid && (&(lane_ready & lane_first));
-  assign all_ready    = &lane_ready;
-  assign flags_agree  = (&lane_first) || !(|lane_first);
+  // The lanes' status flops sit up to 200 um away along the west edge, so
+  // their outputs are registered here before any decision uses them
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      locked   <= '0;
+      ready    <= '0;
+      first    <= '0;
+      eb_error <= '0;
+    end else begin
+      locked   <= lane_locked;
+      ready    <= lane_ready;
+      first    <= lane_first;
+      eb_error <= lane_eb_error;
+    end
+  end
+
+  assign enabled      = run && (&locked);
+  assign any_eb_error = |eb_error;
+  assign status_valid = holdoff == 3'd0;
+  assign all_marked   = status_valid && (&(ready & first));
+  assign all_ready    = &ready;
+  assign flags_agree  = (&first) || !(|first);
 
   // The count runs from every release, so releases are never closer than one
   // snapshot period, also when a new alignment follows a lost one quickly.
@@ -73,7 +94,7 @@ module bf_release (
   // The first release waits one guard cycle after all marked rows are seen,
   // so a later row pointer that resolves one cycle late still meets the count
   assign seek_release = state == SEEK && enabled && !any_eb_error && all_marked && guard && slot_due;
-  assign run_fault    = state == RUN && (!(&lane_locked) || any_eb_error ||
+  assign run_fault    = state == RUN && (!(&locked) || any_eb_error ||
                                          (slot_due && !(all_ready && flags_agree)));
   assign run_release  = state == RUN && run && slot_due && !run_fault;
   assign release_now  = seek_release || run_release;
@@ -82,9 +103,9 @@ module bf_release (
     discard_now = '0;
     if (status_valid) begin
       case (state)
-        OFF:     discard_now = lane_ready;
-        SEEK:    discard_now = (enabled && !any_eb_error) ? (lane_ready & ~lane_first) : '0;
-        FLUSH:   discard_now = lane_ready;
+        OFF:     discard_now = ready;
+        SEEK:    discard_now = (enabled && !any_eb_error) ? (ready & ~first) : '0;
+        FLUSH:   discard_now = ready;
         default: discard_now = '0;
       endcase
     end
@@ -110,7 +131,7 @@ module bf_release (
       FLUSH:
         if (!enabled)
           state_next = OFF;
-        else if (status_valid && !(|lane_ready) && !any_eb_error)
+        else if (status_valid && !(|ready) && !any_eb_error)
           state_next = SEEK;
       RUN:
         if (!enabled)
@@ -126,7 +147,7 @@ module bf_release (
     if (core_reset) begin
       state   <= OFF;
       spacing <= 7'(SNAPSHOT_CYCLES - 1);
-      holdoff <= 2'd0;
+      holdoff <= 3'd0;
       guard   <= 1'b0;
     end else begin
       state <= state_next;
@@ -138,8 +159,8 @@ module bf_release (
 
       if (release_now || (|discard_now))
         holdoff <= HOLDOFF_CYCLES;
-      else if (holdoff != 2'd0)
-        holdoff <= holdoff - 2'd1;
+      else if (holdoff != 3'd0)
+        holdoff <= holdoff - 3'd1;
 
       guard <= state == SEEK && all_marked;
     end
@@ -162,7 +183,7 @@ module bf_release (
       first_release <= seek_release;
       align_lost    <= run_fault && run;
       if (release_now)
-        released_first <= lane_first[0];
+        released_first <= first[0];
     end
   end
 

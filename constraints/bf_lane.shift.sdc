@@ -1,0 +1,59 @@
+# ============================================================================
+# bf_lane.shift.sdc
+# Lane partition constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set scan_period 10000.0
+
+# In shift the top's root multiplexer drives scan_clk onto the core_clk pin,
+# so both pins carry the one scan clock
+create_clock -name scan_clk -period $scan_period [get_ports {scan_clk core_clk}]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold  50  [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode: the root multiplexer clocks the link domain from scan_clk too
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes scan_in and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports *]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The tester applies inputs and strobes outputs within the first fifth of
+# the scan period. That leaves half a period for the falling-edge capture
+# flops, which shift on the falling edge of scan_clk.
+source /opt/signoff/sdc.tcl
+set scan_reference [at_mean_arrival scan_clk]
+set scan_outside   2000
+set scan_inputs    [get_ports {core_rst_n link_reset row_release row_discard cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rx_frame rx_data[*] scan_in[*]}]
+set scan_outputs   [all_outputs]
+
+set_input_delay  {*}$scan_reference -max $scan_outside $scan_inputs
+set_input_delay  {*}$scan_reference -min 0             $scan_inputs
+set_output_delay {*}$scan_reference -max $scan_outside $scan_outputs
+set_output_delay {*}$scan_reference -min 0             $scan_outputs

@@ -1,0 +1,140 @@
+# ============================================================================
+# bf_top.func.sdc
+# Beamformer top constraints, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period 941.18
+set axi_period  [expr {2 * $core_period}]
+set link_period 2000.0
+
+# Core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# axi_clk rises with every other core_clk rising edge, so the two are timed
+# as one synchronous pair
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $core_period] [get_ports axi_clk]
+set_clock_uncertainty -setup 50 [get_clocks axi_clk]
+set_clock_uncertainty -hold  50 [get_clocks axi_clk]
+
+# Digitizer link clocks
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name rx_fclk_$lane -period $link_period [get_ports rx_fclk_$lane]
+  set_clock_uncertainty -setup 50 [get_clocks rx_fclk_$lane]
+  set_clock_uncertainty -hold  50 [get_clocks rx_fclk_$lane]
+}
+
+# Forwarded clock, core_clk divided by 4 beside the east pins
+create_generated_clock -name tx_fclk -source [get_ports core_clk] -divide_by 4 [get_ports tx_fclk]
+set_clock_uncertainty -setup 100 [get_clocks tx_fclk]
+set_clock_uncertainty -hold  100 [get_clocks tx_fclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: the root multiplexers pass core_clk and axi_clk, and the
+# lanes' multiplexers pass their rx_fclk
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: every scan flop and clock gate takes its functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports *]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The kit has only a typical view of these SRAMs, and the lanes are timed
+# through extracted views, which take the same macro derate
+foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_256x256 bf_lane} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite (north edge)
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set axi_reference [at_mean_arrival axi_clk]
+set axi_inputs    [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs   [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+
+set_input_delay  {*}$axi_reference -max 850 $axi_inputs
+set_input_delay  {*}$axi_reference -min 0   $axi_inputs
+set_output_delay {*}$axi_reference -max 850 $axi_outputs
+set_output_delay {*}$axi_reference -min 0   $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Digitizer links (west edge)
+# ----------------------------------------------------------------------------
+
+# Data and frame are valid from 320 ps before to 320 ps after each edge of
+# their own rx_fclk, measured at the pins
+for {set lane 0} {$lane < 8} {incr lane} {
+  set link_inputs [get_ports [list rx_frame_$lane rx_data_$lane\[*\]]]
+  set_input_delay -clock rx_fclk_$lane -max 680                        $link_inputs
+  set_input_delay -clock rx_fclk_$lane -min 320                        $link_inputs
+  set_input_delay -clock rx_fclk_$lane -max 680 -clock_fall -add_delay $link_inputs
+  set_input_delay -clock rx_fclk_$lane -min 320 -clock_fall -add_delay $link_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Output link (east edge)
+# ----------------------------------------------------------------------------
+
+# tx_data must be valid 700 ps before and after each tx_fclk edge at the pins
+set link_outputs [get_ports {tx_data[*]}]
+
+set_output_delay -clock tx_fclk -max  700                        $link_outputs
+set_output_delay -clock tx_fclk -min -700                        $link_outputs
+set_output_delay -clock tx_fclk -max  700 -clock_fall -add_delay $link_outputs
+set_output_delay -clock tx_fclk -min -700 -clock_fall -add_delay $link_outputs
+
+# tx_data changes on the core edge one cycle before each tx_fclk edge, so
+# setup is checked against the next tx_fclk edge as by default. No beat is
+# launched on the core edge that makes a tx_fclk edge (the divider's stretch
+# at alignment keeps this), so the hold launch moves one core cycle later.
+set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $link_outputs
+
+# ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+
+# Scan data has no function here, but the ports take half a core period
+# outside so that every path stays timed
+set core_reference [at_mean_arrival core_clk]
+set scan_outside   470
+
+set_input_delay  {*}$core_reference -max $scan_outside [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_reference -min 0             [get_ports {scan_in[*]}]
+set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0             [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+set reset_inputs [get_ports {core_rst_n axi_rst_n}]
+
+# Both resets are asynchronous and enter reset synchronizers whose flops
+# assert at once and release on their own clock
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+# An asynchronous input has no hold or removal relation to any clock
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,78 @@
+# ============================================================================
+# bf_top.shift.sdc
+# Beamformer top constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set scan_period 10000.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold  50  [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode: every root multiplexer, in the top and in the lanes, selects scan_clk
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports *]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The kit has only a typical view of these SRAMs, and the lanes are timed
+# through extracted views, which take the same macro derate
+foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_256x256 bf_lane} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The tester applies inputs and strobes outputs within the first fifth of
+# the scan period, which leaves half a period for the lanes' falling-edge
+# capture flops. The rx_fclk pins are plain inputs here, since each lane
+# clocks its link domain from scan_clk.
+source /opt/signoff/sdc.tcl
+set scan_reference [at_mean_arrival scan_clk]
+set scan_outside   2000
+set scan_inputs    [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready rx_fclk_* rx_frame_* rx_data_* scan_in[*]}]
+set scan_outputs   [all_outputs]
+
+set_input_delay  {*}$scan_reference -max $scan_outside $scan_inputs
+set_input_delay  {*}$scan_reference -min 0             $scan_inputs
+set_output_delay {*}$scan_reference -max $scan_outside $scan_outputs
+set_output_delay {*}$scan_reference -min 0             $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+set reset_inputs [get_ports {core_rst_n axi_rst_n}]
+
+# Both resets are asynchronous and enter reset synchronizers whose flops
+# assert at once and release on scan_clk in this mode. The bound is the
+# functional one, one core period, since the route is the same.
+set_max_delay 941.18 -ignore_clock_latency -from $reset_inputs
+# An asynchronous input has no hold or removal relation to any clock
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,75 @@
+# ============================================================================
+# config.mk
+# ORFS settings for the bf_lane partition
+# ============================================================================
+
+PROJECT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS  := $(PROJECT_ROOT)/flow
+FLOORPLAN_DIR ?= $(PROJECT_ROOT)/build/flow/bf_lane
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = bf_lane
+export DESIGN_NICKNAME = bf_lane
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES         = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                               $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
+export SYNTH_HDL_FRONTEND    = slang
+export SDC_FILE             ?= $(PROJECT_ROOT)/constraints/bf_lane.func.sdc
+export BF_SDC                = $(SDC_FILE)
+
+# Mapping at the slow corner, with three Vt flavours and plain adders for speed
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_AREA              = 0
+
+# The elastic buffer is inferred as a memory of up to 32 rows of 257 bits
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Both corners in every OpenROAD step
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL         = $(FLOORPLAN_DIR)/pins.tcl
+export PDN_TCL               = $(FLOORPLAN_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.66
+export HOLD_SLACK_MARGIN     = 15
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk
+# ORFS settings for the bf_top level
+# ============================================================================
+
+PROJECT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS  := $(PROJECT_ROOT)/flow
+FLOORPLAN_DIR ?= $(PROJECT_ROOT)/build/flow/bf_top
+LANE_VIEWS    ?= $(PROJECT_ROOT)/build/bf_lane/results/asap7/bf_lane/base
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = bf_top
+export DESIGN_NICKNAME = bf_top
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+MEMORIES    = fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_256x256
+MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
+                         $(LANE_VIEWS)/bf_lane.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_VIEWS)/bf_lane_slow.lib
+
+# The memories have a typical view only, so the same file serves both corners.
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/bf_lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/bf_lane_fast.lib
+export CORNERS         = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The lanes and memories are black boxes, taken from their Liberty views.
+export VERILOG_FILES         = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                               $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND    = slang
+export SDC_FILE             ?= $(PROJECT_ROOT)/constraints/bf_top.func.sdc
+export BF_SDC                = $(SDC_FILE)
+
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_AREA              = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL         = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOORPLAN_DIR)/macros.tcl
+export PDN_TCL               = $(FLOORPLAN_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 2.16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/pre_global_place.tcl
+export HOLD_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/pre_final.tcl
+export GDS_ALLOW_EMPTY       = fake.*
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,115 @@
+# ============================================================================
+# bf_lane.toml
+# Sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/bf_lane.limits.toml"
+design  = "designs/bf_lane.json"
+
+# ----------------------------------------------------------------------------
+# Flow results
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/bf_lane/results/asap7/bf_lane/base/1_2_yosys.v"
+odb   = "build/bf_lane/results/asap7/bf_lane/base/6_final.odb"
+gds   = "build/bf_lane/results/asap7/bf_lane/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bf_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bf_lane.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the lane, derived in its functional SDC
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Link pins: the top's 320 ps window less 20 ps for its own port buffers and routes
+[[timing.port]]
+name       = ["rx_frame", "rx_data*"]
+modes      = ["func"]
+input_ns   = [0.30, 0.70]
+both_edges = true
+against    = "pin"
+
+# Core side: 60% of the period is the top's, from and to flops beside the lane
+[[timing.port]]
+name      = ["core_rst_n", "link_reset", "row_*", "link_locked", "eb_error", "cfg_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+# Shift: a fifth of the scan period outside
+[[timing.port]]
+name      = ["rx_frame", "rx_data*", "core_rst_n", "link_reset", "row_*", "link_locked", "eb_error", "cfg_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Memories of the top's RTL, which the lane's bench runs around it
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The Gray pointer's top bit equals the binary count's, and synthesis keeps
+# one flop (write_binary) for both
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_buffer.write_gray_rise*", "u_buffer.write_gray_fall*", "u_buffer.write_binary*"]
+reason = "Gray row pointer, rising and falling-edge copies, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["link_running*", "u_aligner.locked*", "u_aligner.slip*"]
+reason = "link-domain state levels (running, lock, slip), each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["link_reset_request_n*"]
+reason = "registered core reset and link_reset, into the link domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_buffer.g_row*slot_word*", "u_buffer.g_row*slot_flag*"]
+reason = "buffer rows, read only after the synchronized row pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"

@@ -1,0 +1,94 @@
+# ============================================================================
+# bf_top.toml
+# Sign-off configuration of the beamformer top
+# ============================================================================
+
+include = "signoff/bf_top.limits.toml"
+design  = "design.json"
+
+# axi_clk rises with every other core_clk rising edge, from the same reference
+related_clocks = [["axi_clk", "core_clk"]]
+
+# ----------------------------------------------------------------------------
+# Flow results
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/bf_top/results/asap7/bf_top/base/1_2_yosys.v"
+odb   = "build/bf_top/results/asap7/bf_top/base/6_final.odb"
+gds   = "build/bf_top/results/asap7/bf_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bf_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Scan ports in functional mode: half a core period outside
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Shift: a fifth of the scan period outside
+[[timing.port]]
+name      = ["s_axi_*", "rx_fclk_*", "rx_frame_*", "rx_data_*", "tx_data*", "tx_fclk", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "bf_lane"
+lef  = "build/bf_lane/results/asap7/bf_lane/base/bf_lane.lef"
+gds  = "build/bf_lane/results/asap7/bf_lane/base/6_final.gds"
+lib  = { slow = "build/bf_lane/results/asap7/bf_lane/base/bf_lane_slow.lib", typical = "build/bf_lane/results/asap7/bf_lane/base/bf_lane_typical.lib", fast = "build/bf_lane/results/asap7/bf_lane/base/bf_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+reason = "asynchronous reset pins, each into its own reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
