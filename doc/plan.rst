@@ -122,8 +122,13 @@ Elastic buffer
 
 The elastic buffer holds ``EB_DEPTH`` rows. A row holds the eight 32-bit
 samples of one snapshot and the profile-start flag. The writer, in the
-``rx_fclk`` domain, fills a row sample by sample and advances a Gray-coded row
-pointer once per snapshot. The pointer has log2(``EB_DEPTH``) + 1 bits, so it
+``rx_fclk`` domain, shifts the first seven samples of a snapshot into an
+assembly register and writes the whole row, with the eighth sample as it
+completes, in one cycle. Each row has its own clock gate, so the buffer has
+16 row gates and one assembly gate at ``EB_DEPTH`` 16. A gate per sample
+slot would put 128 gates at one spot, because placement groups the buffer's
+flops by bit (run lane-grt-7). The writer advances a Gray-coded row pointer
+once per snapshot. The pointer has log2(``EB_DEPTH``) + 1 bits, so it
 must wrap at a power of two. ``EB_DEPTH`` therefore takes only 8, 16 or 32,
 and any other value fails elaboration.
 

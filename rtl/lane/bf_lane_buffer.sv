@@ -33,17 +33,42 @@ module bf_lane_buffer #(
   // Sample assembly
   // --------------------------------------------------------------------------
 
-  logic [23:0] assembly;
+  logic [23:0] pair_history;
   logic [31:0] write_word;
   logic        sample_done;
   logic        row_done;
+  logic        assembly_shift;
 
   always_ff @(posedge link_clock)
-    assembly <= {assembly[15:0], pair_data};
+    pair_history <= {pair_history[15:0], pair_data};
 
-  assign write_word  = {assembly, pair_data};
-  assign sample_done = locked && pair_position[1:0] == 2'b11;
-  assign row_done    = locked && pair_position == 5'd31;
+  assign write_word     = {pair_history, pair_data};
+  assign sample_done    = locked && pair_position[1:0] == 2'b11;
+  assign row_done       = locked && pair_position == 5'd31;
+  assign assembly_shift = sample_done && pair_position[4:2] != 3'd7;
+
+  // --------------------------------------------------------------------------
+  // Row assembly
+  // --------------------------------------------------------------------------
+
+  logic             assembly_clock;
+  logic [6:0][31:0] assembly;
+  logic [7:0][31:0] row_word;
+
+  bf_clock_gate u_assembly_gate (
+    .clock       (link_clock),
+    .enable      (assembly_shift),
+    .test_enable (scan_en),
+    .gated_clock (assembly_clock)
+  );
+
+  // Samples 0 to 6 enter at the top and end at their own index
+  always_ff @(posedge assembly_clock)
+    assembly <= {write_word, assembly[6:1]};
+
+  // Sample 7 joins the row as it completes. The row is written on the edge
+  // that completes the snapshot and adds no cycle.
+  assign row_word = {write_word, assembly};
 
   // --------------------------------------------------------------------------
   // Write pointer
@@ -56,7 +81,7 @@ module bf_lane_buffer #(
   assign write_binary_next = write_binary + POINTER_BITS'(1);
   assign write_row         = write_binary[ROW_BITS-1:0];
 
-  // The row pointer moves on the same edge as the last sample of the row
+  // The row pointer moves on the same edge as the row write
   always_ff @(posedge link_clock) begin
     if (!link_reset_n) begin
       write_binary    <= '0;
@@ -84,34 +109,27 @@ module bf_lane_buffer #(
   logic [EB_DEPTH*8-1:0][31:0] stored_words;
   logic [EB_DEPTH-1:0]         stored_flags;
 
+  // One gate for each row, which loads all 257 flops once a snapshot. Gates
+  // per sample slot would share one centroid and congest the buffer centre.
   for (genvar row = 0; row < EB_DEPTH; row++) begin : g_row
-    for (genvar sample = 0; sample < 8; sample++) begin : g_sample
-      logic        slot_clock;
-      logic [31:0] slot_word;
+    logic             row_clock;
+    logic [7:0][31:0] row_samples;
+    logic             row_flag;
 
-      // One gate for each 32-bit slot, which loads once every 4 link cycles
-      bf_clock_gate u_gate (
-        .clock       (link_clock),
-        .enable      (sample_done && write_row == ROW_BITS'(row) && pair_position[4:2] == 3'(sample)),
-        .test_enable (scan_en),
-        .gated_clock (slot_clock)
-      );
+    bf_clock_gate u_gate (
+      .clock       (link_clock),
+      .enable      (row_done && write_row == ROW_BITS'(row)),
+      .test_enable (scan_en),
+      .gated_clock (row_clock)
+    );
 
-      always_ff @(posedge slot_clock)
-        slot_word <= write_word;
-
-      assign stored_words[row*8+sample] = slot_word;
-
-      // Profile flag stored with the last sample of the row
-      if (sample == 7) begin : g_flag
-        logic slot_flag;
-
-        always_ff @(posedge slot_clock)
-          slot_flag <= profile;
-
-        assign stored_flags[row] = slot_flag;
-      end
+    always_ff @(posedge row_clock) begin
+      row_samples <= row_word;
+      row_flag    <= profile;
     end
+
+    assign stored_words[row*8 +: 8] = row_samples;
+    assign stored_flags[row]        = row_flag;
   end
 
   // --------------------------------------------------------------------------
@@ -126,7 +144,7 @@ module bf_lane_buffer #(
       selected_word |= stored_words[slot] & {32{read_select[slot]}};
   end
 
-  // A row is read only after its pointer has crossed, when its slots are stable
+  // A row is read only after its pointer has crossed, when its flops are stable
   always_ff @(posedge core_clock)
     read_word <= selected_word;
 

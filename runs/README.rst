@@ -1,0 +1,29 @@
+============
+Run records
+============
+
+.. sectnum::
+
+Run table
+=========
+
+Each run that decided something has a record in this folder. Setup and hold
+slack are at the slow corner (setup) and as read by OpenSTA on the database
+of the stage named, with the project's SDC, scan flops, clock gates, 5% OCV
+derates and clock uncertainty in. Slack before clock tree synthesis is with
+ideal clocks. Cell area counts standard cells without the SRAMs and lanes.
+
+================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
+Run               Level  Stage reached  WNS (ps)  TNS (ps)    Hold (ps)   Overflow       DRC   Cell area um2  Record
+================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
+lane-synth-eb     lane   synthesis      n/a       n/a         n/a         n/a            n/a   3,818          lane-synth-eb.rst
+lane-place-1      lane   placement      -100.3    -4,424      -23.0       n/a            n/a   not recorded   lane-place-1.rst
+lane-place-3      lane   placement      +128.1    0           -23.6       n/a            n/a   4,310          lane-place-1.rst
+lane-cts-5        lane   clock tree     +64       0           +15         n/a            n/a   not recorded   lane-grt-7.rst
+lane-grt-7        lane   global route   not read  not read    not read    813 / 12       n/a   not recorded   lane-grt-7.rst
+top-place-5       top    placement      -1,124.8  -45,185     -24.4       n/a            n/a   not recorded   top-place-5.rst
+top-place-5b      top    placement      -252.4    -2,448      -68.4       n/a            n/a   4,652          top-place-5.rst
+================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
+
+Overflow 813 / 12 is the most tracks wanted against those available in one
+global-routing cell at the centre of the elastic buffer.
