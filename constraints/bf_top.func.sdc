@@ -111,6 +111,8 @@ set_output_delay -clock tx_fclk -min -700 -clock_fall -add_delay $link_outputs
 # setup is checked against the next tx_fclk edge as by default. No beat is
 # launched on the core edge that makes a tx_fclk edge (the divider's stretch
 # at alignment keeps this), so the hold launch moves one core cycle later.
+# The testbench's receiver asserts it: tx_data never changes within one core
+# cycle of a tx_fclk edge (tb/bf_link_receiver.sv, clock and data window).
 set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $link_outputs
 
 # ----------------------------------------------------------------------------

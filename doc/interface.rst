@@ -156,7 +156,7 @@ integration      6:0     integration number, mod 128
 ================ ======= ==================================================================
 
 The dump stream of one integration has 512 x G words, where G is GATES as it
-was at the start of the integration. Word index i = 512 x beam + 8 x gate + j
+was at the start of the integration. Word index i = 8 x G x beam + 8 x gate + j
 holds, for j = 0 to 7, lag 0 I, lag 0 Q, lag 1 I, lag 1 Q, lag 2 I, lag 2 Q,
 lag 3 I and lag 3 Q of that beam and gate slot, as signed 32-bit values.
 Words of a gate slot that was not written in the integration are 0. The

@@ -1,0 +1,1288 @@
+// ============================================================================
+// bf_tb.sv
+// Self-checking top-level testbench of bf_top
+// ============================================================================
+`timescale 1ns/1fs
+
+module bf_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ADDRESS_ID          = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL     = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS      = 12'h008;
+  localparam logic [11:0] ADDRESS_GATES       = 12'h00C;
+  localparam logic [11:0] ADDRESS_INTEGRATION = 12'h010;
+  localparam logic [11:0] ADDRESS_SHIFTS      = 12'h014;
+  localparam logic [11:0] ADDRESS_GATE_COUNT  = 12'h018;
+  localparam logic [11:0] ADDRESS_DUMP_COUNT  = 12'h01C;
+  localparam logic [11:0] ADDRESS_PHASE       = 12'h100;
+  localparam logic [11:0] ADDRESS_LANE        = 12'h200;
+
+  localparam int STATUS_ALIGNED       = 8;
+  localparam int STATUS_DUMP_ACTIVE   = 9;
+  localparam int STATUS_ALIGN_LOST    = 16;
+  localparam int STATUS_LAG_SATURATED = 17;
+  localparam int STATUS_EB_ERROR      = 18;
+  localparam int STATUS_PROFILE_ERROR = 19;
+
+  localparam logic [1:0]  OKAY        = 2'b00;
+  localparam logic [1:0]  SLVERR      = 2'b10;
+  localparam logic [31:0] UNITY_COEF  = 32'h4000_0000;
+  localparam logic [31:0] MINUS_PHASE = 32'h0C00_0000;
+  localparam logic [31:0] ID_VALUE    = 32'h4246_0001;
+
+  localparam logic [11:0] RESERVED_ADDRESSES [6] = '{12'h020, 12'h0FC, 12'h0A0, 12'h400, 12'h7FC, 12'hFFC};
+
+  localparam int RULE_EXACT     = 0;
+  localparam int RULE_NEGATED   = 2;
+  localparam int LATENCY_LIMIT  = 72;
+  localparam int MAX_ERRORS     = 30;
+
+  function automatic logic [11:0] lane_address(input int lane, input int register);
+    return ADDRESS_LANE + 12'(64 * lane + 4 * register);
+  endfunction
+
+  function automatic logic [11:0] phase_address(input int beam);
+    return ADDRESS_PHASE + 12'(4 * beam);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns      = 0.0;
+  longint core_period_fs = 0;
+  longint link_half_fs   = 0;
+  longint snapshot_fs    = 0;
+  longint core_cycle     = 0;
+  logic   core_clk       = 1'b0;
+  logic   axi_clk        = 1'b0;
+  logic   scan_clk       = 1'b0;
+
+  function automatic longint now_fs();
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1.0e6);
+  endfunction
+
+  // axi_clk is set in the same step as core_clk so that both domains see
+  // one edge, as the synchronous pair does in silicon.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9412;
+    core_period_fs = 2 * longint'(period_ns * 0.5e6);
+    link_half_fs   = (17 * core_period_fs) / 16;
+    snapshot_fs    = 68 * core_period_fs;
+    forever begin
+      core_clk = 1'b1;
+      axi_clk  = (core_cycle % 2 == 0);
+      core_cycle++;
+      #(real'(core_period_fs / 2) * 1.0e-6);
+      core_clk = 1'b0;
+      #(real'(core_period_fs / 2) * 1.0e-6);
+    end
+  end
+
+  initial forever begin
+    #5.0;
+    scan_clk = ~scan_clk;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic        core_rst_n = 1'b0;
+  logic        axi_rst_n  = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [47:0] scan_in    = '0;
+  logic [47:0] scan_out;
+
+  logic [7:0]  rx_fclk;
+  logic [7:0]  rx_frame;
+  logic [3:0]  rx_data [8];
+  logic        tx_fclk;
+  logic [3:0]  tx_data;
+
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  bf_top dut (
+    .core_clk      (core_clk),
+    .axi_clk       (axi_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .rx_fclk_0     (rx_fclk[0]),
+    .rx_fclk_1     (rx_fclk[1]),
+    .rx_fclk_2     (rx_fclk[2]),
+    .rx_fclk_3     (rx_fclk[3]),
+    .rx_fclk_4     (rx_fclk[4]),
+    .rx_fclk_5     (rx_fclk[5]),
+    .rx_fclk_6     (rx_fclk[6]),
+    .rx_fclk_7     (rx_fclk[7]),
+    .rx_frame_0    (rx_frame[0]),
+    .rx_frame_1    (rx_frame[1]),
+    .rx_frame_2    (rx_frame[2]),
+    .rx_frame_3    (rx_frame[3]),
+    .rx_frame_4    (rx_frame[4]),
+    .rx_frame_5    (rx_frame[5]),
+    .rx_frame_6    (rx_frame[6]),
+    .rx_frame_7    (rx_frame[7]),
+    .rx_data_0     (rx_data[0]),
+    .rx_data_1     (rx_data[1]),
+    .rx_data_2     (rx_data[2]),
+    .rx_data_3     (rx_data[3]),
+    .rx_data_4     (rx_data[4]),
+    .rx_data_5     (rx_data[5]),
+    .rx_data_6     (rx_data[6]),
+    .rx_data_7     (rx_data[7]),
+    .tx_fclk       (tx_fclk),
+    .tx_data       (tx_data),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Link models, receiver and AXI master
+  // ==========================================================================
+
+  logic [31:0] link_seed     = '0;
+  int          link_gates    = 1;
+  int          link_profiles = 1;
+  longint      link_start_fs = 200_000_000;
+
+  int          lane_epoch      [8];
+  longint      lane_phase_fs   [8];
+  longint      lane_offset_fs  [8];
+  longint      lane_jitter_fs  [8];
+  logic        lane_stop       [8];
+  logic        lane_rising     [8];
+  longint      capture_count    [8];
+  longint      capture_snapshot [8];
+  longint      capture_fs       [8];
+
+  initial begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_epoch[lane]     = 0;
+      lane_phase_fs[lane]  = 0;
+      lane_offset_fs[lane] = 0;
+      lane_jitter_fs[lane] = 0;
+      lane_stop[lane]      = 1'b0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_link
+    bf_link_driver u_link (
+      .lane             (lane),
+      .seed             (link_seed),
+      .gates            (link_gates),
+      .profiles         (link_profiles),
+      .core_period_fs   (core_period_fs),
+      .start_fs         (link_start_fs),
+      .epoch            (lane_epoch[lane]),
+      .phase_fs         (lane_phase_fs[lane]),
+      .offset_fs        (lane_offset_fs[lane]),
+      .jitter_fs        (lane_jitter_fs[lane]),
+      .stopped          (lane_stop[lane]),
+      .first_ui_rising  (lane_rising[lane]),
+      .rx_fclk          (rx_fclk[lane]),
+      .rx_frame         (rx_frame[lane]),
+      .rx_data          (rx_data[lane]),
+      .capture_count    (capture_count[lane]),
+      .capture_snapshot (capture_snapshot[lane]),
+      .capture_fs       (capture_fs[lane])
+    );
+  end
+
+  logic monitor = 1'b0;
+
+  bf_link_receiver u_receiver (
+    .tx_fclk          (tx_fclk),
+    .tx_data          (tx_data),
+    .core_period_fs   (core_period_fs),
+    .monitor          (monitor),
+    .core_reset       (!core_rst_n),
+    .capture_count    (capture_count),
+    .capture_snapshot (capture_snapshot),
+    .capture_fs       (capture_fs)
+  );
+
+  bf_axi_master u_axi (
+    .axi_clk   (axi_clk),
+    .core_clk  (core_clk),
+    .axi_rst_n (axi_rst_n),
+    .awaddr    (s_axi_awaddr),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .wdata     (s_axi_wdata),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .bresp     (s_axi_bresp),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .araddr    (s_axi_araddr),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  string test_name = "";
+  int    errors    = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, message, real'(now_fs()) * 1.0e-6);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_receiver.errors + u_axi.errors;
+  endfunction
+
+  function automatic void finish_run();
+    int total;
+    $display("summary   %0d gate packets, %0d dumps checked, %0d packets cut by core reset",
+             u_receiver.gates_received, u_receiver.dumps_checked, u_receiver.packets_cut);
+    if (u_receiver.latency_gates > 0) begin
+      $display("summary   latency %0d to %0d core cycles over %0d gates", u_receiver.latency_min,
+               u_receiver.latency_max, u_receiver.latency_gates);
+      if (u_receiver.latency_max > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles is over %0d", u_receiver.latency_max, LATENCY_LIMIT));
+      if (u_receiver.latency_max - u_receiver.latency_min > 1)
+        fail($sformatf("latency varies from %0d to %0d cycles", u_receiver.latency_min,
+                       u_receiver.latency_max));
+      $display("FIGURE latency_cycles %0d", u_receiver.latency_max);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    total = total_errors();
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, total);
+    $finish;
+  endfunction
+
+  // Ends a run early once errors pile up, to keep failing runs short
+  initial forever begin
+    #500.0;
+    if (total_errors() >= MAX_ERRORS) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, total_errors());
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  // One delay instead of a wake-up per cycle; ends on a falling core edge
+  task automatic cycles(input int count);
+    if (count > 1)
+      #(real'((count - 1) * core_period_fs + core_period_fs / 4) * 1.0e-6);
+    @(negedge core_clk);
+  endtask
+
+  function automatic longint current_snapshot();
+    return (now_fs() - link_start_fs) / snapshot_fs;
+  endfunction
+
+  function automatic longint next_marker(input longint snapshot);
+    longint profile_length;
+    profile_length = 32 * link_gates;
+    return ((snapshot + profile_length - 1) / profile_length) * profile_length;
+  endfunction
+
+  task automatic wait_snapshot(input longint snapshot);
+    longint target;
+    longint now;
+    target = link_start_fs + snapshot * snapshot_fs;
+    now    = now_fs();
+    if (target > now)
+      #(real'(target - now) * 1.0e-6);
+  endtask
+
+  function automatic longint profile_fs();
+    return 32 * link_gates * snapshot_fs;
+  endfunction
+
+  // Status is read every few thousand cycles in clean runs
+  bit     poll_status   = 1'b0;
+  longint last_poll_fs  = 0;
+
+  task automatic check_deadline(input longint deadline, input string what);
+    if (now_fs() > deadline) begin
+      fail($sformatf("timed out waiting for %s", what));
+      finish_run();
+    end
+    if (poll_status && now_fs() - last_poll_fs > 2500 * core_period_fs) begin
+      last_poll_fs = now_fs();
+      check_live_status();
+    end
+  endtask
+
+  // Gates built wholly from snapshots after the call
+  task automatic wait_new_gates(input int count, input int profiles, input string what);
+    longint after;
+    longint deadline;
+    after    = current_snapshot();
+    deadline = now_fs() + longint'(profiles) * profile_fs();
+    while (u_receiver.gates_closed_after(after + 31) < count) begin
+      check_deadline(deadline, what);
+      cycles(32);
+    end
+  endtask
+
+  task automatic wait_dumps(input int count, input int profiles, input string what);
+    longint deadline;
+    int     target;
+    target   = u_receiver.dumps_checked + count;
+    deadline = now_fs() + longint'(profiles) * profile_fs();
+    while (u_receiver.dumps_checked < target) begin
+      check_deadline(deadline, what);
+      cycles(32);
+    end
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    u_axi.write(address, data, response);
+    if (u_axi.aborted)
+      fail($sformatf("write 0x%03h was not completed", address));
+    else if (response != expected)
+      fail($sformatf("write 0x%03h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    if (u_axi.aborted)
+      fail($sformatf("read 0x%03h was not completed", address));
+    else if (response != expected)
+      fail($sformatf("read 0x%03h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask = '1, input logic [1:0] response = OKAY);
+    logic [31:0] data;
+    read_register(address, data, response);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data,
+                     expected, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(ADDRESS_STATUS, status);
+  endtask
+
+  // ==========================================================================
+  // Bench state of the design
+  // ==========================================================================
+
+  logic [27:0] phase_shadow [64];
+  bit          phase_known  [64];
+  logic [31:0] coef_shadow  [8][8];
+  int          gates_at_reset = 0;
+  int          dumps_at_reset = 0;
+
+  initial begin
+    for (int b = 0; b < 64; b++) begin
+      phase_shadow[b] = '0;
+      phase_known[b]  = 1'b0;
+    end
+    for (int lane = 0; lane < 8; lane++)
+      for (int x = 0; x < 8; x++)
+        coef_shadow[lane][x] = UNITY_COEF;
+  end
+
+  function automatic logic [31:0] case_word(input int index);
+    return u_receiver.case_words[index];
+  endfunction
+
+  // ==========================================================================
+  // Link settings
+  // ==========================================================================
+
+  // Arrival offsets are up to 7 UI plus the phase, so lanes stay within 8 UI
+  function automatic void randomize_lanes();
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_phase_fs[lane]  = longint'($urandom_range(0, 32'(2 * link_half_fs - 1)));
+      lane_offset_fs[lane] = longint'($urandom_range(0, 32'(7 * link_half_fs)));
+      lane_jitter_fs[lane] = 0;
+      lane_epoch[lane]++;
+    end
+  endfunction
+
+  function automatic longint link_edge(input int lane, input longint k);
+    return lane_phase_fs[lane] + (k * 17 * core_period_fs) / 16;
+  endfunction
+
+  // Moves each lane's phase and offset together, so that the edge one UI
+  // after a snapshot's last UI, where the row pointer advances, lands within
+  // 5 ps of a core edge, and adds 3 ps of jitter.
+  function automatic void tight_lanes();
+    longint k;
+    longint remainder;
+    longint shift;
+    longint target;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_phase_fs[lane]  = longint'($urandom_range(0, 32'(2 * link_half_fs - 1)));
+      lane_offset_fs[lane] = longint'($urandom_range(0, 32'(6 * link_half_fs)));
+      target = longint'($urandom_range(0, 10000)) - 5000;
+      k = ((link_start_fs + lane_offset_fs[lane] - lane_phase_fs[lane]) * 16) / (17 * core_period_fs);
+      while (link_edge(lane, k) < link_start_fs + lane_offset_fs[lane])
+        k++;
+      while (link_edge(lane, k - 1) >= link_start_fs + lane_offset_fs[lane])
+        k--;
+      remainder = link_edge(lane, k + 64) % core_period_fs;
+      shift     = ((target - remainder) % core_period_fs + core_period_fs) % core_period_fs;
+      lane_phase_fs[lane]  += shift;
+      lane_offset_fs[lane] += shift;
+      lane_jitter_fs[lane]  = 3000;
+      lane_epoch[lane]++;
+    end
+  endfunction
+
+  function automatic string slip_text();
+    string text;
+    text = "";
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_rising[lane])
+        text = {text, "r"};
+      else
+        text = {text, "f"};
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Bring-up
+  // ==========================================================================
+
+  task automatic start_case(input string path);
+    if (!u_receiver.load_case(path)) begin
+      fail($sformatf("cannot use %s", path));
+      finish_run();
+    end
+    link_seed     = case_word(4);
+    link_gates    = int'(case_word(1));
+    link_profiles = int'(case_word(5));
+    $display("case      %s: G %0d P %0d Q %0d D %0d shifts 0x%05h seed 0x%08h", path, link_gates,
+             case_word(2), link_profiles, case_word(6), case_word(3), link_seed);
+  endtask
+
+  // Every core reset also draws new link phases and offsets
+  task automatic core_reset_begin();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    randomize_lanes();
+    for (int lane = 0; lane < 8; lane++)
+      for (int x = 0; x < 8; x++)
+        coef_shadow[lane][x] = UNITY_COEF;
+    gates_at_reset = u_receiver.gates_received;
+    dumps_at_reset = u_receiver.dumps_checked;
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    randomize_lanes();
+    cycles(12);
+    monitor = 1'b1;
+    cycles(8);
+    axi_rst_n = 1'b1;
+    cycles(4);
+    core_rst_n = 1'b1;
+    cycles(8);
+    $display("lanes     first UI on %s edges (r rising, f falling), lanes 0 to 7", slip_text());
+  endtask
+
+  // The streams restart 8 snapshots before a marker so that alignment
+  // follows RUN quickly. Profile 0 then lies mostly in the past.
+  function automatic void retime_link();
+    link_start_fs = now_fs() + (8 - 32 * longint'(link_gates)) * snapshot_fs;
+    for (int lane = 0; lane < 8; lane++)
+      lane_epoch[lane]++;
+    u_receiver.forget_captures();
+  endfunction
+
+  task automatic program_case(input int integration, input bit run);
+    logic [31:0] value;
+    write_register(ADDRESS_GATES, case_word(1));
+    write_register(ADDRESS_INTEGRATION, 32'(integration));
+    write_register(ADDRESS_SHIFTS, case_word(3));
+    for (int b = 0; b < 64; b++) begin
+      value = case_word(8 + b);
+      if (!phase_known[b] || phase_shadow[b] != value[27:0]) begin
+        write_register(phase_address(b), value);
+        phase_shadow[b] = value[27:0];
+        phase_known[b]  = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < 8; lane++)
+      for (int x = 0; x < 8; x++) begin
+        value = case_word(72 + 8 * lane + x);
+        if (coef_shadow[lane][x] != value) begin
+          write_register(lane_address(lane, x), value);
+          coef_shadow[lane][x] = value;
+        end
+      end
+    u_receiver.integration_length = integration;
+    if (run) begin
+      retime_link();
+      write_register(ADDRESS_CONTROL, 32'h1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Status checks
+  // ==========================================================================
+
+  // Live checks of a clean run, made while waiting
+  task automatic check_live_status();
+    logic [31:0] status;
+    logic [31:0] count;
+    int          sent;
+    longint      since_dump;
+    read_status(status);
+    if (status[19:16] & 4'b1101)
+      fail($sformatf("STATUS 0x%08h has a sticky error bit in a clean run", status));
+    if (u_receiver.gates_received > gates_at_reset) begin
+      if (status[7:0] != 8'hFF || !status[STATUS_ALIGNED])
+        fail($sformatf("STATUS 0x%08h is not locked and aligned while gates flow", status));
+    end
+    if (u_receiver.dump_open && u_receiver.dump_next < u_receiver.dump_length() - 100
+        && !status[STATUS_DUMP_ACTIVE])
+      fail($sformatf("STATUS 0x%08h shows no dump while one is being received", status));
+    since_dump = now_fs() - u_receiver.last_dump_end_fs;
+    if (!u_receiver.dump_open && u_receiver.last_dump_end_fs > 0 && since_dump > 300 * core_period_fs
+        && since_dump < 1500 * core_period_fs && status[STATUS_DUMP_ACTIVE])
+      fail($sformatf("STATUS 0x%08h shows a dump right after the last one ended", status));
+    read_register(ADDRESS_GATE_COUNT, count);
+    sent = u_receiver.gates_received - gates_at_reset;
+    if (int'(count) != sent && int'(count) != sent + 1)
+      fail($sformatf("GATE_COUNT is %0d, %0d gate packets were received", count, sent));
+  endtask
+
+  task automatic check_final_status(input bit saturated);
+    logic [31:0] status;
+    logic [31:0] count;
+    int          done;
+    read_status(status);
+    if (status[7:0] != 8'hFF || !status[STATUS_ALIGNED])
+      fail($sformatf("STATUS 0x%08h is not locked and aligned at the end", status));
+    if (status[STATUS_ALIGN_LOST] || status[STATUS_EB_ERROR] || status[STATUS_PROFILE_ERROR])
+      fail($sformatf("STATUS 0x%08h has a sticky error bit at the end of a clean run", status));
+    if (status[STATUS_LAG_SATURATED] != saturated)
+      fail($sformatf("STATUS.LAG_SATURATED is %0d, the lag products give %0d", status[STATUS_LAG_SATURATED],
+                     saturated));
+    read_register(ADDRESS_DUMP_COUNT, count);
+    done = u_receiver.dumps_checked - dumps_at_reset;
+    if (int'(count) != done && int'(count) != done + 1)
+      fail($sformatf("DUMP_COUNT is %0d, %0d dumps were received", count, done));
+  endtask
+
+  // Every alignment loss in the disturbed runs is an align_lost case, which
+  // abandons a gate without PROFILE_ERROR.
+  task automatic check_realigned_status();
+    logic [31:0] status;
+    read_status(status);
+    if (status[7:0] != 8'hFF || !status[STATUS_ALIGNED] || status[STATUS_PROFILE_ERROR])
+      fail($sformatf("STATUS 0x%08h at the end: expected all lanes locked, ALIGNED and no PROFILE_ERROR",
+                     status));
+  endtask
+
+  task automatic expect_status_bit(input int bit_index, input bit value, input string name);
+    logic [31:0] status;
+    read_status(status);
+    if (status[bit_index] != value)
+      fail($sformatf("STATUS.%s is %0d, expected %0d (STATUS 0x%08h)", name, status[bit_index], value,
+                     status));
+  endtask
+
+  task automatic pulse_link_reset(input int lane, input int hold_cycles);
+    write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << lane));
+    cycles(hold_cycles);
+    write_register(ADDRESS_CONTROL, 32'h1);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real snapshot_cycles;
+    start_case("tests/cases/workload.hex");
+    power_on();
+    program_case(int'(case_word(2)), 1'b1);
+    poll_status = 1'b1;
+    wait_dumps(2, 40, "two dumps");
+    poll_status = 1'b0;
+    check_final_status(u_receiver.lag_saturated);
+    if (u_receiver.throughput_last_snapshot > u_receiver.throughput_first_snapshot) begin
+      snapshot_cycles = real'(u_receiver.throughput_last_fs - u_receiver.throughput_first_fs)
+                      / real'(core_period_fs)
+                      / real'(u_receiver.throughput_last_snapshot - u_receiver.throughput_first_snapshot);
+      $display("FIGURE snapshot_cycles %0.3f", snapshot_cycles);
+    end else begin
+      fail("too few gates to measure the snapshot rate");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency_resets
+  // --------------------------------------------------------------------------
+
+  // Each core reset takes new phases, offsets and slips, and ends about
+  // eight snapshots before a marker so that alignment follows quickly.
+  task automatic run_latency_resets();
+    longint marker;
+    string  note;
+    start_case("tests/cases/basic.hex");
+    power_on();
+    program_case(int'(case_word(2)), 1'b1);
+    wait_new_gates(1, 4, "the first gate");
+    $display("reset 0   lanes %s  latency %0d..%0d", slip_text(), u_receiver.reset_latency_min,
+             u_receiver.reset_latency_max);
+    for (int round = 1; round <= 6; round++) begin
+      cycles(300 + int'($urandom_range(0, 600)));
+      core_reset_begin();
+      cycles(20);
+      if (round == 3 || round == 6)
+        tight_lanes();
+      marker = next_marker(current_snapshot() + 10);
+      wait_snapshot(marker - 8);
+      core_reset_end();
+      wait_new_gates(1, 4, $sformatf("a gate after reset %0d", round));
+      note = "";
+      if (round == 3 || round == 6)
+        note = ", link edges within 5 ps of core edges";
+      $display("reset %0d   lanes %s  latency %0d..%0d%s", round, slip_text(), u_receiver.reset_latency_min,
+               u_receiver.reset_latency_max, note);
+    end
+    check_realigned_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // r1_early_lane_last
+  // --------------------------------------------------------------------------
+
+  // Lanes 3 and 6 arrive 8 UI ahead of the others. Lane 3 is held in its
+  // link reset and let go about 4 snapshots before a marker, moved in steps
+  // of 1/32 snapshot until it has locked once just in time for the marker
+  // and once just too late, so that it locks last, at the marker.
+  task automatic run_r1_early_lane_last();
+    longint      phase;
+    longint      marker;
+    longint      release_fs;
+    longint      lead;
+    bit          caught;
+    bit          missed;
+    longint      first_close;
+    longint      release_snapshot;
+    logic [31:0] status;
+    longint      deadline;
+    start_case("tests/cases/basic.hex");
+    u_receiver.disturbed = 1'b1;
+    power_on();
+    phase = longint'($urandom_range(0, 32'(2 * link_half_fs - 1)));
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_phase_fs[lane]  = phase;
+      lane_offset_fs[lane] = (lane == 3 || lane == 6) ? 0 : 8 * link_half_fs;
+      lane_epoch[lane]++;
+    end
+    program_case(int'(case_word(2)), 1'b0);
+    write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << 3));
+
+    lead   = 130;
+    caught = 1'b0;
+    missed = 1'b0;
+    for (int trial = 0; trial < 8 && !(caught && missed); trial++) begin
+      deadline = now_fs() + 40 * snapshot_fs;
+      do begin
+        check_deadline(deadline, "the other lanes to lock");
+        read_status(status);
+      end while (status[7:0] != 8'hF7);
+      marker     = next_marker(current_snapshot() + 8);
+      release_fs = link_start_fs + marker * snapshot_fs - lead * snapshot_fs / 32;
+      if (release_fs > now_fs())
+        #(real'(release_fs - now_fs()) * 1.0e-6);
+      write_register(ADDRESS_CONTROL, 32'h1);
+      release_snapshot = current_snapshot();
+      wait_new_gates(1, 4, "alignment with lane 3 released");
+      first_close = -1;
+      foreach (u_receiver.gate_close_log[i])
+        if (first_close < 0 && u_receiver.gate_close_log[i] > release_snapshot)
+          first_close = u_receiver.gate_close_log[i];
+      $display("trial %0d   lane 3 released %0d/32 snapshots before marker %0d, aligned at marker %0d", trial,
+               lead, marker, first_close - 32 * link_gates + 1);
+      if (first_close - 32 * link_gates + 1 == marker) begin
+        caught = 1'b1;
+        if (!missed)
+          lead--;
+      end else begin
+        missed = 1'b1;
+        if (!caught)
+          lead++;
+      end
+      write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << 3));
+    end
+    if (!(caught && missed))
+      $display("note      lane 3 locked on the same side of the marker in every trial");
+    write_register(ADDRESS_CONTROL, 32'h1);
+    wait_new_gates(1, 4, "alignment after the trials");
+
+    // relock a leading lane
+    pulse_link_reset(6, 40);
+    wait_new_gates(1, 4, "alignment after lane 6 relocked");
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST");
+    check_realigned_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // r3_link_stop
+  // --------------------------------------------------------------------------
+
+  task automatic run_r3_link_stop();
+    int          lane;
+    longint      stop_snapshot;
+    logic [31:0] status;
+    start_case("tests/cases/basic.hex");
+    u_receiver.disturbed = 1'b1;
+    power_on();
+    program_case(int'(case_word(2)), 1'b1);
+    wait_new_gates(1, 4, "the first gate");
+
+    lane = int'($urandom_range(0, 7));
+    stop_snapshot = current_snapshot() + 5 + longint'($urandom_range(0, 10));
+    wait_snapshot(stop_snapshot);
+    #(real'($urandom_range(0, 60000)) * 1.0e-3);
+    lane_stop[lane] = 1'b1;
+    $display("stop      rx_fclk_%0d stopped at snapshot %0d for 31 snapshots", lane, stop_snapshot);
+
+    wait_snapshot(stop_snapshot + 5);
+    read_status(status);
+    if (status[lane] || status[STATUS_ALIGNED] || !status[STATUS_ALIGN_LOST])
+      fail($sformatf("STATUS 0x%08h with rx_fclk_%0d stopped: expected lane unlocked, not aligned, ALIGN_LOST",
+                     status, lane));
+    wait_snapshot(stop_snapshot + 31);
+    lane_stop[lane] = 1'b0;
+
+    wait_new_gates(1, 4, "realignment after the link clock resumed");
+    check_realigned_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // r4_saturation
+  // --------------------------------------------------------------------------
+
+  task automatic run_r4_saturation();
+    start_case("tests/cases/saturate.hex");
+    power_on();
+    program_case(int'(case_word(2)), 1'b1);
+    wait_dumps(1, 16, "the saturating dump");
+    if (!u_receiver.lag_saturated)
+      fail("the lag products of the full-scale tone did not saturate");
+    expect_status_bit(STATUS_LAG_SATURATED, 1'b1, "LAG_SATURATED");
+
+    write_register(ADDRESS_CONTROL, 32'h0);
+    core_reset_begin();
+    cycles(20);
+    core_reset_end();
+    cycles(8);
+    expect_status_bit(STATUS_LAG_SATURATED, 1'b0, "LAG_SATURATED after a core reset");
+    start_case("tests/cases/long_integration.hex");
+    u_receiver.lag_saturated = 1'b0;
+    program_case(int'(case_word(2)), 1'b1);
+    wait_dumps(1, 24, "the long integration's dump");
+    if (u_receiver.lag_saturated)
+      fail("the lag products of the longest integration saturated");
+    expect_status_bit(STATUS_LAG_SATURATED, 1'b0, "LAG_SATURATED");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // r6_r7_back_to_back
+  // --------------------------------------------------------------------------
+
+  task automatic run_r6_r7_back_to_back();
+    start_case("tests/cases/basic.hex");
+    power_on();
+    program_case(1, 1'b1);
+    poll_status = 1'b1;
+    wait_dumps(2, 30, "two consecutive dumps");
+    poll_status = 1'b0;
+    check_final_status(u_receiver.lag_saturated);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // r8_lane_reset_restart
+  // --------------------------------------------------------------------------
+
+  // The link reset lands early in gate n while gate n-1 is on the link, once
+  // for each gate slot of the profile.
+  task automatic run_r8_lane_reset_restart();
+    int     lane;
+    int     headers;
+    int     received;
+    int     drained_gate;
+    longint deadline;
+    start_case("tests/cases/workload.hex");
+    u_receiver.disturbed = 1'b1;
+    power_on();
+    program_case(int'(case_word(2)), 1'b1);
+    wait_new_gates(1, 4, "the first gate");
+
+    for (int trial = 0; trial < link_gates; trial++) begin
+      lane     = int'($urandom_range(0, 7));
+      deadline = now_fs() + 3 * profile_fs();
+      do begin
+        headers = u_receiver.gate_headers_seen;
+        while (u_receiver.gate_headers_seen == headers) begin
+          check_deadline(deadline, "a gate packet");
+          @(negedge core_clk);
+        end
+        received = u_receiver.gates_received;
+        cycles(18);
+        drained_gate = int'(u_receiver.packet_words[0][12:8]);
+      end while (drained_gate != trial);
+      pulse_link_reset(lane, 10);
+      $display("trial %0d   link reset of lane %0d while gate %0d drains", trial, lane, drained_gate);
+      while (u_receiver.gates_received == received) begin
+        check_deadline(deadline, "the draining gate packet");
+        cycles(16);
+      end
+      wait_new_gates(1, 4, "realignment after the link reset");
+    end
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST");
+    check_realigned_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers
+  // --------------------------------------------------------------------------
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [11:0] address;
+    int          sent;
+    string       edge_name;
+    start_case("tests/cases/basic.hex");
+    u_receiver.disturbed = 1'b1;
+    power_on();
+
+    // identification and reset values
+    check_register(ADDRESS_ID, ID_VALUE);
+    check_register(ADDRESS_CONTROL, 32'h0);
+    check_register(ADDRESS_GATES, 32'd32);
+    check_register(ADDRESS_INTEGRATION, 32'd1);
+    check_register(ADDRESS_SHIFTS, 32'h0);
+    check_register(ADDRESS_GATE_COUNT, 32'h0);
+    check_register(ADDRESS_DUMP_COUNT, 32'h0);
+    check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FF00);
+
+    // reserved addresses
+    foreach (RESERVED_ADDRESSES[i]) begin
+      address = RESERVED_ADDRESSES[i];
+      write_register(address, 32'hFFFF_FFFF);
+      check_register(address, 32'h0);
+    end
+    check_register(ADDRESS_ID, ID_VALUE);
+
+    // field rules
+    write_register(ADDRESS_GATES, 32'd0);
+    check_register(ADDRESS_GATES, 32'd1);
+    write_register(ADDRESS_GATES, 32'd33);
+    check_register(ADDRESS_GATES, 32'd32);
+    write_register(ADDRESS_GATES, 32'd40);
+    check_register(ADDRESS_GATES, 32'd32);
+    write_register(ADDRESS_GATES, 32'd7);
+    check_register(ADDRESS_GATES, 32'd7);
+    write_register(ADDRESS_GATES | 12'h3, 32'd5);
+    check_register(ADDRESS_GATES, 32'd5);
+    write_register(ADDRESS_INTEGRATION, 32'd0);
+    check_register(ADDRESS_INTEGRATION, 32'd1);
+    write_register(ADDRESS_INTEGRATION, 32'h0001_2345);
+    check_register(ADDRESS_INTEGRATION, 32'h0000_2345);
+    write_register(ADDRESS_SHIFTS, 32'hFFFF_FFFF);
+    check_register(ADDRESS_SHIFTS, 32'h000F_1F1F);
+    write_register(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    check_register(ADDRESS_CONTROL, 32'h0000_FF00);
+    write_register(ADDRESS_CONTROL, 32'h0);
+
+    // write and read of one address in the same cycle: the write goes first
+    u_axi.write_and_read(ADDRESS_GATES, 32'd9, ADDRESS_GATES, write_response, data, read_response);
+    if (write_response != OKAY || read_response != OKAY || data != 32'd9)
+      fail($sformatf("GATES write and read together: responses %0d %0d, read 0x%08h, expected 9",
+                     write_response, read_response, data));
+    u_axi.write_and_read(lane_address(2, 7), 32'h0ABC_1234, lane_address(2, 7), write_response, data,
+                         read_response);
+    coef_shadow[2][7] = 32'h0ABC_1234;
+    if (write_response != OKAY || read_response != OKAY || data != 32'h0ABC_1234)
+      fail($sformatf("COEF write and read together: responses %0d %0d, read 0x%08h, expected 0x0abc1234",
+                     write_response, read_response, data));
+    u_axi.write_and_read(phase_address(9), 32'h0123_4567, phase_address(9), write_response, data,
+                         read_response);
+    phase_shadow[9] = 28'h123_4567;
+    phase_known[9]  = 1'b1;
+    if (write_response != OKAY || read_response != OKAY || data != 32'h0123_4567)
+      fail($sformatf("PHASE write and read together: responses %0d %0d, read 0x%08h, expected 0x01234567",
+                     write_response, read_response, data));
+
+    // write address and data apart, in either order
+    u_axi.write_split(ADDRESS_SHIFTS, 32'h0002_0707, 0, 3, write_response);
+    if (write_response != OKAY)
+      fail("SHIFTS write with late data was not OKAY");
+    check_register(ADDRESS_SHIFTS, 32'h0002_0707);
+    u_axi.write_split(ADDRESS_INTEGRATION, 32'd3, 4, 0, write_response);
+    if (write_response != OKAY)
+      fail("INTEGRATION write with late address was not OKAY");
+    check_register(ADDRESS_INTEGRATION, 32'd3);
+
+    // one lane's coefficient
+    write_register(lane_address(5, 3), 32'h1234_5678);
+    coef_shadow[5][3] = 32'h1234_5678;
+    for (int lane = 0; lane < 8; lane++)
+      for (int x = 0; x < 8; x++)
+        check_register(lane_address(lane, x), coef_shadow[lane][x]);
+    for (int r = 9; r < 16; r++) begin
+      write_register(lane_address(1, r), 32'hFFFF_FFFF);
+      check_register(lane_address(1, r), 32'h0);
+    end
+
+    // a core reset alone returns coefficients to unity and keeps the rest
+    core_reset_begin();
+    cycles(20);
+    core_reset_end();
+    cycles(10);
+    check_register(lane_address(5, 3), UNITY_COEF);
+    check_register(lane_address(2, 7), UNITY_COEF);
+    check_register(ADDRESS_INTEGRATION, 32'd3);
+    check_register(ADDRESS_SHIFTS, 32'h0002_0707);
+    check_register(phase_address(9), 32'h0123_4567);
+
+    // traffic
+    program_case(int'(case_word(2)), 1'b1);
+    wait_new_gates(1, 4, "the first gate");
+    read_status(status);
+    if (status[7:0] != 8'hFF || !status[STATUS_ALIGNED] || status[19:16] != 0)
+      fail($sformatf("STATUS 0x%08h while aligned", status));
+    for (int lane = 0; lane < 8; lane++) begin
+      read_register(lane_address(lane, 8), data);
+      if (!data[0] || data[2] || data[13:8] > 3 || data[31:14] != 0 || data[7:3] != 0)
+        fail($sformatf("LANE_STATUS of lane %0d is 0x%08h while aligned", lane, data));
+      if (data[1] != !lane_rising[lane]) begin
+        if (lane_rising[lane])
+          edge_name = "rising";
+        else
+          edge_name = "falling";
+        fail($sformatf("LANE_STATUS.slip of lane %0d is %0d, its snapshots start on %s edges", lane,
+                       data[1], edge_name));
+      end
+    end
+
+    // coefficient rewrite and phase reads during traffic
+    write_register(lane_address(4, 1), UNITY_COEF);
+    check_register(lane_address(4, 1), UNITY_COEF);
+    check_register(phase_address(0), {4'h0, phase_shadow[0]});
+    check_register(phase_address(63), {4'h0, phase_shadow[63]});
+
+    // phase write during traffic: beam 10 turned by 180 degrees, then back
+    u_receiver.begin_rule_change(10, RULE_NEGATED);
+    write_register(phase_address(10), MINUS_PHASE);
+    u_receiver.end_rule_change(10);
+    phase_shadow[10] = MINUS_PHASE[27:0];
+    check_register(phase_address(10), MINUS_PHASE);
+    wait_new_gates(1, 4, "a gate with beam 10 negated");
+    u_receiver.begin_rule_change(10, RULE_EXACT);
+    write_register(phase_address(10), case_word(8 + 10));
+    u_receiver.end_rule_change(10);
+    phase_shadow[10] = case_word(8 + 10) & 32'h0FFF_FFFF;
+    wait_new_gates(1, 4, "a gate with beam 10 restored");
+
+    read_register(ADDRESS_GATE_COUNT, count);
+    sent = u_receiver.gates_received - gates_at_reset;
+    if (int'(count) != sent && int'(count) != sent + 1)
+      fail($sformatf("GATE_COUNT is %0d, %0d gate packets were received", count, sent));
+
+    // sticky bits clear on a write of 1 only
+    write_register(ADDRESS_STATUS, 32'h000F_0000);
+    pulse_link_reset(0, 20);
+    cycles(400);
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST after a link reset");
+    write_register(ADDRESS_STATUS, 32'h0);
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST after a write of 0");
+    write_register(ADDRESS_STATUS, 32'h0001_0000);
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b0, "ALIGN_LOST after a write of 1");
+    wait_new_gates(1, 4, "realignment after the link reset");
+    check_realigned_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets
+  // --------------------------------------------------------------------------
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  response;
+    int          lane;
+    start_case("tests/cases/basic.hex");
+    u_receiver.disturbed = 1'b1;
+    power_on();
+    program_case(int'(case_word(2)), 1'b1);
+    wait_new_gates(1, 4, "the first gate");
+
+    // core reset alone, with accesses during it
+    wait_snapshot(current_snapshot() + 3 + longint'($urandom_range(0, 20)));
+    core_reset_begin();
+    cycles(4);
+    check_register(ADDRESS_STATUS, 32'h0, '1, SLVERR);
+    check_register(ADDRESS_GATE_COUNT, 32'h0, '1, SLVERR);
+    check_register(ADDRESS_DUMP_COUNT, 32'h0, '1, SLVERR);
+    check_register(phase_address(3), 32'h0, '1, SLVERR);
+    check_register(lane_address(1, 0), 32'h0, '1, SLVERR);
+    write_register(lane_address(1, 0), 32'h1111_2222, SLVERR);
+    write_register(phase_address(3), 32'h0000_0123, SLVERR);
+    write_register(ADDRESS_STATUS, 32'h000F_0000, SLVERR);
+    check_register(ADDRESS_GATES, case_word(1));
+    check_register(ADDRESS_CONTROL, 32'h1);
+    check_register(ADDRESS_ID, ID_VALUE);
+    u_axi.align();
+    core_rst_n = 1'b1;
+    u_axi.read(ADDRESS_STATUS, data, response);
+    if (u_axi.aborted || (response != OKAY && response != SLVERR)
+        || (response == OKAY && data[19:16] != 0) || (response == SLVERR && data != 0))
+      fail($sformatf("STATUS read in the first cycle after a core reset: response %0d, 0x%08h", response,
+                     data));
+    cycles(10);
+    check_register(lane_address(1, 0), UNITY_COEF);
+    check_register(phase_address(3), {4'h0, phase_shadow[3]});
+    check_register(ADDRESS_GATE_COUNT, 32'h0);
+    check_register(ADDRESS_DUMP_COUNT, 32'h0);
+    check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FE00);
+    wait_new_gates(1, 4, "alignment after the core reset");
+
+    // core reset at each phase of the tx_fclk divider
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge tx_fclk);
+      repeat (phase) @(posedge core_clk);
+      #(real'(core_period_fs / 4) * 1.0e-6);
+      core_rst_n = 1'b0;
+      gates_at_reset = u_receiver.gates_received;
+      dumps_at_reset = u_receiver.dumps_checked;
+      cycles(6 + phase);
+      core_rst_n = 1'b1;
+      cycles(30);
+    end
+    wait_new_gates(1, 4, "alignment after the divider-phase resets");
+
+    // AXI reset alone with a read in flight, whose response must be dropped
+    fork
+      begin
+        logic [31:0] unused_data;
+        logic [1:0]  unused_response;
+        u_axi.read(phase_address(5), unused_data, unused_response);
+      end
+      begin
+        wait (s_axi_arvalid);
+        wait (!s_axi_arvalid);
+        @(negedge core_clk);
+        axi_rst_n = 1'b0;
+      end
+    join
+    u_axi.offer_during_reset(6, 0.0);
+    u_axi.align();
+    axi_rst_n = 1'b1;
+    check_register(ADDRESS_GATES, 32'd32);
+    check_register(ADDRESS_CONTROL, 32'h0);
+    check_register(ADDRESS_INTEGRATION, 32'd1);
+    check_register(ADDRESS_SHIFTS, 32'h0);
+
+    // AXI reset asserted in the low phase of axi_clk, with requests offered
+    // before its first edge
+    u_axi.align();
+    @(negedge core_clk);
+    axi_rst_n = 1'b0;
+    u_axi.offer_during_reset(8, real'(core_period_fs / 4) * 1.0e-6);
+    u_axi.align();
+    axi_rst_n = 1'b1;
+    check_register(ADDRESS_GATES, 32'd32);
+    cycles(300);
+    read_status(status);
+    if (status[STATUS_ALIGNED] || status[STATUS_ALIGN_LOST])
+      fail($sformatf("STATUS 0x%08h after RUN was cleared by the AXI reset", status));
+    program_case(int'(case_word(2)), 1'b1);
+    wait_new_gates(1, 4, "alignment after the AXI reset");
+
+    // one lane's link reset alone
+    lane = int'($urandom_range(0, 7));
+    write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << lane));
+    cycles(20);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    read_register(lane_address(lane, 8), data);
+    wait_new_gates(1, 4, $sformatf("alignment after the link reset of lane %0d", lane));
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST after a link reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // case2_marker_lockup
+  // --------------------------------------------------------------------------
+
+  task automatic run_case2_marker_lockup();
+    longint marker;
+    int     lead;
+    start_case("tests/cases/basic.hex");
+    u_receiver.disturbed = 1'b1;
+    power_on();
+    program_case(int'(case_word(2)), 1'b1);
+    wait_new_gates(1, 4, "the first gate");
+    for (int trial = 0; trial < 2; trial++) begin
+      lead   = trial == 0 ? 2 : 5;
+      marker = next_marker(current_snapshot() + lead + 2);
+      wait_snapshot(marker - lead);
+      pulse_link_reset(7, 20);
+      $display("trial %0d   link reset of lane 7 %0d snapshots before marker %0d", trial, lead, marker);
+      wait_new_gates(1, 5, "alignment after lane 7 missed a marker");
+    end
+    check_realigned_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // case4_loss_in_last_profile
+  // --------------------------------------------------------------------------
+
+  // With one profile per integration, alignment is lost before gate 0 of the
+  // integration that follows the first dump closes. That integration must
+  // still end and be dumped, and its dump must be all zero, because no gate
+  // slot was written in it.
+  task automatic run_case4_loss_in_last_profile();
+    longint marker;
+    bit     empty;
+    start_case("tests/cases/basic.hex");
+    u_receiver.disturbed = 1'b1;
+    power_on();
+    program_case(1, 1'b1);
+    wait_dumps(1, 16, "the first dump");
+
+    marker = next_marker((u_receiver.last_dump_end_fs - link_start_fs) / snapshot_fs - 1);
+    while (link_start_fs + (marker + 1) * snapshot_fs + 20 * core_period_fs < u_receiver.last_dump_end_fs)
+      marker += 32 * link_gates;
+    wait_snapshot(marker + 10);
+    pulse_link_reset(2, 20);
+    $display("loss      link reset of lane 2 at snapshot %0d, inside the integration of marker %0d",
+             marker + 10, marker);
+    wait_dumps(1, 16, "the dump of the integration cut short");
+    empty = 1'b1;
+    for (int i = 0; i < u_receiver.dump_length(); i++)
+      if (u_receiver.dump_words[i] != 0)
+        empty = 1'b0;
+    if (!empty)
+      fail("the dump of the integration cut before its only gate closed is not all zero");
+    check_realigned_status();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int watchdog_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    wait (core_period_fs > 0);
+    $display("test      %s, core period %0d fs", test_name, core_period_fs);
+
+    case (test_name)
+      "workload":                   watchdog_us = 250;
+      "r4_saturation":              watchdog_us = 200;
+      "r6_r7_back_to_back":         watchdog_us = 150;
+      "case4_loss_in_last_profile": watchdog_us = 150;
+      default:                      watchdog_us = 100;
+    endcase
+    fork
+      begin
+        #(real'(watchdog_us) * 1000.0);
+        fail($sformatf("watchdog after %0d us", watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":                   run_workload();
+      "latency_resets":             run_latency_resets();
+      "r1_early_lane_last":         run_r1_early_lane_last();
+      "r3_link_stop":               run_r3_link_stop();
+      "r4_saturation":              run_r4_saturation();
+      "r6_r7_back_to_back":         run_r6_r7_back_to_back();
+      "r8_lane_reset_restart":      run_r8_lane_reset_restart();
+      "registers":                  run_registers();
+      "resets":                     run_resets();
+      "case2_marker_lockup":        run_case2_marker_lockup();
+      "case4_loss_in_last_profile": run_case4_loss_in_last_profile();
+      default:                      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
