@@ -265,5 +265,5 @@ Lane configuration port
 A write takes place when ``cfg_valid`` and ``cfg_write`` are high in a cycle.
 ``cfg_rdata`` shows the register selected by ``cfg_addr`` two cycles earlier,
 including the effect of a write in that cycle. The top holds ``cfg_addr`` for
-at least three cycles before it samples ``cfg_rdata``. A core reset returns
+at least three cycles before it samples ``cfg_rdata``, and five in this design. A core reset returns
 every COEF register to 0x4000_0000 (unity).

@@ -196,8 +196,10 @@ seek      All lanes are locked. Head rows without the profile-start flag are
 run       Releases follow a free-running count of 68 cycles.
 ========= ====================================================================
 
-The count is exact because the link clocks are locked to the core's
-reference. It keeps the release phase fixed even when the sampling of a row
+The release unit registers every lane's status once before it decides, and
+drives ``row_release`` from one flop per lane, because the lanes span 400 um
+of the west edge (run top-place-5). The count is exact because the link
+clocks are locked to the core's reference. It keeps the release phase fixed even when the sampling of a row
 pointer moves by one cycle. At each scheduled release every lane must show
 ``row_ready``, and the released flags must agree. A lane that fails this,
 drops ``link_locked`` or raises ``eb_error`` ends the alignment. Releases then
@@ -382,7 +384,9 @@ Output link
 -----------
 
 ``tx_fclk`` is ``core_clk`` divided by 4 on the block, two core cycles high and
-two low. One 4-bit beat is sent on each edge of ``tx_fclk``, which is one beat
+two low. The divider and the serializer feed one plain output flop for each of
+``tx_fclk`` and ``tx_data[3:0]``, placed beside the east pins, so the forwarded
+clock and the data leave the block through matched flops and wires. One 4-bit beat is sent on each edge of ``tx_fclk``, which is one beat
 every two core cycles. Data changes on the core edge one cycle before each
 ``tx_fclk`` edge, so ``tx_fclk`` is centred in the data eye. Packet formats
 are given in doc/interface.rst, section 4.
@@ -456,9 +460,9 @@ Last UI captured to row_release                   12           about 10 (rest
                                                                of the total)
 row_release to the lane's first bin               16           17
 First bin to beam 0 in the output queue           10           14
-Beam 0 to the header's first beat on tx_data      4            1
+Beam 0 to the header's first beat on tx_data      4            2
 Header beat to the tx_fclk edge that samples it   4            1
-Total                                             46           43 to 44
+Total                                             46           44 to 45
 ================================================= ============ ==============
 
 The implemented column gives the fixed cycle counts of the RTL from the

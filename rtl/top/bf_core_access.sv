@@ -51,9 +51,10 @@ module bf_core_access (
   localparam logic [9:0] WORD_GATE_COUNT = 10'h006;
   localparam logic [9:0] WORD_DUMP_COUNT = 10'h007;
 
-  // The lane returns the addressed register two cycles after the address,
-  // so the address is held for four cycles before the sample is taken.
-  localparam logic [1:0] LANE_READ_WAIT  = 2'd3;
+  // The lane returns the addressed register two cycles after the address, and
+  // the top registers it once more, so the address is held for five cycles
+  // before the sample is taken.
+  localparam logic [2:0] LANE_READ_WAIT  = 3'd4;
 
   logic       select_phase;
   logic       select_lane;
@@ -109,7 +110,8 @@ module bf_core_access (
   } state_t;
 
   state_t     state;
-  logic [1:0] wait_count;
+  logic [2:0]  wait_count;
+  logic [31:0] lane_read_data;
 
   assign status_write = state == STATE_IDLE && core_request && core_write &&
                         core_word == WORD_STATUS;
@@ -119,7 +121,7 @@ module bf_core_access (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       state            <= STATE_IDLE;
-      wait_count       <= 2'b0;
+      wait_count       <= 3'b0;
       core_done        <= 1'b0;
       core_read_data   <= 32'b0;
       lane_cfg_valid   <= 8'b0;
@@ -141,7 +143,7 @@ module bf_core_access (
               cfg_write            <= core_write;
               cfg_address          <= core_word[3:0];
               cfg_write_data       <= core_write_data;
-              wait_count           <= 2'b0;
+              wait_count           <= 3'b0;
               if (core_write) begin
                 core_done <= 1'b1;
                 state     <= STATE_DONE;
@@ -168,9 +170,9 @@ module bf_core_access (
         end
 
         STATE_LANE_READ: begin
-          wait_count <= wait_count + 2'd1;
+          wait_count <= wait_count + 3'd1;
           if (wait_count == LANE_READ_WAIT) begin
-            core_read_data <= lane_cfg_rdata[32*lane +: 32];
+            core_read_data <= lane_read_data;
             core_done      <= 1'b1;
             state          <= STATE_DONE;
           end
@@ -196,6 +198,11 @@ module bf_core_access (
       endcase
     end
   end
+
+  // The lanes' read data comes from 400 um of the west edge, so the selected
+  // lane is registered here once, and the read waits one cycle longer
+  always_ff @(posedge core_clk)
+    lane_read_data <= lane_cfg_rdata[32*lane +: 32];
 
   assign core_busy = state != STATE_IDLE;
 

@@ -50,6 +50,8 @@ module bf_link_out #(
   localparam bit STROBE_PARITY = RELEASE_TO_DRAIN % 2 != 0;
 
   logic               aligned_held;
+  logic               divider_clock;
+  logic [3:0]         serializer_data;
   logic               alignment_end;
   logic               beat_strobe;
   logic               clock_toggle;
@@ -115,7 +117,7 @@ module bf_link_out #(
     .core_clk      (core_clk),
     .core_reset    (core_reset),
     .first_release (first_release),
-    .tx_fclk       (tx_fclk),
+    .tx_fclk       (divider_clock),
     .beat_strobe   (beat_strobe),
     .clock_toggle  (clock_toggle)
   );
@@ -129,8 +131,16 @@ module bf_link_out #(
     .word_start   (word_start),
     .word_data    (word_data),
     .ready        (serializer_ready),
-    .tx_data      (tx_data)
+    .tx_data      (serializer_data)
   );
+
+  // Output flops beside the east pins. They copy the divider and serializer
+  // one cycle later, so pulse widths and the data window are unchanged, and
+  // the divider's own fanout stays free of the pins.
+  always_ff @(posedge core_clk) begin
+    tx_fclk <= divider_clock;
+    tx_data <= serializer_data;
+  end
 
   // ==========================================================================
   // Packets and scheduling

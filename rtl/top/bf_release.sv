@@ -11,7 +11,7 @@ module bf_release (
   input  logic [7:0] lane_ready,
   input  logic [7:0] lane_first,
   input  logic [7:0] lane_eb_error,
-  output logic       row_release,
+  output logic [7:0] row_release,
   output logic [7:0] row_discard,
   output logic       released,
   output logic       released_first,
@@ -172,13 +172,11 @@ module bf_release (
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      row_release    <= 1'b0;
       row_discard    <= '0;
       released_first <= 1'b0;
       first_release  <= 1'b0;
       align_lost     <= 1'b0;
     end else begin
-      row_release   <= release_now;
       row_discard   <= discard_now;
       first_release <= seek_release;
       align_lost    <= run_fault && run;
@@ -187,7 +185,20 @@ module bf_release (
     end
   end
 
-  assign released = row_release;
+  // One release flop per lane, each beside its lane, because the lanes span
+  // 400 um of the west edge. The keep attribute stops synthesis from merging
+  // the copies back into one flop.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_release
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (core_reset)
+        row_release[lane] <= 1'b0;
+      else
+        row_release[lane] <= release_now;
+    end
+  end
+
+  assign released = row_release[0];
   assign aligned  = state == RUN;
 
 endmodule

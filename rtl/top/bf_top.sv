@@ -137,7 +137,7 @@ module bf_top (
   logic [511:0] row_data_all;
   logic [7:0]   lane_ready;
   logic [7:0]   lane_first;
-  logic         row_release;
+  logic [7:0]   row_release;
   logic [7:0]   row_discard;
   logic [7:0]   lane_locked;
   logic [7:0]   lane_eb_error;
@@ -163,7 +163,7 @@ module bf_top (
     .row_data    (row_data_all[63:0]),
     .row_ready   (lane_ready[0]),
     .row_first   (lane_first[0]),
-    .row_release (row_release),
+    .row_release (row_release[0]),
     .row_discard (row_discard[0]),
     .link_locked (lane_locked[0]),
     .eb_error    (lane_eb_error[0]),
@@ -190,7 +190,7 @@ module bf_top (
     .row_data    (row_data_all[127:64]),
     .row_ready   (lane_ready[1]),
     .row_first   (lane_first[1]),
-    .row_release (row_release),
+    .row_release (row_release[1]),
     .row_discard (row_discard[1]),
     .link_locked (lane_locked[1]),
     .eb_error    (lane_eb_error[1]),
@@ -217,7 +217,7 @@ module bf_top (
     .row_data    (row_data_all[191:128]),
     .row_ready   (lane_ready[2]),
     .row_first   (lane_first[2]),
-    .row_release (row_release),
+    .row_release (row_release[2]),
     .row_discard (row_discard[2]),
     .link_locked (lane_locked[2]),
     .eb_error    (lane_eb_error[2]),
@@ -244,7 +244,7 @@ module bf_top (
     .row_data    (row_data_all[255:192]),
     .row_ready   (lane_ready[3]),
     .row_first   (lane_first[3]),
-    .row_release (row_release),
+    .row_release (row_release[3]),
     .row_discard (row_discard[3]),
     .link_locked (lane_locked[3]),
     .eb_error    (lane_eb_error[3]),
@@ -271,7 +271,7 @@ module bf_top (
     .row_data    (row_data_all[319:256]),
     .row_ready   (lane_ready[4]),
     .row_first   (lane_first[4]),
-    .row_release (row_release),
+    .row_release (row_release[4]),
     .row_discard (row_discard[4]),
     .link_locked (lane_locked[4]),
     .eb_error    (lane_eb_error[4]),
@@ -298,7 +298,7 @@ module bf_top (
     .row_data    (row_data_all[383:320]),
     .row_ready   (lane_ready[5]),
     .row_first   (lane_first[5]),
-    .row_release (row_release),
+    .row_release (row_release[5]),
     .row_discard (row_discard[5]),
     .link_locked (lane_locked[5]),
     .eb_error    (lane_eb_error[5]),
@@ -325,7 +325,7 @@ module bf_top (
     .row_data    (row_data_all[447:384]),
     .row_ready   (lane_ready[6]),
     .row_first   (lane_first[6]),
-    .row_release (row_release),
+    .row_release (row_release[6]),
     .row_discard (row_discard[6]),
     .link_locked (lane_locked[6]),
     .eb_error    (lane_eb_error[6]),
@@ -352,7 +352,7 @@ module bf_top (
     .row_data    (row_data_all[511:448]),
     .row_ready   (lane_ready[7]),
     .row_first   (lane_first[7]),
-    .row_release (row_release),
+    .row_release (row_release[7]),
     .row_discard (row_discard[7]),
     .link_locked (lane_locked[7]),
     .eb_error    (lane_eb_error[7]),
