@@ -19,12 +19,14 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 LANE_SDC   ?= $(ROOT)/constraints/bf_lane.func.sdc
 TOP_SDC    ?= $(ROOT)/constraints/bf_top.func.sdc
 
-ORFS       = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# One ORFS step at a time, also under a parallel make. ORFS lists steps as goals of one
+# call, which a job server would start together.
+ORFS       = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 LANE_ORFS  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bf_lane/config.mk WORK_HOME=$(BUILD)/bf_lane \
-             SDC_FILE=$(LANE_SDC)
+             SDC_FILE=$(LANE_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_lane
 TOP_ORFS   = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bf_top/config.mk WORK_HOME=$(BUILD)/bf_top \
-             SDC_FILE=$(TOP_SDC)
+             SDC_FILE=$(TOP_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_top LANE_VIEWS=$(LANE_RESULTS)
 
 LANE_RESULTS := $(BUILD)/bf_lane/results/asap7/bf_lane/base
 LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
@@ -49,7 +51,7 @@ LANE_CTS       := $(call hash,flow/pre_cts.tcl flow/post_cts.tcl,$(LANE_PLACE))
 LANE_ROUTE     := $(call hash,,$(LANE_CTS))
 LANE_FINAL     := $(call hash,,$(LANE_ROUTE))
 LANE_VIEWS     := $(call hash,flow/write_views.tcl,$(LANE_CTS))
-LANE_CHECK     := $(call hash,flow/check_floorplan.py,$(LANE_PLACE))
+LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
 
 TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)) flow/bf_top/config.mk,$(SETTINGS) $(TOP_SDC) $(LANE_VIEWS))
 TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN))
@@ -57,13 +59,13 @@ TOP_PLACE      := $(call hash,flow/pre_global_place.tcl,$(TOP_FLOORPLAN))
 TOP_CTS        := $(call hash,flow/pre_cts.tcl flow/post_cts.tcl,$(TOP_PLACE))
 TOP_ROUTE      := $(call hash,,$(TOP_CTS))
 TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE))
-TOP_CHECK      := $(call hash,flow/check_floorplan.py,$(TOP_PLACE))
+TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all lane top ci-lane clean-stamps
+.PHONY: all lane top clean-stamps
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-check
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
 
@@ -78,7 +80,7 @@ lane-place:     $(STAMPS)/lane-place.$(LANE_PLACE)
 lane-cts:       $(STAMPS)/lane-cts.$(LANE_CTS)
 lane-route:     $(STAMPS)/lane-route.$(LANE_ROUTE)
 lane-final:     $(STAMPS)/lane-final.$(LANE_FINAL)
-lane-views:     $(STAMPS)/lane-views.$(LANE_VIEWS)
+lane-views:     $(STAMPS)/lane-views.$(LANE_VIEWS) $(STAMPS)/lane-typical-view.$(LANE_VIEWS)
 lane-check:     $(STAMPS)/lane-check.$(LANE_CHECK)
 
 top-synth:      $(STAMPS)/top-synth.$(TOP_SYNTH)
@@ -97,6 +99,13 @@ endef
 
 $(STAMPS):
 	mkdir -p $@
+
+# Constraints, placement and supplies on a database, in the level's own settings
+# $(1): ORFS command, $(2): database, $(3): SDC, $(4): log name
+define check_placed
+$(1) run RUN_SCRIPT=$(ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=$(4) \
+  CHECK_ODB=$(2) CHECK_SDC=$(3)
+endef
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -139,16 +148,17 @@ $(STAMPS)/lane-views.$(LANE_VIEWS): | $(STAMPS)/lane-cts.$(LANE_CTS)
 	  CORNERS=fast VIEW_SOURCE=4_cts
 	$(call stamp,lane-views,$(LANE_VIEWS))
 
+# Typical view for sign-off only. The top's flow reads the slow and fast views.
+$(STAMPS)/lane-typical-view.$(LANE_VIEWS): | $(STAMPS)/lane-cts.$(LANE_CTS)
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' VIEW_SOURCE=4_cts
+	$(call stamp,lane-typical-view,$(LANE_VIEWS))
+
 $(STAMPS)/lane-check.$(LANE_CHECK): | $(STAMPS)/lane-place.$(LANE_PLACE)
+	$(call check_placed,$(LANE_ORFS),$(LANE_RESULTS)/3_place.odb,$(LANE_SDC),check_placed)
 	$(PYTHON) flow/check_floorplan.py lane --odb $(LANE_RESULTS)/3_place.odb \
 	  --config flow/bf_lane/config.mk --plan $(FLOW_BUILD)/bf_lane/floorplan.json
 	$(call stamp,lane-check,$(LANE_CHECK))
-
-# CI: the lane through global placement, then the floorplan check
-ci-lane: lane-synth lane-floorplan
-	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(PYTHON) flow/check_floorplan.py lane --odb $(LANE_RESULTS)/3_3_place_gp.odb \
-	  --config flow/bf_lane/config.mk --plan $(FLOW_BUILD)/bf_lane/floorplan.json
 
 # ----------------------------------------------------------------------------
 # Top
@@ -183,9 +193,138 @@ $(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE) $(STAMPS)/l
 	$(call stamp,top-final,$(TOP_FINAL))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
+	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
 	$(PYTHON) flow/check_floorplan.py top --odb $(TOP_RESULTS)/3_place.odb \
 	  --config flow/bf_top/config.mk --plan $(FLOW_BUILD)/bf_top/floorplan.json
 	$(call stamp,top-check,$(TOP_CHECK))
 
 clean-stamps:
 	rm -rf $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# Timing reports
+# ----------------------------------------------------------------------------
+
+.PHONY: top-place-timing
+
+# Placed top as it stands, one session per mode and corner: setup at SS, hold at FF
+# $(1): ORFS command, $(2): database, $(3): mode, $(4): corner, $(5): max or min
+define report_timing
+$(1) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(3)_$(4)_$(5) \
+  CORNERS=$(4) REPORT_ODB=$(2) REPORT_SDC=$(ROOT)/constraints/bf_top.$(3).sdc \
+  REPORT_CHECK=$(5) REPORT_NAME=$(3) > /dev/null
+endef
+
+top-place-timing:
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,slow,max)
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,shift,slow,max)
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,fast,min)
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,shift,fast,min)
+	grep -h -A1 '^report: .* corner\|^worst slack\|^tns' $(BUILD)/bf_top/logs/asap7/bf_top/base/timing_*.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every item leaves a pass mark only when its command succeeds. An item whose
+# prerequisite failed never runs, leaves no mark and counts as failed.
+CI_DIR             := $(BUILD)/ci
+CI_JOBS            ?= 4
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_CASES           := $(sort $(notdir $(basename $(wildcard $(ROOT)/tests/cases/*.hex))))
+CI_ITEMS           := model $(addprefix case-,$(CI_CASES)) lane-function top-function \
+                      lane-place lane-floorplan-check lane-early top-synth top-early
+
+# The top is synthesized on its own in CI, with the lane as a black box unless the
+# lane's views have been built. A black box keeps its RTL parameters on the instances,
+# which no netlist reader takes, so they are stripped. The hardened lane has them fixed.
+CI_TOP_ORFS    = $(TOP_ORFS) WORK_HOME=$(CI_DIR)/bf_top
+CI_TOP_SYNTH  := $(CI_DIR)/bf_top/results/asap7/bf_top/base/1_2_yosys.v
+CI_TOP_NETLIST := $(CI_DIR)/bf_top.v
+
+.PHONY: ci ci-lane ci-lane-place ci-lane-check
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@-$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-item-,$(CI_ITEMS)) \
+	  > $(CI_DIR)/ci.log 2>&1
+	@passed=0; failed=0; \
+	for item in $(CI_ITEMS); do \
+	  if [ -f $(CI_DIR)/$$item.pass ]; then \
+	    passed=$$((passed + 1)); echo "PASS  $$item"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$item  ($(CI_DIR)/$$item.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Run one item into its own log
+define ci_item
+@echo "ci: $(1) started"
+@( $(2) ) > $(CI_DIR)/$(1).log 2>&1
+@touch $(CI_DIR)/$(1).pass
+@echo "ci: $(1) passed"
+endef
+
+# A signoff run passes unless its last line is missing, a failure or an error
+ci_signoff = signoff run $(1) --out $(2) > $(2).log 2>&1; status=$$?; cat $(2).log; tail -n 1 $(2).log | grep -q '^SIGNOFF ' && ! tail -n 1 $(2).log | grep -Eq '^SIGNOFF (FAIL|ERROR)' && [ $$status -eq 0 ]
+
+# Model and cases
+ci-item-model:
+	$(call ci_item,model,$(PYTHON) -m pytest -q model/test_model.py)
+
+ci-item-case-%:
+	$(call ci_item,case-$*,$(PYTHON) model/bf_model.py --case tests/cases/$*.hex --check)
+
+# Function checks of both levels
+ci-item-lane-function:
+	$(call ci_item,lane-function,$(call ci_signoff,signoff/bf_lane.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/bf_lane-function))
+
+ci-item-top-function:
+	$(call ci_item,top-function,$(call ci_signoff,signoff/bf_top.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/bf_top-function))
+
+# Lane through global placement
+ci-item-lane-place:
+	$(call ci_item,lane-place,$(MAKE) --no-print-directory ci-lane-place)
+
+ci-item-lane-floorplan-check: ci-item-lane-place
+	$(call ci_item,lane-floorplan-check,$(MAKE) --no-print-directory ci-lane-check)
+
+ci-item-lane-early: ci-item-lane-place
+	$(call ci_item,lane-early,$(call ci_signoff,signoff/bf_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb,$(CI_DIR)/bf_lane-early))
+
+# Top synthesis and its constraints
+ci-item-top-synth:
+	$(call ci_item,top-synth,$(CI_TOP_ORFS) $(CI_TOP_SYNTH) && perl -0pe 's/\bbf_lane\s*\#\((?:[^()]|\([^()]*\))*\)/bf_lane/g' $(CI_TOP_SYNTH) > $(CI_TOP_NETLIST))
+
+ci-item-top-early: ci-item-top-synth
+	$(call ci_item,top-early,$(call ci_signoff,signoff/bf_top.toml --early $(CI_TOP_NETLIST),$(CI_DIR)/bf_top-early))
+
+# The lane through global placement, its checks and the floorplan check
+ci-lane:
+	$(MAKE) --no-print-directory ci-lane-place
+	$(MAKE) --no-print-directory ci-lane-check
+
+ci-lane-place: lane-synth lane-floorplan
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call check_placed,$(LANE_ORFS),$(LANE_RESULTS)/3_3_place_gp.odb,$(LANE_SDC),check_placed_gp)
+
+ci-lane-check:
+	$(PYTHON) flow/check_floorplan.py lane --odb $(LANE_RESULTS)/3_3_place_gp.odb \
+	  --config flow/bf_lane/config.mk --plan $(FLOW_BUILD)/bf_lane/floorplan.json
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+# Placed top and lane for the documents, from the databases as they stand
+pictures:
+	mkdir -p doc/figures
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(ROOT)/doc/figures/top_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl
+	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=$(ROOT)/doc/figures/lane_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl

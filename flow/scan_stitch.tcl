@@ -16,7 +16,7 @@ namespace eval scan_stitch {
 }
 
 # ----------------------------------------------------------------------------
-# Netlist helpers
+# Netlist queries
 # ----------------------------------------------------------------------------
 
 proc scan_stitch::driver {net} {
@@ -241,7 +241,7 @@ proc scan_stitch::cut {items pieces} {
 }
 
 # ----------------------------------------------------------------------------
-# Stitching helpers
+# Stitching procedures
 # ----------------------------------------------------------------------------
 
 proc scan_stitch::output_net {iterm name} {

@@ -19,22 +19,32 @@ export DESIGN_NICKNAME = bf_top
 MEMORIES    = fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_256x256
 MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
-export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
-                         $(LANE_VIEWS)/bf_lane.lef
-export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_VIEWS)/bf_lane_slow.lib
+# Without the lane's views, only synthesis can run, with bf_lane read from its RTL
+# as a black box. Continuous integration uses this to check the top's constraints.
+ifneq ($(wildcard $(LANE_VIEWS)/bf_lane_slow.lib),)
+LANE_LEF       = $(LANE_VIEWS)/bf_lane.lef
+LANE_SLOW_LIB  = $(LANE_VIEWS)/bf_lane_slow.lib
+LANE_FAST_LIB  = $(LANE_VIEWS)/bf_lane_fast.lib
+else
+LANE_RTL       = $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
+export SYNTH_BLACKBOXES = bf_lane
+endif
+
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) $(LANE_LEF)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_SLOW_LIB)
 
 # The memories have a typical view only, so the same file serves both corners.
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/bf_lane_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/bf_lane_fast.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_FAST_LIB)
 export CORNERS         = slow fast
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The lanes and memories are black boxes, taken from their Liberty views.
+# The lanes and memories are black boxes, taken from their Liberty views where they exist.
 export VERILOG_FILES         = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
-                               $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+                               $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) $(LANE_RTL)
 export SYNTH_HDL_FRONTEND    = slang
 export SDC_FILE             ?= $(PROJECT_ROOT)/constraints/bf_top.func.sdc
 export BF_SDC                = $(SDC_FILE)
