@@ -205,15 +205,21 @@ clean-stamps:
 # Timing reports
 # ----------------------------------------------------------------------------
 
-.PHONY: top-place-timing
+.PHONY: lane-place-timing top-place-timing
 
 # Placed top as it stands, one session per mode and corner: setup at SS, hold at FF
-# $(1): ORFS command, $(2): database, $(3): mode, $(4): corner, $(5): max or min
+# $(1): ORFS command, $(2): database, $(3): mode, $(4): corner, $(5): max or min,
+# $(6): level (default bf_top)
 define report_timing
 $(1) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(3)_$(4)_$(5) \
-  CORNERS=$(4) REPORT_ODB=$(2) REPORT_SDC=$(ROOT)/constraints/bf_top.$(3).sdc \
+  CORNERS=$(4) REPORT_ODB=$(2) REPORT_SDC=$(ROOT)/constraints/$(or $(6),bf_top).$(3).sdc \
   REPORT_CHECK=$(5) REPORT_NAME=$(3) > /dev/null
 endef
+
+lane-place-timing:
+	$(call report_timing,$(LANE_ORFS),$(LANE_RESULTS)/3_place.odb,func,slow,max,bf_lane)
+	$(call report_timing,$(LANE_ORFS),$(LANE_RESULTS)/3_place.odb,shift,slow,max,bf_lane)
+	grep -h -A1 '^report: .* corner\|^worst slack\|^tns' $(BUILD)/bf_lane/logs/asap7/bf_lane/base/timing_*.log
 
 top-place-timing:
 	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,slow,max)

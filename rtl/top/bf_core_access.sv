@@ -29,9 +29,9 @@ module bf_core_access (
 
   // Lane configuration bus
   output logic [7:0]   lane_cfg_valid,
-  output logic         cfg_write,
-  output logic [3:0]   cfg_address,
-  output logic [31:0]  cfg_write_data,
+  output logic [7:0]   cfg_write,
+  output logic [31:0]  cfg_address,
+  output logic [255:0] cfg_write_data,
   input  logic [255:0] lane_cfg_rdata,
 
   // Phase table port
@@ -111,6 +111,9 @@ module bf_core_access (
 
   state_t     state;
   logic [2:0]  wait_count;
+  logic        lane_load;
+  logic [7:0]  lane_selected;
+  logic [31:0] lane_read_select;
   logic [31:0] lane_read_data;
 
   assign status_write = state == STATE_IDLE && core_request && core_write &&
@@ -125,9 +128,6 @@ module bf_core_access (
       core_done        <= 1'b0;
       core_read_data   <= 32'b0;
       lane_cfg_valid   <= 8'b0;
-      cfg_write        <= 1'b0;
-      cfg_address      <= 4'b0;
-      cfg_write_data   <= 32'b0;
       phase_request    <= 1'b0;
       phase_write      <= 1'b0;
       phase_address    <= 6'b0;
@@ -140,9 +140,6 @@ module bf_core_access (
           if (core_request) begin
             if (select_lane) begin
               lane_cfg_valid[lane] <= 1'b1;
-              cfg_write            <= core_write;
-              cfg_address          <= core_word[3:0];
-              cfg_write_data       <= core_write_data;
               wait_count           <= 3'b0;
               if (core_write) begin
                 core_done <= 1'b1;
@@ -199,10 +196,40 @@ module bf_core_access (
     end
   end
 
+  // One copy of the shared bus per lane, each beside its lane, because the
+  // lanes span 400 um of the west edge. The keep attribute stops synthesis
+  // from merging the copies.
+  assign lane_load = state == STATE_IDLE && core_request && select_lane;
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_lane_bus
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        cfg_write[copy]                <= 1'b0;
+        cfg_address[4*copy +: 4]       <= 4'b0;
+        cfg_write_data[32*copy +: 32]  <= 32'b0;
+      end else if (lane_load) begin
+        cfg_write[copy]                <= core_write;
+        cfg_address[4*copy +: 4]       <= core_word[3:0];
+        cfg_write_data[32*copy +: 32]  <= core_write_data;
+      end
+    end
+  end
+
   // The lanes' read data comes from 400 um of the west edge, so the selected
   // lane is registered here once, and the read waits one cycle longer
   always_ff @(posedge core_clk)
-    lane_read_data <= lane_cfg_rdata[32*lane +: 32];
+    if (lane_load)
+      lane_selected <= 8'(1) << lane;
+
+  always_comb begin
+    lane_read_select = '0;
+    for (int index = 0; index < 8; index++)
+      lane_read_select |= {32{lane_selected[index]}} & lane_cfg_rdata[32*index +: 32];
+  end
+
+  always_ff @(posedge core_clk)
+    lane_read_data <= lane_read_select;
 
   assign core_busy = state != STATE_IDLE;
 

@@ -49,9 +49,9 @@ module bf_registers (
 
   // Lane configuration bus
   output logic [7:0]   lane_cfg_valid,
-  output logic         cfg_write,
-  output logic [3:0]   cfg_address,
-  output logic [31:0]  cfg_write_data,
+  output logic [7:0]   cfg_write,
+  output logic [31:0]  cfg_address,
+  output logic [255:0] cfg_write_data,
   input  logic [255:0] lane_cfg_rdata,
 
   // Phase table port
