@@ -23,6 +23,10 @@ lane-cts-5        lane   clock tree     +64       0           +15         n/a   
 lane-grt-7        lane   global route   not read  not read    not read    813 / 12       n/a   not recorded   lane-grt-7.rst
 top-place-5       top    placement      -1,124.8  -45,185     -24.4       n/a            n/a   not recorded   top-place-5.rst
 top-place-5b      top    placement      -252.4    -2,448      -68.4       n/a            n/a   4,652          top-place-5.rst
+lane-place-8      lane   placement      +116.5    0           not read    n/a            n/a   not recorded   lane-grt-7.rst
+top-place-6       top    placement      -292.8    -17,258     -102.3      n/a            n/a   4,598          top-place-6.rst
+top-place-7       top    placement      -169.1    -6,001      -102.3      n/a            n/a   not recorded   top-place-6.rst
+ci-clean          lane   global place   n/a       n/a         n/a         n/a            n/a   n/a            (CI, 13.6 min)
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one

@@ -30,3 +30,8 @@ The fix is in the RTL: samples are assembled in a small register and each
 row is written in one cycle through one gate per row, 16 gates in place of
 128. Clock skew after this tree was 153 ps on core_clk and 214 ps on
 rx_fclk, over the 100 ps budget, and is open.
+
+Run lane-place-8 placed the lane with the row-gated buffer: 22,709 cells,
+6,980 flops, a die of 134.78 x 58.32 um at 57.9% utilization and a worst
+setup slack of +116.5 ps at SS (func; +2,775.8 ps in shift). Its global
+routing has not been run yet.
