@@ -138,7 +138,8 @@
       "+test=registers",
       "+test=resets",
       "+test=case2_marker_lockup",
-      "+test=case4_loss_in_last_profile"
+      "+test=case4_loss_in_last_profile",
+      "+test=dump_nine_gates"
     ],
     "timescale": "1ns/1fs"
   },

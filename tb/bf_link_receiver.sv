@@ -45,6 +45,7 @@ module bf_link_receiver (
 
   // Set by the bench
   bit          disturbed = 1'b0;
+  bit          uniform   = 1'b0;
 
   // Packet being received
   logic [31:0] packet_words [71];
@@ -117,6 +118,8 @@ module bf_link_receiver (
   endfunction
 
   function automatic logic [31:0] expected_gate_word(input int q, input int g, input int b);
+    if (uniform)
+      return case_words[GATE_BASE + b];
     return case_words[GATE_BASE + (q * gates_per_profile + g) * 64 + b];
   endfunction
 
@@ -139,6 +142,7 @@ module bf_link_receiver (
     profile_variants   = int'(case_words[5]);
     dump_variants      = int'(case_words[6]);
     integration_length = case_integration;
+    uniform            = 1'b0;
     if (case_words[0] != 32'hBF0C_A5E0 || gates_per_profile < 1 || gates_per_profile > 32
         || profile_variants < 1 || case_integration < 1 || case_words[3][4:0] != case_words[3][12:8]
         || GATE_BASE + profile_variants * gates_per_profile * 64
@@ -146,6 +150,20 @@ module bf_link_receiver (
       report($sformatf("case file %s is missing or malformed (magic 0x%08h)", path, case_words[0]));
       return 1'b0;
     end
+    return 1'b1;
+  endfunction
+
+  // The full-scale tone is the same in every gate and profile, so a tone case
+  // can run with any gate count against its first gate's words. Its dump is
+  // then compared with the lag products alone.
+  function automatic bit use_gates(input int gates);
+    if (!case_words[4][31] || gates < 1 || gates > 32) begin
+      report($sformatf("%0d gates need a case with the full-scale tone (seed 0x%08h)", gates, case_words[4]));
+      return 1'b0;
+    end
+    gates_per_profile = gates;
+    dump_variants     = 0;
+    uniform           = 1'b1;
     return 1'b1;
   endfunction
 
@@ -377,6 +395,9 @@ module bf_link_receiver (
     if (!sequence_valid) begin
       profile = longint'(profile_raw) + 4096;
       first_profile = profile;
+      if (!disturbed && (profile_raw != 0 || g != 0))
+        report($sformatf("the first gate packet after a core reset is gate %0d of profile %0d, expected gate 0 of profile 0",
+                         g, profile_raw));
     end else begin
       delta   = longint'((profile_raw - last_profile_raw) & 12'hFFF);
       profile = last_profile + delta;
@@ -735,6 +756,16 @@ module bf_link_receiver (
     dumps_checked++;
     first_dump_in_epoch = 1'b0;
     last_dump_end_fs    = end_fs;
+  endfunction
+
+  // The words of an open dump received so far against the lag products of
+  // an integration, or -1 where all agree
+  function automatic int dump_prefix_difference(input longint start_profile);
+    void'(own_dump(start_profile, integration_length));
+    for (int i = 0; i < dump_next; i++)
+      if (dump_words[i] != own_words[i])
+        return i;
+    return -1;
   endfunction
 
   // --------------------------------------------------------------------------

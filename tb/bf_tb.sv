@@ -561,7 +561,7 @@ module bf_tb;
 
   task automatic program_case(input int integration, input bit run);
     logic [31:0] value;
-    write_register(ADDRESS_GATES, case_word(1));
+    write_register(ADDRESS_GATES, 32'(link_gates));
     write_register(ADDRESS_INTEGRATION, 32'(integration));
     write_register(ADDRESS_SHIFTS, case_word(3));
     for (int b = 0; b < 64; b++) begin
@@ -810,12 +810,18 @@ module bf_tb;
     program_case(int'(case_word(2)), 1'b1);
     wait_new_gates(1, 4, "the first gate");
 
-    lane = int'($urandom_range(0, 7));
-    stop_snapshot = current_snapshot() + 5 + longint'($urandom_range(0, 10));
+    // Stops the clock inside the last snapshot of a gate, 12 to 50 ns after
+    // its nominal start, so that the lane stays locked but shows no row at
+    // the gate's last release. Lanes start up to 8.1 ns late.
+    lane          = 3;
+    stop_snapshot = current_snapshot() + 5;
+    while (stop_snapshot % 32 != 31)
+      stop_snapshot++;
     wait_snapshot(stop_snapshot);
-    #(real'($urandom_range(0, 60000)) * 1.0e-3);
+    #(12.0 + real'($urandom_range(0, 38000)) * 1.0e-3);
     lane_stop[lane] = 1'b1;
-    $display("stop      rx_fclk_%0d stopped at snapshot %0d for 31 snapshots", lane, stop_snapshot);
+    $display("stop      rx_fclk_%0d stopped in snapshot %0d, the last of a gate, for 31 snapshots", lane,
+             stop_snapshot);
 
     wait_snapshot(stop_snapshot + 5);
     read_status(status);
@@ -1242,6 +1248,52 @@ module bf_tb;
     check_realigned_status();
   endtask
 
+  // --------------------------------------------------------------------------
+  // dump_nine_gates
+  // --------------------------------------------------------------------------
+
+  // The tone of the long integration case runs in profiles of nine gates, so
+  // the dump order passes gate 8 in every beam. The first dump is compared
+  // with the lag products of profile 0 once it has passed beam 0 (80 words),
+  // and the run ends there, because the whole stream takes 66 gate periods.
+  task automatic run_dump_nine_gates();
+    longint deadline;
+    int     difference;
+    int     checked;
+    start_case("tests/cases/long_integration.hex");
+    if (!u_receiver.use_gates(9)) begin
+      fail("cannot run the long integration case with nine gates");
+      finish_run();
+    end
+    link_gates = 9;
+    power_on();
+    program_case(1, 1'b1);
+
+    deadline = now_fs() + 2 * profile_fs();
+    while (!u_receiver.dump_open || u_receiver.dump_next < 80) begin
+      if (u_receiver.dumps_checked > 0) begin
+        fail("the nine-gate dump ended before the bench compared its first beam");
+        finish_run();
+      end
+      check_deadline(deadline, "beam 0 of the nine-gate dump");
+      cycles(16);
+    end
+
+    checked = u_receiver.dump_next;
+    if (!u_receiver.profile_gate_mask.exists(u_receiver.first_profile)
+        || u_receiver.profile_gate_mask[u_receiver.first_profile] != 32'h1FF)
+      fail("profile 0 did not send all nine gates");
+    if (u_receiver.dump_integration != 0)
+      fail($sformatf("the first dump after a core reset is integration %0d", u_receiver.dump_integration));
+    difference = u_receiver.dump_prefix_difference(u_receiver.first_profile);
+    if (difference >= 0)
+      fail($sformatf("nine-gate dump %s is 0x%08h, the lag products of profile 0 give 0x%08h",
+                     u_receiver.dump_index_text(difference), u_receiver.dump_words[difference],
+                     u_receiver.own_words[difference]));
+    else
+      $display("dump      words 0 to %0d of integration 0 match the lag products of profile 0", checked - 1);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1280,6 +1332,7 @@ module bf_tb;
       "resets":                     run_resets();
       "case2_marker_lockup":        run_case2_marker_lockup();
       "case4_loss_in_last_profile": run_case4_loss_in_last_profile();
+      "dump_nine_gates":            run_dump_nine_gates();
       default:                      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
