@@ -26,7 +26,7 @@ top-place-5b      top    placement      -252.4    -2,448      -68.4       n/a   
 lane-place-8      lane   placement      +116.5    0           not read    n/a            n/a   not recorded   lane-grt-7.rst
 top-place-6       top    placement      -292.8    -17,258     -102.3      n/a            n/a   4,598          top-place-6.rst
 top-place-7       top    placement      -169.1    -6,001      -102.3      n/a            n/a   not recorded   top-place-6.rst
-ci-clean          lane   global place   n/a       n/a         n/a         n/a            n/a   n/a            (CI, 13.6 min)
+top-place-8       top    placement      -17.1     -17.1       -102.3      n/a            n/a   not recorded   top-place-6.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one

@@ -4,7 +4,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 ![Placed top, cell density](doc/figures/top_placed.png)
 
-The picture shows the cell density of the placed top (run top-place-6): the eight lanes along the west edge, the corner-turn banks and the beam path east of them, and the lag accumulators in two columns at the east side.
+The picture shows the cell density of the placed top (run top-place-8): the eight lanes along the west edge, the corner-turn banks and the beam path east of them, and the lag accumulators in two columns at the east side.
 
 The design is not signed off. Both levels have been placed, the lane has been through its clock tree, and nothing has been routed. The full `signoff` run has not been made at either level.
 
@@ -15,17 +15,19 @@ The table below gives each target with its limit, the measured result and the ru
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Lane cells at synthesis | about 23,000 | 22,709 (EB_DEPTH 16) | lane-place-8 | b66644b |
-| Top own cells at synthesis | about 18,000 | 28,313, over the plan | top-place-6 | c8146bd |
+| Top own cells at synthesis | about 18,000 | 30,027, over the plan | top-place-8 | ed879e8 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
-| Top placed setup, func, SS | slack at least -47 ps | see runs/README.rst (open) | top-place-8 | |
+| Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
+| Top placed setup, shift, SS | slack at least -47 ps | +887.4 ps | top-place-8 | ed879e8 |
+| Lane placed setup, shift, SS | slack at least -47 ps | +2,775.8 ps | lane-place-8 | b66644b |
 | Lane utilization | 58% | 57.9% | lane-place-8 | b66644b |
 | Lane outline | strip | 134.78 x 58.32 um | lane-place-8 | b66644b |
-| Top outline | about 1.75:1 | 295.06 x 516.24 um (1.75:1) | top-place-6 | c8146bd |
-| Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | c8146bd |
-| Latency (bench) | 72 cycles at most | 44 to 45 | bench, all runs | c8146bd |
-| Latency spread (bench) | 1 cycle at most | 1 | bench, all runs | c8146bd |
-| Mutants caught, top | 26 of 30 and 14 of 20 | passed, 6 survivors | bench, mutants | dc692a4 |
-| Mutants caught, lane | 26 of 30 and 14 of 20 | passed, 5 survivors | bench, mutants | c8146bd |
+| Top outline | about 1.75:1 | 295.06 x 516.24 um (1.75:1) | top-place-8 | ed879e8 |
+| Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | ed879e8 |
+| Latency (bench) | 72 cycles at most | 44 to 45 | bench, all runs | ed879e8 |
+| Latency spread (bench) | 1 cycle at most | 1 | bench, all runs | ed879e8 |
+| Mutants caught, top | 26 of 30 and 14 of 20 | passed; of 6 survivors, 2 now caught, 4 not observable | CI, mutants | 507d9c6 |
+| Mutants caught, lane | 26 of 30 and 14 of 20 | passed, 5 survivors open | CI, mutants | 507d9c6 |
 
 Capture skew, clock skew and insertion delay, IR drop, routing, DRC and LVS are not measured yet, because no level has been routed.
 
@@ -33,7 +35,7 @@ Capture skew, clock skew and insertion delay, IR drop, routing, DRC and LVS are 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the reference model, the RTL of both levels, the testbench (all eleven runs pass), constraints for both modes at both levels, the flow through placement at both levels, scan stitching and its shift simulation, and the reset X simulation.
 
-Open: top setup at placement, the lane's global routing after the elastic-buffer rework, clock trees and routing of both levels, the full sign-off run, the surviving mutants listed in the mutant reports, and the bench time (about 100 s for all runs, against 40 s). Open items that a full `signoff` run will judge stand in `signoff/pending`.
+Open: the lane's global routing after the elastic-buffer rework, clock trees and routing of both levels, the full sign-off run, the surviving mutants listed in the mutant reports, and the bench time (about 100 s for all runs, against 40 s). Open items that a full `signoff` run will judge stand in `signoff/pending`.
 
 ## Layout of the repository
 
