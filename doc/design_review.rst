@@ -7,8 +7,8 @@ Anianiau-BF receive beamformer: design review
 Result
 ======
 
-The plan was reviewed before design work by reviewers who were given only the
-requirements and the plan. Each finding below is a case that fails in the
+The plan was reviewed before design work against the requirements and the
+plan alone. Each finding below is a case that fails in the
 plan as first written, with its severity, the fix now in doc/plan.rst and the
 test or run that covers it. Bench runs are named as in tb/README.md
 (``+test=NAME``).
