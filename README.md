@@ -77,4 +77,4 @@ make pictures            # doc/figures from the placed databases
 make ci
 ```
 
-It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` installs what is missing and runs it.
+It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. On a clean clone of commit 11fa4a9 it gave `12 passed, 0 failed` in 12 minutes on this machine (15 cores). `.ci/run` installs what is missing and runs it.
