@@ -44,21 +44,36 @@ LANE_RTL   := $(COMMON_RTL) $(wildcard $(ROOT)/rtl/lane/*.sv)
 TOP_RTL    := $(COMMON_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
 SETTINGS   := $(DONT_USE) $(NUM_CORES)
 
-LANE_SYNTH     := $(call hash,$(LANE_RTL) $(wildcard $(LANE_SDC)) flow/bf_lane/config.mk,$(SETTINGS) $(LANE_SDC))
-LANE_FLOORPLAN := $(call hash,flow/floorplan.py flow/scan_swap.tcl,$(LANE_SYNTH))
-LANE_PLACE     := $(call hash,,$(LANE_FLOORPLAN))
-LANE_CTS       := $(call hash,flow/pre_cts.tcl flow/post_cts.tcl,$(LANE_PLACE))
-LANE_ROUTE     := $(call hash,,$(LANE_CTS))
-LANE_FINAL     := $(call hash,,$(LANE_ROUTE))
+# A level's settings by the stage that first reads them. Settings that no later group
+# names count for synthesis, so that every line of a configuration reruns something.
+FLOORPLAN_VARS := FOOTPRINT_TCL|PDN_TCL|POST_FLOORPLAN_TCL|POST_TAPCELL_TCL|MACRO_[A-Z_]*|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
+PLACE_VARS     := PLACE_DENSITY|[A-Z_]*GLOBAL_PLACE[A-Z_]*
+CTS_VARS       := CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|EARLY_CLOCK_[A-Z_]*|HOLD_SLACK_MARGIN|BF_SHIFT_SDC
+ROUTE_VARS     := PRE_GLOBAL_ROUTE_TCL|ROUTING_LAYER_ADJUSTMENTS
+FINAL_VARS     := PRE_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS|SKIP_REPORT_METRICS
+LATER_VARS     := $(FLOORPLAN_VARS)|$(PLACE_VARS)|$(CTS_VARS)|$(ROUTE_VARS)|$(FINAL_VARS)
+settings       = $(shell grep -E '^export +($(2)) ' $(1) | tr -s ' ')
+other_settings = $(shell grep -vE '^export +($(LATER_VARS)) ' $(1) | grep -v '^\#' | tr -s ' ')
+
+LANE_CONFIG    := flow/bf_lane/config.mk
+LANE_SYNTH     := $(call hash,$(LANE_RTL) $(wildcard $(LANE_SDC)),$(SETTINGS) $(LANE_SDC) $(call other_settings,$(LANE_CONFIG)))
+LANE_FLOORPLAN := $(call hash,flow/floorplan.py flow/scan_swap.tcl,$(LANE_SYNTH) $(call settings,$(LANE_CONFIG),$(FLOORPLAN_VARS)))
+LANE_PLACE     := $(call hash,flow/scan_stitch.tcl,$(LANE_FLOORPLAN) $(call settings,$(LANE_CONFIG),$(PLACE_VARS)))
+CTS_SCRIPTS    := flow/pre_cts.tcl flow/post_cts.tcl flow/read_constraints.tcl flow/shift_hold.tcl
+LANE_CTS       := $(call hash,$(CTS_SCRIPTS) constraints/bf_lane.shift.sdc,$(LANE_PLACE) $(call settings,$(LANE_CONFIG),$(CTS_VARS)))
+LANE_ROUTE     := $(call hash,flow/pre_global_route.tcl,$(LANE_CTS) $(call settings,$(LANE_CONFIG),$(ROUTE_VARS)))
+LANE_FINAL     := $(call hash,flow/pre_final.tcl,$(LANE_ROUTE) $(call settings,$(LANE_CONFIG),$(FINAL_VARS)))
 LANE_VIEWS     := $(call hash,flow/write_views.tcl,$(LANE_CTS))
+LANE_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(LANE_FINAL))
 LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
 
-TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)) flow/bf_top/config.mk,$(SETTINGS) $(TOP_SDC) $(LANE_VIEWS))
-TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN))
-TOP_PLACE      := $(call hash,flow/pre_global_place.tcl,$(TOP_FLOORPLAN))
-TOP_CTS        := $(call hash,flow/pre_cts.tcl flow/post_cts.tcl,$(TOP_PLACE))
-TOP_ROUTE      := $(call hash,,$(TOP_CTS))
-TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE))
+TOP_CONFIG     := flow/bf_top/config.mk
+TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_SDC) $(LANE_VIEWS) $(call other_settings,$(TOP_CONFIG)))
+TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
+TOP_PLACE      := $(call hash,flow/pre_global_place.tcl flow/scan_stitch.tcl,$(TOP_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(PLACE_VARS)))
+TOP_CTS        := $(call hash,$(CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(LANE_ROUTED_VIEWS) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
+TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)))
+TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(LANE_FINAL) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -67,6 +82,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 
 .PHONY: all lane top clean-stamps
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-check
+.PHONY: lane-routed-views
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
 
 all: lane-final top-final
@@ -81,6 +97,7 @@ lane-cts:       $(STAMPS)/lane-cts.$(LANE_CTS)
 lane-route:     $(STAMPS)/lane-route.$(LANE_ROUTE)
 lane-final:     $(STAMPS)/lane-final.$(LANE_FINAL)
 lane-views:     $(STAMPS)/lane-views.$(LANE_VIEWS) $(STAMPS)/lane-typical-view.$(LANE_VIEWS)
+lane-routed-views: $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
 lane-check:     $(STAMPS)/lane-check.$(LANE_CHECK)
 
 top-synth:      $(STAMPS)/top-synth.$(TOP_SYNTH)
@@ -127,6 +144,7 @@ $(STAMPS)/lane-place.$(LANE_PLACE): | $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
 
 $(STAMPS)/lane-cts.$(LANE_CTS): | $(STAMPS)/lane-place.$(LANE_PLACE)
 	$(LANE_ORFS) do-cts
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	$(call stamp,lane-cts,$(LANE_CTS))
 
 $(STAMPS)/lane-route.$(LANE_ROUTE): | $(STAMPS)/lane-cts.$(LANE_CTS)
@@ -154,6 +172,17 @@ $(STAMPS)/lane-typical-view.$(LANE_VIEWS): | $(STAMPS)/lane-cts.$(LANE_CTS)
 	  CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' VIEW_SOURCE=4_cts
 	$(call stamp,lane-typical-view,$(LANE_VIEWS))
 
+# Views of the routed lane with its extracted parasitics, written over the early ones.
+# The top's placement runs on the early views, and its clock tree on these.
+$(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS): | $(STAMPS)/lane-final.$(LANE_FINAL) $(STAMPS)/lane-views.$(LANE_VIEWS) $(STAMPS)/lane-typical-view.$(LANE_VIEWS)
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_slow \
+	  CORNERS=slow VIEW_SOURCE=6_final
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_fast \
+	  CORNERS=fast VIEW_SOURCE=6_final
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_typical \
+	  CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' VIEW_SOURCE=6_final
+	$(call stamp,lane-routed-views,$(LANE_ROUTED_VIEWS))
+
 $(STAMPS)/lane-check.$(LANE_CHECK): | $(STAMPS)/lane-place.$(LANE_PLACE)
 	$(call check_placed,$(LANE_ORFS),$(LANE_RESULTS)/3_place.odb,$(LANE_SDC),check_placed)
 	$(PYTHON) flow/check_floorplan.py lane --odb $(LANE_RESULTS)/3_place.odb \
@@ -179,8 +208,9 @@ $(STAMPS)/top-place.$(TOP_PLACE): | $(STAMPS)/top-floorplan.$(TOP_FLOORPLAN)
 	$(TOP_ORFS) do-place
 	$(call stamp,top-place,$(TOP_PLACE))
 
-$(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE)
+$(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
 	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	$(call stamp,top-cts,$(TOP_CTS))
 
 $(STAMPS)/top-route.$(TOP_ROUTE): | $(STAMPS)/top-cts.$(TOP_CTS)
@@ -320,6 +350,34 @@ ci-lane-place: lane-synth lane-floorplan
 ci-lane-check:
 	$(PYTHON) flow/check_floorplan.py lane --odb $(LANE_RESULTS)/3_3_place_gp.odb \
 	  --config flow/bf_lane/config.mk --plan $(FLOW_BUILD)/bf_lane/floorplan.json
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-runs checks
+
+# Both levels to GDS, the sign-off command on each (the lane first, since the top's
+# levels check reads its verdict), then the project's own checks. Every step runs,
+# and the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory lane top lane-routed-views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff-runs:
+	@status=0; \
+	for level in bf_lane bf_top; do \
+	  signoff run signoff/$$level.toml > $(BUILD)/signoff-$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff-$$level.log; \
+	  tail -n 1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	exit $$status
+
+checks:
+	$(PYTHON) checks/run_checks.py --build $(BUILD)
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -514,8 +514,13 @@ DFT and clock gating
 
 Scan chains are stitched per clock tree, with a lockup latch wherever a chain
 crosses from one tree to another. Chains hold at most about 1,500 flops. No
-chain ends on the first stage of a synchronizer. Each lane has four chains
-(``scan_in[4:0]``, three in the ``rx_fclk`` tree and two in ``core_clk``), and the top adds eight of its own, so the top has 48 chains.
+chain ends on the first stage of a synchronizer. Each lane has five chains
+(``scan_in[4:0]``, three in the ``rx_fclk`` tree and two in ``core_clk``), and
+the top adds eight of its own, so the top has 48 chains.
+
+Every scan hop carries the 50 ps hold uncertainty of ``scan_clk``, against a
+clock-to-output of about 25 ps at FF, so each hop takes one delay cell. The
+lane's core area allows one HB4xp67 (0.102 um2) for each flop.
 Clock gates are ICGx1 cells behind the ``bf_clock_gate`` wrapper, with their
 test enable tied to ``scan_en``.
 
@@ -572,8 +577,8 @@ Total                                       570 ps
 =========================================== ===========
 
 The ``axi_clk`` tree is matched to ``core_clk`` at the registers that exchange
-data. Each ``rx_fclk`` tree is local to its lane, with the capture flops on a
-short first branch, so that data minus clock arrival differs by at most 40 ps
+data. Each ``rx_fclk`` tree is local to its lane, with the ten capture flops on
+a buffer of their own at the root, ahead of the balanced tree, so that data minus clock arrival differs by at most 40 ps
 across a lane's five inputs. The ``tx_fclk`` divider and output flops sit
 beside the east pins on a tap up to about 80 ps earlier than the mean, because
 the divider at the full insertion delay plus its clock-to-output and port

@@ -19,6 +19,8 @@ import tempfile
 
 # Lane utilization is the area of every standard cell except taps and fill, over the
 # core area, read from the database given. Placement repair may add up to 4 points.
+# Before the clock tree, the planned delay cells of the scan hops are not yet in, so a
+# placed lane is held to the plan's share without them.
 LANE_UTILIZATION = 0.58
 UTILIZATION_BELOW = 0.02
 UTILIZATION_ABOVE = 0.04
@@ -199,10 +201,11 @@ def check_lane(check, design, plan):
              if inst["type"].startswith("CORE") and inst["type"] not in ("CORE_WELLTAP", "CORE_SPACER")
              and not inst["master"].startswith(("TAPCELL", "FILLER", "DECAP"))]
     utilization = sum(area(inst["box"]) for inst in cells) / area(core)
-    low, high = LANE_UTILIZATION - UTILIZATION_BELOW, LANE_UTILIZATION + UTILIZATION_ABOVE
+    target = LANE_UTILIZATION - plan.get("hold_cell_area_um2", 0.0) / area(plan["core"])
+    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
     check.result(low <= utilization <= high, "lane utilization",
                  f"{100 * utilization:.1f}% of the core ({len(cells)} cells), "
-                 f"target {100 * LANE_UTILIZATION:.0f}% (-{100 * UTILIZATION_BELOW:.0f}/+{100 * UTILIZATION_ABOVE:.0f})")
+                 f"target {100 * target:.1f}% before delay cells (-{100 * UTILIZATION_BELOW:.0f}/+{100 * UTILIZATION_ABOVE:.0f})")
     check.result(design["die"] == plan["die"], "die as planned",
                  f"{design['die'][2]:.3f} x {design['die'][3]:.3f} um")
     check_pins(check, design, {"west": ["rx_fclk", "rx_frame", "rx_data*"], "east": ["*"]},

@@ -34,6 +34,9 @@ LANE_UTILIZATION = 0.58
 LANE_ASPECT      = 2.4      # strip width over height
 LANE_MARGIN_X    = 0.864
 LANE_MARGIN_Y    = 1.080
+# Each scan hop takes one delay cell (HB4xp67, 0.378 x 0.27 um), because the scan
+# clock's 50 ps of hold uncertainty exceeds a flop's clock-to-output at FF
+HOLD_CELL_AREA   = 0.10206
 
 # ----------------------------------------------------------------------------
 # Top targets
@@ -232,12 +235,13 @@ def lane(arguments):
     cells = read_stat(arguments.stat, "bf_lane")
     plain_area, cell_area, instances, flops = scan_area(cells)
 
-    core_area = cell_area / LANE_UTILIZATION
+    hold_area = flops * HOLD_CELL_AREA
+    core_area = (cell_area + hold_area) / LANE_UTILIZATION
     core_height = snap_up(math.sqrt(core_area / LANE_ASPECT), Y_GRID)
     core_width = snap_up(core_area / core_height, X_GRID)
     die_width = round(core_width + 2 * LANE_MARGIN_X, 4)
     die_height = round(core_height + 2 * LANE_MARGIN_Y, 4)
-    utilization = cell_area / (core_width * core_height)
+    utilization = (cell_area + hold_area) / (core_width * core_height)
 
     plan = {
         "level": "bf_lane",
@@ -245,6 +249,7 @@ def lane(arguments):
         "flops": flops,
         "cell_area_um2": round(plain_area, 3),
         "cell_area_scan_um2": round(cell_area, 3),
+        "hold_cell_area_um2": round(hold_area, 3),
         "utilization_target": LANE_UTILIZATION,
         "utilization": round(utilization, 4),
         "die": [0.0, 0.0, die_width, die_height],

@@ -69,33 +69,57 @@ foreach entry $::memory_clock_pins {
 }
 puts "post_cts: [llength $::memory_clock_pins] memory clock pins on register leaves"
 
-# Constraints against the built tree
-# Once the grid is built, the supply ports match get_ports, and set_load on a supply
-# port crashes the timer. The constraints' set_load is applied to signal ports only.
-proc signal_ports_only {objects} {
-  set kept {}
-  foreach object $objects {
-    set bterm [[ord::get_db_block] findBTerm [get_name $object]]
-    if {$bterm eq "NULL" || [$bterm getSigType] ni {POWER GROUND}} {
-      lappend kept $object
-    }
+# Early clock sinks on a buffer of their own
+# One buffer a root net, at the sinks' centre, driven from the net the builder left
+# at the root.
+set early_groups [dict create]
+foreach entry $::early_clock_sinks {
+  lassign $entry inst_name net_name
+  dict lappend early_groups $net_name $inst_name
+}
+set early_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_BUFFER)]
+set group_index 0
+dict for {net_name inst_names} $early_groups {
+  set root [$block findNet $net_name]
+  set sum_x 0
+  set sum_y 0
+  foreach inst_name $inst_names {
+    lassign [[$block findInst $inst_name] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  return $kept
+  set count [llength $inst_names]
+  set buffer [odb::dbInst_create $block $early_master "clkbuf_early_$group_index"]
+  set early_net [odb::dbNet_create $block "clock_early_$group_index"]
+  $early_net setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $early_net
+  foreach inst_name $inst_names {
+    [[$block findInst $inst_name] findITerm CLK] connect $early_net
+  }
+  puts "post_cts: $count early sinks on clkbuf_early_$group_index from $net_name"
+  incr group_index
 }
-rename set_load sdc_set_load
-proc set_load {args} {
-  sdc_set_load {*}[lrange $args 0 end-1] [signal_ports_only [lindex $args end]]
+global_connect
+
+# Constraints against the built tree
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_constraints $::env(BF_SDC)
+
+# Long wires from a root net to an early buffer
+if {[llength $::early_clock_sinks] > 0} {
+  repair_clock_nets -max_wire_length 100
 }
-set ::clock_tree_built 1
-read_sdc $::env(BF_SDC)
-rename set_load {}
-rename sdc_set_load set_load
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Delay cells for hold
+# The platform bars every xp cell, the HB delay cells among them, and buffers alone
+# ran out before hold was met (RSZ-0060).
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 
 # Repair and legalize
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 100
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

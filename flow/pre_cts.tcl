@@ -38,3 +38,29 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: [llength $::memory_clock_pins] memory clock pins taken off the tree"
+
+# Early clock sinks off the tree
+# Registers named in EARLY_CLOCK_SINKS are clocked from a buffer of their own on the
+# root net, ahead of the balanced tree. The builder would otherwise delay them with the
+# rest to match the clock-gated branches.
+set ::early_clock_sinks {}
+if {[info exists ::env(EARLY_CLOCK_SINKS)]} {
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $::env(EARLY_CLOCK_SINKS) {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {!$matched || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    lappend ::early_clock_sinks [list [$inst getName] [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+  }
+  if {[llength $::early_clock_sinks] == 0} {
+    error "pre_cts: no register matches EARLY_CLOCK_SINKS ($::env(EARLY_CLOCK_SINKS))"
+  }
+}
+puts "pre_cts: [llength $::early_clock_sinks] early clock sinks taken off the tree"

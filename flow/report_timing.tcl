@@ -11,28 +11,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
 
 # Constraints of the mode
-# Once the grid is built, the supply ports match get_ports, and set_load on a supply
-# port crashes the timer. The constraints' set_load is applied to signal ports only.
-proc signal_ports_only {objects} {
-  set kept {}
-  foreach object $objects {
-    set bterm [[ord::get_db_block] findBTerm [get_name $object]]
-    if {$bterm eq "NULL" || [$bterm getSigType] ni {POWER GROUND}} {
-      lappend kept $object
-    }
-  }
-  return $kept
-}
-rename set_load sdc_set_load
-proc set_load {args} {
-  sdc_set_load {*}[lrange $args 0 end-1] [signal_ports_only [lindex $args end]]
-}
+source [file join [file dirname [info script]] read_constraints.tcl]
 if {[info exists ::env(REPORT_TREE_BUILT)]} {
   set ::clock_tree_built $::env(REPORT_TREE_BUILT)
 }
-read_sdc $::env(REPORT_SDC)
-rename set_load {}
-rename sdc_set_load set_load
+read_sdc_signal_ports $::env(REPORT_SDC)
 
 # Clocks
 source $::env(SET_RC_TCL)

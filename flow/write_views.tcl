@@ -24,8 +24,13 @@ close $view_file
 read_sdc $view_sdc
 
 # Parasitics and clocks
+# A routed block is read with its extracted parasitics, earlier ones with estimates.
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$::env(VIEW_SOURCE) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
   set_propagated_clock [all_clocks]
 }

@@ -20,6 +20,7 @@ export VERILOG_FILES         = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv
 export SYNTH_HDL_FRONTEND    = slang
 export SDC_FILE             ?= $(PROJECT_ROOT)/constraints/bf_lane.func.sdc
 export BF_SDC                = $(SDC_FILE)
+export BF_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/bf_lane.shift.sdc
 
 # Mapping at the slow corner, with three Vt flavours and plain adders for speed
 export CORNER                = WC
@@ -50,6 +51,7 @@ export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 15
 
 # ----------------------------------------------------------------------------
@@ -59,6 +61,9 @@ export HOLD_SLACK_MARGIN     = 15
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
+# Capture flops on a buffer of their own, ahead of the balanced rx_fclk tree
+export EARLY_CLOCK_SINKS     = u_capture.*
+export EARLY_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
 export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
@@ -67,6 +72,8 @@ export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.20 M3 0.12 M4 0.12 M5 0.12
 
 # ----------------------------------------------------------------------------
 # Reports

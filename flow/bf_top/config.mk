@@ -25,6 +25,7 @@ ifneq ($(wildcard $(LANE_VIEWS)/bf_lane_slow.lib),)
 LANE_LEF       = $(LANE_VIEWS)/bf_lane.lef
 LANE_SLOW_LIB  = $(LANE_VIEWS)/bf_lane_slow.lib
 LANE_FAST_LIB  = $(LANE_VIEWS)/bf_lane_fast.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 else
 LANE_RTL       = $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
 export SYNTH_BLACKBOXES = bf_lane
@@ -48,6 +49,7 @@ export VERILOG_FILES         = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv
 export SYNTH_HDL_FRONTEND    = slang
 export SDC_FILE             ?= $(PROJECT_ROOT)/constraints/bf_top.func.sdc
 export BF_SDC                = $(SDC_FILE)
+export BF_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/bf_top.shift.sdc
 
 export CORNER                = WC
 export ASAP7_USE_VT          = LVT RVT SLVT
@@ -66,6 +68,7 @@ export PDN_TCL               = $(FLOORPLAN_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 2.16
+export POST_TAPCELL_TCL      = $(FLOW_SCRIPTS)/post_tapcell.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -73,6 +76,7 @@ export MACRO_ROWS_HALO_Y     = 2.16
 
 export PLACE_DENSITY         = 0.60
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
@@ -82,6 +86,9 @@ export HOLD_SLACK_MARGIN     = 10
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
+# Output link flops on an early tap beside the east pins
+export EARLY_CLOCK_SINKS     = u_link_out.tx_fclk* u_link_out.tx_data*
+export EARLY_CLOCK_BUFFER    = BUFx8_ASAP7_75t_L
 export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # ----------------------------------------------------------------------------

@@ -123,9 +123,16 @@ module bf_top (
   logic [7:0] lane_core_rst_n;
   logic [7:0] lane_link_reset;
 
-  // One flop per lane, placed beside the lane's core pins
+  // One flop per lane, placed beside the lane's core pins. The keep attribute stops
+  // synthesis from merging the eight reset copies into one flop.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge core_clock) begin
+      lane_core_rst_n[lane] <= core_reset_sync_n;
+    end
+  end
+
   always_ff @(posedge core_clock) begin
-    lane_core_rst_n <= {8{core_reset_sync_n}};
     lane_link_reset <= link_reset;
   end
 
