@@ -16,6 +16,8 @@ module bf_link_driver (
   input  longint      offset_fs,
   input  longint      jitter_fs,
   input  logic        stopped,
+  input  longint      wide_snapshot,
+  input  int          wide_ui,
   output logic        first_ui_rising,
   output logic        rx_fclk,
   output logic        rx_frame,
@@ -146,6 +148,8 @@ module bf_link_driver (
                         int'(in_profile % 32), 8 * lane + ui_in_snapshot / 8);
         rx_data  = word[31 - 4 * (ui_in_snapshot % 8) -: 4];
         rx_frame = (ui_in_snapshot < 8) || (ui_in_snapshot < 16 && in_profile == 0);
+        if (snapshot == wide_snapshot)
+          rx_frame = ui_in_snapshot < wide_ui;
       end
 
       // clock edge

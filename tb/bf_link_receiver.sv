@@ -759,11 +759,21 @@ module bf_link_receiver (
   endfunction
 
   // The words of an open dump received so far against the lag products of
-  // an integration, or -1 where all agree
+  // an integration, or -1 where all agree. The products are formed over the
+  // whole integration, so a saturation anywhere in it is recorded.
   function automatic int dump_prefix_difference(input longint start_profile);
-    void'(own_dump(start_profile, integration_length));
+    if (own_dump(start_profile, integration_length))
+      lag_saturated = 1'b1;
     for (int i = 0; i < dump_next; i++)
       if (dump_words[i] != own_words[i])
+        return i;
+    return -1;
+  endfunction
+
+  // The same words against the case file's stream q0
+  function automatic int dump_prefix_file_difference(input int q0);
+    for (int i = 0; i < dump_next; i++)
+      if (dump_words[i] != expected_dump_word(q0, i))
         return i;
     return -1;
   endfunction

@@ -188,23 +188,27 @@ module bf_tb;
   int          link_profiles = 1;
   longint      link_start_fs = 200_000_000;
 
-  int          lane_epoch      [8];
-  longint      lane_phase_fs   [8];
-  longint      lane_offset_fs  [8];
-  longint      lane_jitter_fs  [8];
-  logic        lane_stop       [8];
-  logic        lane_rising     [8];
+  int          lane_epoch         [8];
+  longint      lane_phase_fs      [8];
+  longint      lane_offset_fs     [8];
+  longint      lane_jitter_fs     [8];
+  logic        lane_stop          [8];
+  longint      lane_wide_snapshot [8];
+  int          lane_wide_ui       [8];
+  logic        lane_rising        [8];
   longint      capture_count    [8];
   longint      capture_snapshot [8];
   longint      capture_fs       [8];
 
   initial begin
     for (int lane = 0; lane < 8; lane++) begin
-      lane_epoch[lane]     = 0;
-      lane_phase_fs[lane]  = 0;
-      lane_offset_fs[lane] = 0;
-      lane_jitter_fs[lane] = 0;
-      lane_stop[lane]      = 1'b0;
+      lane_epoch[lane]         = 0;
+      lane_phase_fs[lane]      = 0;
+      lane_offset_fs[lane]     = 0;
+      lane_jitter_fs[lane]     = 0;
+      lane_stop[lane]          = 1'b0;
+      lane_wide_snapshot[lane] = -1;
+      lane_wide_ui[lane]       = 0;
     end
   end
 
@@ -221,6 +225,8 @@ module bf_tb;
       .offset_fs        (lane_offset_fs[lane]),
       .jitter_fs        (lane_jitter_fs[lane]),
       .stopped          (lane_stop[lane]),
+      .wide_snapshot    (lane_wide_snapshot[lane]),
+      .wide_ui          (lane_wide_ui[lane]),
       .first_ui_rising  (lane_rising[lane]),
       .rx_fclk          (rx_fclk[lane]),
       .rx_frame         (rx_frame[lane]),
@@ -659,6 +665,83 @@ module bf_tb;
     write_register(ADDRESS_CONTROL, 32'h1);
   endtask
 
+  task automatic wait_aligned(input int profiles, input string what);
+    logic [31:0] status;
+    longint      deadline;
+    deadline = now_fs() + longint'(profiles) * profile_fs();
+    do begin
+      check_deadline(deadline, what);
+      cycles(32);
+      read_status(status);
+    end while (!status[STATUS_ALIGNED]);
+  endtask
+
+  // LANE_STATUS is read 34 times, 38 cycles apart. Reads start on axi_clk,
+  // and 19 and 34 share no factor, so the reads sample each even core cycle
+  // of a snapshot once.
+  task automatic check_occupancy(input int lane, input int lowest, input int highest);
+    logic [31:0] data;
+    longint      start_fs;
+    longint      target_fs;
+    int          occupancy;
+    int          seen_low;
+    int          seen_high;
+    seen_low  = 64;
+    seen_high = -1;
+    start_fs  = now_fs();
+    for (int read = 0; read < 34; read++) begin
+      target_fs = start_fs + longint'(read) * 38 * core_period_fs;
+      if (now_fs() > target_fs) begin
+        fail("a LANE_STATUS read took longer than the 38 cycles between reads");
+        return;
+      end
+      #(real'(target_fs - now_fs()) * 1.0e-6);
+      read_register(lane_address(lane, 8), data);
+      occupancy = int'(data[13:8]);
+      if (occupancy < seen_low)  seen_low  = occupancy;
+      if (occupancy > seen_high) seen_high = occupancy;
+      if (occupancy < lowest || occupancy > highest)
+        fail($sformatf("LANE_STATUS of lane %0d is 0x%08h, occupancy %0d outside %0d to %0d", lane, data,
+                       occupancy, lowest, highest));
+    end
+    $display("occupancy lane %0d holds %0d to %0d rows over 34 reads", lane, seen_low, seen_high);
+    if (seen_low != lowest || seen_high != highest)
+      fail($sformatf("occupancy of lane %0d ranged from %0d to %0d, expected both %0d and %0d", lane, seen_low,
+                     seen_high, lowest, highest));
+  endtask
+
+  // Waits for the first packet of the first dump after a core reset and
+  // compares it with the case file and the lag products
+  task automatic check_dump_start(input int words, input int profiles, input string what);
+    longint deadline;
+    int     difference;
+    int     q0;
+    deadline = now_fs() + longint'(profiles) * profile_fs();
+    while (!u_receiver.dump_open || u_receiver.dump_next < words) begin
+      if (u_receiver.dumps_checked > dumps_at_reset) begin
+        fail($sformatf("%s ended before its first packet was compared", what));
+        return;
+      end
+      check_deadline(deadline, what);
+      cycles(16);
+    end
+    if (u_receiver.dump_integration != 0)
+      fail($sformatf("the first dump after a core reset is integration %0d", u_receiver.dump_integration));
+    difference = u_receiver.dump_prefix_difference(u_receiver.first_profile);
+    if (difference >= 0)
+      fail($sformatf("%s: %s is 0x%08h, the lag products give 0x%08h", what,
+                     u_receiver.dump_index_text(difference), u_receiver.dump_words[difference],
+                     u_receiver.own_words[difference]));
+    q0 = u_receiver.profile_q[u_receiver.first_profile];
+    difference = u_receiver.dump_prefix_file_difference(q0);
+    if (difference >= 0)
+      fail($sformatf("%s: %s is 0x%08h, the case file has 0x%08h", what,
+                     u_receiver.dump_index_text(difference), u_receiver.dump_words[difference],
+                     u_receiver.expected_dump_word(q0, difference)));
+    $display("dump      words 0 to %0d of integration 0 match the case file (q0 %0d) and the lag products",
+             u_receiver.dump_next - 1, q0);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -693,8 +776,7 @@ module bf_tb;
   // Each core reset takes new phases, offsets and slips, and ends about
   // eight snapshots before a marker so that alignment follows quickly.
   task automatic run_latency_resets();
-    longint marker;
-    string  note;
+    string note;
     start_case("tests/cases/basic.hex");
     power_on();
     program_case(int'(case_word(2)), 1'b1);
@@ -705,10 +787,9 @@ module bf_tb;
       cycles(300 + int'($urandom_range(0, 600)));
       core_reset_begin();
       cycles(20);
+      retime_link();
       if (round == 3 || round == 6)
         tight_lanes();
-      marker = next_marker(current_snapshot() + 10);
-      wait_snapshot(marker - 8);
       core_reset_end();
       wait_new_gates(1, 4, $sformatf("a gate after reset %0d", round));
       note = "";
@@ -789,10 +870,30 @@ module bf_tb;
     write_register(ADDRESS_CONTROL, 32'h1);
     wait_new_gates(1, 4, "alignment after the trials");
 
-    // relock a leading lane
+    // Lane 6 relocks 72 UI ahead of the others, so it holds its next row at
+    // every release and must show one or two rows while aligned
+    lane_offset_fs[6] = -64 * link_half_fs;
+    lane_epoch[6]++;
     pulse_link_reset(6, 40);
-    wait_new_gates(1, 4, "alignment after lane 6 relocked");
+    wait_new_gates(1, 4, "alignment after lane 6 relocked a snapshot ahead");
     expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST");
+    check_realigned_status();
+    check_occupancy(6, 1, 2);
+
+    // Every link moves one core cycle later and RUN starts a new alignment.
+    // Its releases fall on the other axi_clk parity, so the second reads see
+    // the odd core cycles of the snapshot.
+    write_register(ADDRESS_STATUS, 32'h0001_0000);
+    write_register(ADDRESS_CONTROL, 32'h0);
+    link_start_fs += core_period_fs;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_phase_fs[lane] += core_period_fs;
+      lane_epoch[lane]++;
+    end
+    write_register(ADDRESS_CONTROL, 32'h1);
+    wait_aligned(2, "alignment after RUN was set again");
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b0, "ALIGN_LOST after RUN was cleared");
+    check_occupancy(6, 1, 2);
     check_realigned_status();
   endtask
 
@@ -843,7 +944,7 @@ module bf_tb;
     start_case("tests/cases/saturate.hex");
     power_on();
     program_case(int'(case_word(2)), 1'b1);
-    wait_dumps(1, 16, "the saturating dump");
+    check_dump_start(8, 4, "the saturating dump");
     if (!u_receiver.lag_saturated)
       fail("the lag products of the full-scale tone did not saturate");
     expect_status_bit(STATUS_LAG_SATURATED, 1'b1, "LAG_SATURATED");
@@ -857,7 +958,7 @@ module bf_tb;
     start_case("tests/cases/long_integration.hex");
     u_receiver.lag_saturated = 1'b0;
     program_case(int'(case_word(2)), 1'b1);
-    wait_dumps(1, 24, "the long integration's dump");
+    check_dump_start(8, 12, "the long integration's dump");
     if (u_receiver.lag_saturated)
       fail("the lag products of the longest integration saturated");
     expect_status_bit(STATUS_LAG_SATURATED, 1'b0, "LAG_SATURATED");
@@ -1196,8 +1297,9 @@ module bf_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_case2_marker_lockup();
-    longint marker;
-    int     lead;
+    longint      marker;
+    int          lead;
+    logic [31:0] status;
     start_case("tests/cases/basic.hex");
     u_receiver.disturbed = 1'b1;
     power_on();
@@ -1211,6 +1313,19 @@ module bf_tb;
       $display("trial %0d   link reset of lane 7 %0d snapshots before marker %0d", trial, lead, marker);
       wait_new_gates(1, 5, "alignment after lane 7 missed a marker");
     end
+
+    // A marker frame of 17 UI on lane 5 must cost the lane its lock
+    write_register(ADDRESS_STATUS, 32'h0001_0000);
+    marker = next_marker(current_snapshot() + 3);
+    lane_wide_snapshot[5] = marker;
+    lane_wide_ui[5]       = 17;
+    $display("trial 2   frame of lane 5 high for 17 UI in marker %0d", marker);
+    wait_snapshot(marker + 2);
+    read_status(status);
+    if (status[5] || status[STATUS_ALIGNED] || !status[STATUS_ALIGN_LOST])
+      fail($sformatf("STATUS 0x%08h after a 17 UI marker frame on lane 5: expected lane 5 unlocked, not aligned, ALIGN_LOST",
+                     status));
+    wait_aligned(2, "alignment after the wide marker frame");
     check_realigned_status();
   endtask
 

@@ -45,7 +45,7 @@ The clocks are derived from `+period_ns` as follows.
 | `rx_fclk_N` | 68/32 P | random per lane, drawn again at the resets that a run applies |
 | `scan_clk` | 10 ns | free running, with `test_mode` and `scan_en` held low |
 
-Each link model sends profile after profile from profile index 0, with 32 x G snapshots in each and the 16-UI marker on the first. The samples follow the stimulus formula with the case file's seed. Data and frame change halfway between link clock edges. Each lane's arrival is delayed by a random time of up to 7 UI on top of its clock phase, so the lanes arrive within 8 UI of each other and a snapshot may start on either edge. When RUN is set, the streams move to a timeline whose next marker is 8 snapshots away, so that alignment follows quickly.
+Each link model sends profile after profile from profile index 0, with 32 x G snapshots in each and the 16-UI marker on the first. The samples follow the stimulus formula with the case file's seed. Data and frame change halfway between link clock edges. Each lane's arrival is delayed by a random time of up to 7 UI on top of its clock phase, so the lanes arrive within 8 UI of each other and a snapshot may start on either edge. When RUN is set, the streams move to a timeline whose next marker is 8 snapshots away, so that alignment follows quickly. A run can also hold one lane's frame pin high for a chosen number of UI in one chosen snapshot.
 
 The receiver applies the checks below in every run.
 
@@ -72,15 +72,15 @@ The runs are listed below with the case file that each one uses.
 | Run | Case | What it checks |
 |---|---|---|
 | `workload` | workload | Sustained traffic with G = 2 and two integrations of two profiles with their dumps. STATUS, GATE_COUNT and DUMP_COUNT are checked while waiting. |
-| `latency_resets` | basic | Six core resets, each with new phases, offsets and slips. In two of them the link edge at which the row pointer advances lies within 5 ps of a core edge, with 3 ps of jitter. The latency range is printed for each reset. |
-| `r1_early_lane_last` | basic | Lanes 3 and 6 arrive 8 UI ahead of the others. Lane 3 leaves its link reset about 4 snapshots before a marker, in steps of 1/32 snapshot, until it has once caught and once missed the marker, so that it locks last and at the marker. Lane 6 is then relocked. |
+| `latency_resets` | basic | Six core resets, each with new phases, offsets and slips, after which the streams restart 8 snapshots before a marker. In two of them the link edge at which the row pointer advances lies within 5 ps of a core edge, with 3 ps of jitter. The latency range is printed for each reset. |
+| `r1_early_lane_last` | basic | Lanes 3 and 6 arrive 8 UI ahead of the others. Lane 3 leaves its link reset about 4 snapshots before a marker, in steps of 1/32 snapshot, until it has once caught and once missed the marker, so that it locks last and at the marker. Lane 6 is then relocked 72 UI ahead of the others. It holds its next row at every release, so its LANE_STATUS occupancy must read 1 or 2, and both, at every even core cycle of a snapshot. RUN is then cleared, every link moves one core cycle later and RUN is set again. ALIGN_LOST must stay clear, and the occupancy reads are repeated at the odd core cycles. |
 | `r3_link_stop` | basic | `rx_fclk_3` stops for 31 snapshots, inside the last snapshot of a gate. The lane is still locked at that gate's last release but has no row, so the alignment must end there and the gate must not be sent. The lane must unlock, ALIGNED must drop and ALIGN_LOST must be set, no gate may be misaligned, and alignment must return. |
-| `r4_saturation` | saturate, long_integration | The full-scale tone saturates the lag accumulators and sets LAG_SATURATED. After a core reset, seven profiles at LAG_OUT_SHIFT 3 must not. |
+| `r4_saturation` | saturate, long_integration | The full-scale tone saturates the lag accumulators and sets LAG_SATURATED. After a core reset, seven profiles at LAG_OUT_SHIFT 3 must not. Both results lie in word 0, so each dump is compared with the case file and the lag products up to the end of its first packet, and the run moves on. |
 | `r6_r7_back_to_back` | basic | With INTEGRATION = 1, two consecutive integrations are dumped and compared with the case file. With G = 1 the only gate slot is also the profile's last. |
 | `r8_lane_reset_restart` | workload | A link reset lands early in gate n while gate n-1 is on the link, once for each gate slot. The draining packet must match, and PROFILE_ERROR must stay clear. |
 | `registers` | basic | ID, reset values, reserved addresses and the field rules of GATES, INTEGRATION, SHIFTS and CONTROL. A write and a read of one address in the same cycle, and write address and data in different cycles in both orders. One lane's coefficient against the others, and unity after a core reset alone. LANE_STATUS with its slip bit, a phase write during traffic (beam 10 turned by 180 degrees and back) and the write-1-to-clear rule of STATUS. |
 | `resets` | basic | A core reset alone in mid-traffic, with SLVERR and no effect on core-side registers during it and an access in the first cycle after it. A core reset at each of the four phases of the `tx_fclk` divider. An AXI reset alone with a read in flight, and one with requests offered before its first edge, each followed by an access in the first cycle after it. One lane's link reset alone. |
-| `case2_marker_lockup` | basic | Lane 7's link is reset 2 and then 5 snapshots before a marker that the other lanes keep. Alignment must return. |
+| `case2_marker_lockup` | basic | Lane 7's link is reset 2 and then 5 snapshots before a marker that the other lanes keep. Alignment must return. Lane 5 then sends a marker whose frame is 17 UI wide. Two snapshots later the lane must be unlocked, ALIGNED clear and ALIGN_LOST set, and alignment must return at the next marker. |
 | `case4_loss_in_last_profile` | basic | With INTEGRATION = 1, alignment is lost before the only gate of the integration after the first dump closes. That integration must still be dumped, and its dump must be all zero. |
 | `dump_nine_gates` | long_integration | The links send profiles of nine gates with GATES = 9 and INTEGRATION = 1, so the dump order crosses gate 8 in every beam. The first dump is compared with the lag products of profile 0 once it has passed beam 0 (80 words or more), and the run ends there. |
 
@@ -94,11 +94,45 @@ Each run prints the figures below.
 | `FIGURE snapshot_cycles X` | `workload` | mean core cycles per snapshot through the top, from the spacing of gate packets |
 | `FIGURE cycles N` | every run | core cycles simulated |
 
+Sign-off's coverage check counts all runs together and asks for 90% of lines and of branches at each level. It gave the figures below with `signoff run signoff/bf_top.toml --only coverage`, and with `signoff/bf_lane.toml` for the lane.
+
+| Level | Lines | Branches | Not reached |
+|---|---|---|---|
+| top | 99.0% (1227 of 1239) | 97.4% (443 of 455) | positive saturation of a corrected sample and of a beam word, negative saturation of a lag accumulator, scan clock selection, AXI wait states and default items |
+| lane | 98.8% (318 of 322) | 96.6% (85 of 88) | positive saturation of a corrected sample, scan clock selection |
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. It gave the figures below with `signoff run signoff/bf_top.toml --only mutants`, and with `signoff/bf_lane.toml` for the lane. The survivors are listed in section 6.
+
+| Level | All modules | Control logic |
+|---|---|---|
+| top | 28 of 30 caught, 1 proved equivalent | 18 of 20 caught |
+| lane | 29 of 30 caught, 1 proved equivalent | 18 of 20 caught |
+
 ## 6. Known weaknesses
 
-The runs together take about 90 s of CPU, against the 40 s that the sign-off notes ask for, because the full design simulates at about 3.5 us of circuit time per second. The `workload` run alone is about 20 s.
+The runs need about 372,000 core cycles together, and the full design simulates at only about 3 to 4.5 us of circuit time per second. Sign-off's bench checks (`signoff run signoff/bf_top.toml --only bench`, and `signoff/bf_lane.toml`) therefore measured 85 s of CPU for the top's twelve runs and 101 s for the lane's eleven, against the 40 s that they ask for. Most of the time goes into dumps, because the link carries one dump packet of at most 70 words per gate period. A dump takes 8 gate periods at G = 1 and 15 at G = 2. The results of `workload`, `r6_r7_back_to_back` and `case4_loss_in_last_profile` need six whole dumps, two of them at G = 2, and `dump_nine_gates` needs a whole profile of nine gates. The budget cannot be met without giving up one of these results.
 
-Sign-off's mutant runs leave the survivors below. Each one at the top was examined against the specification, and the four that remain change nothing that the ports can show. That reasoning rests on passing runs and on reading the named lines, not on a formal proof.
+The runs were shortened where a result needs fewer snapshots, and two checks were added, as listed below.
+
+| Run | Change | Core cycles before | Core cycles after |
+|---|---|---|---|
+| `latency_resets` | streams restarted after each reset, instead of the reset being held until 8 snapshots before a marker | 39,621 | 31,325 |
+| `r4_saturation` | each dump compared up to the end of its first packet | 52,971 | 24,011 |
+| `r1_early_lane_last` | lane 6 a snapshot ahead, with occupancy reads at both `axi_clk` parities | 27,465 | 32,079 |
+| `case2_marker_lockup` | marker frame of 17 UI on lane 5 | 15,673 | 19,043 |
+| all runs | | 401,638 | 372,366 |
+
+The CPU times below were measured on a machine shared with layout runs. The unchanged run `case4_loss_in_last_profile` took from 7.9 to 12.3 s in these measurements, so the cycle counts are the firmer figure.
+
+| Measurement | Before | After |
+|---|---|---|
+| sign-off bench check, top (12 runs) | 107 s | 85 s |
+| sign-off bench check, lane (11 runs) | not run | 101 s |
+| both benches built alike, each run of the two side by side | 129 s | 124 s |
+
+No run checks that STATUS.EB_ERROR or the `eb_error` bit of LANE_STATUS is ever set. Both are only checked to be clear.
+
+Sign-off's mutant runs leave the survivors below, listed with the ones that earlier runs left and that are now caught. Each survivor was examined against the specification and the named lines, and the seven that remain change nothing that the top's ports can show. That reasoning rests on passing runs and on reading, not on a formal proof. For the watchdog the mutated counter's first 137 values were listed as well.
 
 | Level | Mutant (line) | Status |
 |---|---|---|
@@ -108,8 +142,8 @@ Sign-off's mutant runs leave the survivors below. Each one at the top was examin
 | top | `bf_gate_counter.sv`, `released` stuck at 0 in the logic of `snapshot_slot` | not observable: every column read ends before the next row's write to the same slot |
 | top | `bf_release.sv`, `all_ready && flags_agree` stuck at 1 | caught by `r3_link_stop` |
 | top | `bf_integration_control.sv`, bit 3 of the dump gate index | caught by `dump_nine_gates` |
-| lane | `bf_lane_watchdog.sv:31`, bit 5 of the stall count | open: no run stops a link for between 32 and 136 cycles |
-| lane | `bf_lane_reader.sv:128`, bit 0 of the occupancy on a take | open, not yet examined |
-| lane | `bf_lane_aligner.sv:100`, frame check of a marker snapshot stuck at 0 | open: no run sends a marker whose second sample has the frame pin wrong |
-| lane | `bf_lane_reader.sv:160`, read select condition | open, not yet examined |
-| lane | `bf_lane_buffer.sv:121`, `row_done` stuck at 1 in a row gate's enable | open, not yet examined |
+| lane | `bf_lane_watchdog.sv:31`, bit 5 of the stall count's increment inverted | not observable, because the mutated count first equals 136 on its 136th step, as the true count does, so `link_locked` falls in the same cycle |
+| lane | `bf_lane_reader.sv:128`, bit 0 of the occupancy inverted on a take | caught by `r1_early_lane_last`, where lane 6 reads 0 rows in the cycle after a release |
+| lane | `bf_lane_aligner.sv:100`, frame check of pair 8 of a marker stuck at 0 | caught by `case2_marker_lockup` (marker frame of 17 UI) |
+| lane | `bf_lane_reader.sv:160`, `read_sample != 3'd7` stuck at 1 in the read select | not observable, because the select then steps once more after sample 7 instead of returning to the head row. That changes only the word read in the idle cycle after a row, which the row FFT never loads into a bin, and every run passes with it across many buffer wraps |
+| lane | `bf_lane_buffer.sv:121`, `row_done` stuck at 1 in the gate enable of row 2 | not observable at the top's ports, because row 2 then also loads while it is being assembled. The core side reads that row only after the writer has wrapped onto its head, and the lane then raises `eb_error` before any discard that the changed flag could cause, so the release unit empties every buffer. A trial run outside the bench, with 16 buffer fills and the held marker row in row 2 in one of them, gave the same output with and without the mutant |
