@@ -119,15 +119,17 @@ set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $link_outputs
 # Test ports
 # ----------------------------------------------------------------------------
 
-# Scan data has no function here, but the ports take half a core period
-# outside so that every path stays timed
+# Scan data has no function here. Every scan_in port drives only scan inputs (SI) of
+# scan flops, in the top or through a lane's scan_in pins, and every scan_out port is
+# driven only by the last flop of a chain (flow/scan_stitch.tcl stitches nothing
+# else, and its chain report lists each port's flops). scan_en is held at 0 in this
+# mode, so no SI pin is selected and these paths carry no data. They are timed in
+# shift mode.
 set core_reference [at_mean_arrival core_clk]
-set scan_outside   470
-
-set_input_delay  {*}$core_reference -max $scan_outside [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_reference -min 0             [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0             [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_reference 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_reference 0 [get_ports {scan_out[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -108,9 +108,225 @@ global_connect
 source [file join [file dirname [info script]] read_constraints.tcl]
 read_constraints $::env(BF_SDC)
 
+# Output paths of early sinks kept as built
+# Where an early sink drives a port through buffers and inverters alone (the output
+# link), the forwarded clock and its data are matched by structure. Repair would
+# treat the clock as data and pad both paths with delay cells, so those nets and
+# cells are kept from it.
+proc port_path {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return [list $net]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set rest [port_path [$pin getNet]]
+        if {$rest ne {}} {
+          return [concat [list $net $inst] $rest]
+        }
+      }
+    }
+  }
+  return {}
+}
+set kept 0
+set split 0
+foreach entry $::early_clock_sinks {
+  set inst [$block findInst [lindex $entry 0]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set path [port_path [$iterm getNet]]
+    if {$path eq {}} {
+      continue
+    }
+    # Other loads of the flop (its scan successor, its own next state) move to a
+    # buffer of their own, which repair may still pad
+    set others {}
+    foreach load [[lindex $path 0] getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne [lindex $path 1]} {
+        lappend others [get_pins [$load getName]]
+      }
+    }
+    if {[llength $others] > 0} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $others \
+        -buffer_name early_split_$split -net_name early_split_net_$split
+      incr split
+    }
+    foreach object $path {
+      $object setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "post_cts: $kept nets and cells on early sinks' port paths kept from repair, $split loads split off"
+
 # Long wires from a root net to an early buffer
 if {[llength $::early_clock_sinks] > 0} {
   repair_clock_nets -max_wire_length 100
+  estimate_parasitics -placement
+}
+
+# Clock-gated branches matched to the register tree
+# The builder balances a clock gate's branch against the registers only coarsely
+# (up to 150 ps early at the top, since the register tree is delayed to the lanes'
+# inner latency). Each gate whose registers are clocked early gets buffers ahead of
+# its clock input until their median arrival reaches that of the ungated registers.
+proc register_clock_pins {net} {
+  set pins {}
+  foreach leaf [clock_leaves $net] {
+    foreach iterm [$leaf getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend pins [$iterm getName]
+      }
+    }
+  }
+  return $pins
+}
+# Median clock arrival over up to 40 of the pins, since a few registers on a
+# loaded leaf would pull a mean away
+proc mean_arrival {pins} {
+  set arrivals {}
+  foreach pin [lrange $pins 0 39] {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+}
+
+set gates {}
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pins [register_clock_pins [[$inst findITerm GCLK] getNet]]
+    lappend gates [list $inst $pins]
+    lappend gated_pins {*}$pins
+  }
+}
+set gated [dict create]
+foreach pin $gated_pins {
+  dict set gated $pin 1
+}
+set early [dict create]
+foreach entry $::early_clock_sinks {
+  dict set early "[lindex $entry 0]/CLK" 1
+}
+set reference [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$clock_pin getName]
+  if {[dict exists $gated $name] || [dict exists $early $name]} {
+    continue
+  }
+  set clocks [get_name [get_property [get_pins $name] clocks]]
+  if {[llength $clocks] == 1} {
+    dict lappend reference $clocks $name
+  }
+}
+set register_means [dict create]
+dict for {clock pins} $reference {
+  set step [expr {max(1, [llength $pins] / 40)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+  dict set reference $clock [lrange $sample 0 39]
+  dict set register_means $clock [mean_arrival [lrange $sample 0 39]]
+}
+puts "post_cts: register tree median arrival [dict map {clock value} $register_means {format %.1f $value}]"
+
+set added 0
+foreach entry $gates {
+  lassign $entry gate pins
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set clocks [get_name [get_property [get_pins [lindex $pins 0]] clocks]]
+  if {[llength $clocks] != 1 || ![dict exists $register_means $clocks]} {
+    continue
+  }
+  set target [dict get $register_means $clocks]
+  set before [mean_arrival $pins]
+  set now $before
+  set count 0
+  while {$now ne "" && $target - $now > 15.0 && $count < 10} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$gate getName]/CLK"] \
+      -buffer_name gate_delay_${added} -net_name gate_delay_net_${added}
+    incr added
+    incr count
+    set now [mean_arrival $pins]
+  }
+  puts [format "post_cts: %-60s %3d flops %7.1f -> %7.1f ps (register tree %.1f), %d buffers" \
+    [$gate getName] [llength $pins] $before $now $target $count]
+}
+puts "post_cts: $added buffers ahead of clock gates"
+
+# Related clocks matched at the root
+# Each pair in MATCHED_CLOCKS names a clock whose registers exchange data with those
+# of a deeper tree (axi_clk with core_clk), since the builder sizes each tree alone.
+# Buffers go in after the clock's multiplexers (the first cells past the port that
+# are not buffers), so that shift mode sees them too, until the median arrivals
+# agree.
+proc cells_past_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_clock_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[cells_past_buffers [$output getNet]]
+        }
+      }
+    } elseif {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+if {[info exists ::env(MATCHED_CLOCKS)]} {
+  foreach {clock deeper} $::env(MATCHED_CLOCKS) {
+    set pins [dict get $reference $clock]
+    set target [dict get $register_means $deeper]
+    set roots {}
+    foreach mux [cells_past_buffers [[$block findBTerm $clock] getNet]] {
+      foreach output [$mux getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend roots [[$output getNet] getName]
+        }
+      }
+    }
+    set before [mean_arrival $pins]
+    set now $before
+    set count 0
+    while {$now ne "" && [llength $roots] > 0 && $target - $now > 15.0 && $count < 20} {
+      foreach root $roots {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $root] \
+          -buffer_name root_delay_${clock}_${count}_[lsearch $roots $root] \
+          -net_name root_delay_net_${clock}_${count}_[lsearch $roots $root]
+      }
+      incr count
+      set now [mean_arrival $pins]
+    }
+    puts [format "post_cts: %s registers %.1f -> %.1f ps (%s %.1f), %d buffers after %s" \
+      $clock $before $now $deeper $target $count $roots]
+  }
 }
 
 # Delay cells for hold

@@ -34,19 +34,19 @@ sdc  = ["constraints/bf_top.shift.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 
-# Scan ports in functional mode: half a core period outside
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-
 # Shift: a fifth of the scan period outside
 [[timing.port]]
-name      = ["s_axi_*", "rx_fclk_*", "rx_frame_*", "rx_data_*", "tx_data*", "tx_fclk", "scan_in*", "scan_out*"]
+name      = ["s_axi_*", "rx_fclk_*", "rx_frame_*", "rx_data_*", "scan_in*", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The output link flops sit on an early tap in every mode, and nothing samples the
+# link during shift
+[[timing.port]]
+name      = ["tx_data*", "tx_fclk"]
+modes     = ["shift"]
+output_ns = [-0.3, 2.0]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -50,7 +50,10 @@ export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.66
+# Close to the lane's mean density before the clock tree, so that the delay cells of
+# the scan hops find room beside their flops. At 0.66 the buffer rows reached 93%
+# after hold repair and global routing overflowed (run lane-grt-10).
+export PLACE_DENSITY         = 0.52
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 15
 

@@ -89,6 +89,8 @@ export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
 # Output link flops on an early tap beside the east pins
 export EARLY_CLOCK_SINKS     = u_link_out.tx_fclk* u_link_out.tx_data*
 export EARLY_CLOCK_BUFFER    = BUFx8_ASAP7_75t_L
+# The AXI registers exchange data with core registers every other core cycle
+export MATCHED_CLOCKS        = axi_clk core_clk
 export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
