@@ -49,7 +49,7 @@ SETTINGS   := $(DONT_USE) $(NUM_CORES)
 FLOORPLAN_VARS := FOOTPRINT_TCL|PDN_TCL|POST_FLOORPLAN_TCL|POST_TAPCELL_TCL|MACRO_[A-Z_]*|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
 PLACE_VARS     := PLACE_DENSITY|[A-Z_]*GLOBAL_PLACE[A-Z_]*
 CTS_VARS       := CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|EARLY_CLOCK_[A-Z_]*|MATCHED_CLOCKS|HOLD_SLACK_MARGIN|BF_SHIFT_SDC
-ROUTE_VARS     := PRE_GLOBAL_ROUTE_TCL|ROUTING_LAYER_ADJUSTMENTS
+ROUTE_VARS     := PRE_GLOBAL_ROUTE_TCL|ROUTING_LAYER_ADJUSTMENTS|DETAILED_ROUTE_END_ITERATION
 FINAL_VARS     := PRE_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS|SKIP_REPORT_METRICS
 LATER_VARS     := $(FLOORPLAN_VARS)|$(PLACE_VARS)|$(CTS_VARS)|$(ROUTE_VARS)|$(FINAL_VARS)
 settings       = $(shell grep -E '^export +($(2)) ' $(1) | tr -s ' ')
@@ -266,7 +266,7 @@ top-place-timing:
 # prerequisite failed never runs, leaves no mark and counts as failed.
 CI_DIR             := $(BUILD)/ci
 CI_JOBS            ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CASES           := $(sort $(notdir $(basename $(wildcard $(ROOT)/tests/cases/*.hex))))
 CI_ITEMS           := model $(addprefix case-,$(CI_CASES)) lane-function top-function \
                       lane-place lane-floorplan-check lane-early top-synth top-early
@@ -363,8 +363,9 @@ ci-lane-check:
 signoff:
 	$(MAKE) --no-print-directory lane top lane-routed-views
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	for step in signoff-runs scan-sim reset-x checks; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
 	exit $$status
 
 signoff-runs:
@@ -378,6 +379,19 @@ signoff-runs:
 
 checks:
 	$(PYTHON) checks/run_checks.py --build $(BUILD)
+
+# Shift through every chain of both final netlists, the top with its lanes' netlists
+.PHONY: scan-sim reset-x
+scan-sim:
+	$(PYTHON) tests/scan/scan_shift.py --level bf_lane --netlist $(LANE_RESULTS)/6_final.v \
+	  --work $(BUILD)/scan/sim_bf_lane
+	$(PYTHON) tests/scan/scan_shift.py --level bf_top --netlist $(TOP_RESULTS)/6_final.v \
+	  --block bf_lane=$(LANE_RESULTS)/6_final.v,$(LANE_REPORTS)/scan_chains.txt \
+	  --work $(BUILD)/scan/sim_bf_top
+
+# Four-state simulation of the RTL from reset
+reset-x:
+	$(PYTHON) tests/reset_x/run_reset_x.py --work $(BUILD)/scan/reset_x
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -554,7 +554,17 @@ wiring. The top's grid adds M8 and M9 straps over the whole die. The static
 IR limit of 2.5% per rail is split as 1.0% within a lane and 1.5% in the top.
 
 The strip and outline sizes are derived from the synthesized cell area in
-runs/ and stated in the floorplan generator flow/floorplan.py.
+runs/ and stated in the floorplan generator flow/floorplan.py. The lane's core
+holds its scan-flop area and one delay cell for each flop at 58%, and the top's
+outline follows from eight lane strips, their channels and the macro columns.
+The outlines frozen with the RTL are given below.
+
+========== =================== ============ ==========================
+Level      Die (um)            Area (um2)   Run
+========== =================== ============ ==========================
+bf_lane    145.584 x 62.640    9,119.4      lane-grt-11
+bf_top     314.928 x 550.800   173,462.3    top-cts-12
+========== =================== ============ ==========================
 
 Clock trees
 ===========

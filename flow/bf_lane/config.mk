@@ -77,6 +77,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.20 M3 0.12 M4 0.12 M5 0.12
+# The last few violations held detailed routing at 14 from its fifth iteration on,
+# at five minutes an iteration (run lane-route-11)
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -99,6 +99,9 @@ export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+# The last few violations can hold detailed routing for dozens of iterations of
+# several minutes each; what is left is listed and repaired by ECO
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # ----------------------------------------------------------------------------
 # Final
