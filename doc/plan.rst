@@ -557,14 +557,20 @@ The strip and outline sizes are derived from the synthesized cell area in
 runs/ and stated in the floorplan generator flow/floorplan.py. The lane's core
 holds its scan-flop area and one delay cell for each flop at 58%, and the top's
 outline follows from eight lane strips, their channels and the macro columns.
-The outlines frozen with the RTL are given below.
 
-========== =================== ============ ==========================
-Level      Die (um)            Area (um2)   Run
-========== =================== ============ ==========================
-bf_lane    145.584 x 62.640    9,119.4      lane-grt-11
-bf_top     314.928 x 550.800   173,462.3    top-cts-12
-========== =================== ============ ==========================
+The routed lane (run lane-route-11) holds 5,844 um2 of cells, 67.2% of that
+core, because the clock tree, its balancing loads and the repairs took about
+800 um2 more than the allowance. The outlines frozen with the RTL as the
+die-area goal are those that give the routed lane 58%, with the top outline
+that flow/floorplan.py derives from that strip. They are given below with the
+outlines of the current layouts.
+
+========== ====================== =========== ===================== ===========
+Level      Goal (um)              Goal (um2)  Current layout (um)   Current um2
+========== ====================== =========== ===================== ===========
+bf_lane    157.248 x 66.960       10,529.3    145.584 x 62.640      9,119.4
+bf_top     334.800 x 585.360      195,978.5   314.928 x 550.800     173,462.3
+========== ====================== =========== ===================== ===========
 
 Clock trees
 ===========

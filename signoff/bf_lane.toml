@@ -58,6 +58,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The ten capture flops hang on a buffer of their own at the root of the rx_fclk
+# tree, ahead of the balanced branches, so that the link's hold window is met
+# without delay cells on the data pins (flow/post_cts.tcl, EARLY_CLOCK_SINKS)
+[[timing.offset]]
+name   = ["u_capture.*"]
+reason = "capture flops clocked from an early buffer at the rx_fclk root for the link's hold window"
+
 # ----------------------------------------------------------------------------
 # Memories of the top's RTL, which the lane's bench runs around it
 # ----------------------------------------------------------------------------
@@ -101,8 +108,17 @@ reason = "registered core reset and link_reset, into the link domain's reset syn
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_buffer.g_row*slot_word*", "u_buffer.g_row*slot_flag*"]
+from   = ["u_buffer.g_row*row_samples*", "u_buffer.g_row*row_flag*"]
 reason = "buffer rows, read only after the synchronized row pointer shows them written"
+
+# The three scan chains of the rx_fclk tree end on scan_out ports that the functional
+# constraints time on core_clk. Scan data moves only in shift mode, where every flop
+# runs on scan_clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_buffer.assembly*", "u_buffer.pair_history*"]
+to     = ["scan_out*"]
+reason = "last flop of an rx_fclk scan chain to its scan_out port, used in shift mode only"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -48,6 +48,13 @@ name      = ["tx_data*", "tx_fclk"]
 modes     = ["shift"]
 output_ns = [-0.3, 2.0]
 
+# The output link flops hang on a buffer of their own beside the east pins, ahead
+# of the balanced tree, so that the forwarded clock stays within its insertion
+# limit and its data are matched to it by structure (flow/post_cts.tcl)
+[[timing.offset]]
+name   = ["u_link_out.tx_fclk*", "u_link_out.tx_data*"]
+reason = "output link flops clocked from an early tap beside the east pins for the tx_fclk insertion limit"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

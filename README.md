@@ -4,38 +4,51 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 ![Placed top, cell density](doc/figures/top_placed.png)
 
-The picture shows the cell density of the placed top (run top-place-8): the eight lanes along the west edge, the corner-turn banks and the beam path east of them, and the lag accumulators in two columns at the east side.
+The picture shows the cell density of the placed top (run top-place-9): the eight lanes along the west edge, the corner-turn banks and the beam path east of them, and the lag accumulators in two columns at the east side.
 
-The design is not signed off. Both levels have been placed, the lane has been through its clock tree, and nothing has been routed. The full `signoff` run has not been made at either level.
+The design is not signed off. Both levels have been taken through clock tree synthesis and global routing with scan chains stitched, and both were in detailed routing when this was written; the full `signoff` run has not been made at either level yet, so every check it judges after layout stands open in `signoff/pending`. The RTL is frozen (section Status).
 
 ## Targets and results
 
-The table below gives each target with its limit, the measured result and the run in `runs/` that measured it. Slack before the clock tree is with ideal clocks at the slow corner (SS), with scan flops, clock gates, 5% OCV derates and clock uncertainty in.
+The table below gives each target with its limit, the measured result and the run in `runs/` that measured it. Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with one corner loaded at a time (flow/report_timing.tcl), scan flops, clock gates, 5% OCV derates and clock uncertainty in. After the clock tree the clocks are propagated and parasitics are estimated from placement.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Lane cells at synthesis | about 23,000 | 22,709 (EB_DEPTH 16) | lane-place-8 | b66644b |
-| Top own cells at synthesis | about 18,000 | 30,027, over the plan | top-place-8 | ed879e8 |
+| Top own cells at synthesis | about 18,000 | 29,833, over the plan | top-place-9 | dc2dde1 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
 | Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
-| Top placed setup, shift, SS | slack at least -47 ps | +887.4 ps | top-place-8 | ed879e8 |
-| Lane placed setup, shift, SS | slack at least -47 ps | +2,775.8 ps | lane-place-8 | b66644b |
-| Lane utilization | 58% | 57.9% | lane-place-8 | b66644b |
-| Lane outline | strip | 134.78 x 58.32 um | lane-place-8 | b66644b |
-| Top outline | about 1.75:1 | 295.06 x 516.24 um (1.75:1) | top-place-8 | ed879e8 |
-| Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | ed879e8 |
-| Latency (bench) | 72 cycles at most | 44 to 45 | bench, all runs | ed879e8 |
-| Latency spread (bench) | 1 cycle at most | 1 | bench, all runs | ed879e8 |
-| Mutants caught, top | 26 of 30 and 14 of 20 | passed; of 6 survivors, 2 now caught, 4 not observable | CI, mutants | 507d9c6 |
-| Mutants caught, lane | 26 of 30 and 14 of 20 | passed, 5 survivors open | CI, mutants | 507d9c6 |
+| Lane setup after global route, func, SS | slack at least 0 | -25.1 ps (one scan input path) | lane-grt-11 | b3b4f96 |
+| Lane hold after global route, func, FF | slack at least 0 | +13.0 ps | lane-grt-11 | b3b4f96 |
+| Lane hold after global route, shift, FF | slack at least 0 | -27.3 ps (TNS -141 ps) | lane-grt-11 | b3b4f96 |
+| Top setup after clock tree, func, SS | slack at least 0 | -703.6 ps, on scan paths now excluded in this mode | top-cts-12 | b3b4f96 |
+| Top hold after clock tree, func, FF | slack at least 0 | -48.1 ps (TNS -6.7 ns) | top-cts-12 | b3b4f96 |
+| Top hold after clock tree, shift, FF | slack at least 0 | -234.8 ps, output link pins (budget since widened) | top-cts-12 | b3b4f96 |
+| Lane global routing overflow | 0 | 0 (M2 49.8% used) | lane-grt-11 | b3b4f96 |
+| Top global routing overflow | 0 | 0 (M3 16.4% used) | top-route-12 | b3b4f96 |
+| Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
+| Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
+| Lane utilization | 58% | 57.9% planned with one delay cell per scan flop | lane-grt-11 | b3b4f96 |
+| Lane outline | strip | 145.584 x 62.64 um | lane-grt-11 | b3b4f96 |
+| Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
+| Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
+| Latency (bench) | 72 cycles at most | 44 to 45 | bench, all runs | f75e600 |
+| Latency spread (bench) | 1 cycle at most | 1 | bench, all runs | f75e600 |
+| Coverage, top | 90% of lines and branches | 99.0% lines, 97.4% branches | signoff coverage | f75e600 |
+| Coverage, lane | 90% of lines and branches | 98.8% lines, 96.6% branches | signoff coverage | f75e600 |
+| Mutants, top | caught or argued | 28 of 30 and 18 of 20 caught, 4 argued unobservable | signoff mutants | f75e600 |
+| Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
+| Bench CPU time | 40 s | 85 s (top), 101 s (lane) | signoff bench | f75e600 |
 
-Capture skew, clock skew and insertion delay, IR drop, routing, DRC and LVS are not measured yet, because no level has been routed.
+Capture skew per lane, flat timing, flat clock skew and insertion delay, output pin skew, IR drop, SLVT share, DRC and LVS are measured on the routed databases, which did not exist yet when this was written (see Status).
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the reference model, the RTL of both levels, the testbench (all eleven runs pass), constraints for both modes at both levels, the flow through placement at both levels, scan stitching and its shift simulation, and the reset X simulation.
+RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL change needs a reason from a report, a review or a failing test. The die-area goal frozen with it is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (doc/plan.rst, floorplan). The current layouts use the smaller outlines of the table above, and the routed lane is at 67.2%.
 
-Open: the lane's global routing after the elastic-buffer rework, clock trees and routing of both levels, the full sign-off run, the surviving mutants listed in the mutant reports, and the bench time (about 100 s for all runs, against 40 s). Open items that a full `signoff` run will judge stand in `signoff/pending`.
+Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels), constraints for both modes at both levels, scan chains stitched at both levels, and the lane through routing, fill and GDS with no detailed-routing violation (run lane-route-11).
+
+Open: the top's detailed routing, fill and GDS; the full `signoff` run of the top; the lane's shift-mode hold misses and its three unbuffered scan inputs (see `signoff/pending`); the project's own flat checks (capture skew, flat timing, clock skew and insertion, output pin skew, SLVT share, channels, summed IR drop), which need the routed top; the bench time (85 s against 40 s); and the lane's `core_clk` skew of 134 ps. Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
@@ -49,7 +62,8 @@ The folders are listed below.
 | `tb/` | self-checking top-level testbench |
 | `tests/` | bench cases (`cases/`), scan shift simulation (`scan/`), reset X simulation (`reset_x/`) |
 | `constraints/` | SDC for both levels and both modes |
-| `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator, scan stitching and checks |
+| `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan generator, scan stitching, clock-tree and hold scripts, and the floorplan checks |
+| `checks/` | the project's own checks of the targets that `signoff` does not measure (flat timing, capture skew, clock tree, output skew, SLVT share, utilization, channels, IR sum) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table and run records |
 
@@ -59,15 +73,18 @@ The project needs these installed tools: the `signoff` command, which is the pro
 
 ## Building
 
-One command rebuilds each stage from the committed files, and a stage reruns when the content of its inputs changes:
+One command rebuilds each stage from the committed files, and a stage reruns when the content of its inputs (files and the configuration lines that the stage reads) changes:
 
 ```
-make lane-place          # lane through placement (synthesis, floorplan, scan flops, grid)
-make lane-views          # lane timing views and abstract, after its clock tree
-make top-place           # top through placement, with the lanes as macros
-make lane-place-timing top-place-timing   # slack per mode and corner
+make lane                # lane to GDS, its timing views and the floorplan check
+make lane-routed-views   # the routed lane's LEF and Liberty, one session a corner
+make top                 # top to GDS, on the lane's views
+make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
+make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
 make pictures            # doc/figures from the placed databases
 ```
+
+The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `6_final.v`, `6_final.spef`, `6_final.gds` and `6_final.sdc` in `build/bf_lane/results/asap7/bf_lane/base/`; the top's are in the same place under `bf_top`. A detailed route needs up to 18.5 GB at the top and 14 GB in a lane, so the two are not run side by side on a 47 GB machine.
 
 `build/` holds every result and is not kept in the repository.
 
@@ -77,4 +94,4 @@ make pictures            # doc/figures from the placed databases
 make ci
 ```
 
-It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants` at both levels, the lane through global placement with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. On a clean clone of commit 11fa4a9 it gave `12 passed, 0 failed` in 12 minutes on this machine (15 cores). `.ci/run` installs what is missing and runs it.
+It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. On a clean clone of commit c3bd861 with an empty HOME, run with `make ci` while two routes shared the machine, the eleven items other than the model tests passed in 24 minutes; the model tests failed there only because that run skipped `.ci/run`, which installs pytest. `.ci/run` installs what is missing and runs it.
