@@ -27,7 +27,24 @@ lane-place-8      lane   placement      +116.5    0           not read    n/a   
 top-place-6       top    placement      -292.8    -17,258     -102.3      n/a            n/a   4,598          top-place-6.rst
 top-place-7       top    placement      -169.1    -6,001      -102.3      n/a            n/a   not recorded   top-place-6.rst
 top-place-8       top    placement      -17.1     -17.1       -102.3      n/a            n/a   not recorded   top-place-6.rst
+lane-cts-9        lane   clock tree     -55.1     -59.9       +15.0       n/a            n/a   not recorded   lane-cts-10.rst
+lane-cts-10       lane   clock tree     -9.7      -18.0       -4.0        n/a            n/a   not recorded   lane-cts-10.rst
+lane-grt-10       lane   global route   not read  not read    not read    over 2,000     n/a   not recorded   lane-grt-10.rst
+lane-grt-11       lane   global route   -25.1     -25.1       +13.0       0              n/a   not recorded   lane-grt-10.rst
+lane-route-11     lane   GDS            +1.0      0           -161.8      0              0     5,844          lane-route-11.rst
+top-place-9       top    placement      not read  not read    not read    n/a            n/a   not recorded   top-cts-12.rst
+top-cts-9         top    clock tree     -1,521.8  -104,099    -189.8      n/a            n/a   not recorded   top-cts-12.rst
+top-cts-11        top    clock tree     -439.0    -60,764     -300.6      n/a            n/a   not recorded   top-cts-12.rst
+top-cts-12        top    clock tree     -703.6    -51,766     -234.8      n/a            n/a   not recorded   top-cts-12.rst
+top-route-12      top    global route   not read  not read    not read    0              n/a   not recorded   top-route-12.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
-global-routing cell at the centre of the elastic buffer.
+global-routing cell at the centre of the elastic buffer. From lane-cts-9 on,
+slack after the clock tree was read with both corners loaded in the flow's
+own session (lane-cts-9, lane-cts-10, top-cts-9, top-cts-11) or with one
+corner loaded (lane-grt-11 and top-cts-12, by flow/report_timing.tcl); the
+hold column of top-cts-12 is shift mode at FF (functional hold -48.1 ps).
+The figures of lane-route-11 are the sign-off command's: setup in functional
+mode at SS, hold in shift mode at SS (functional hold +11.8 ps at FF), and
+the DRC deck's count.
