@@ -94,7 +94,12 @@ Open points
 ===========
 
 The clock-tree findings R5, R9 and S5 are covered by reports that need the
-routed database, which does not exist yet. R7 is run with a short profile, so
+routed top, which does not exist yet. Of S5, the lane's own part is measured:
+its tree reaches its flops at 108 to 242 ps at SS, within the 250 ps share
+(run lane-cts-10). The top's register tree reaches its flops at 510 to 570 ps
+(run top-cts-12), because the tree builder delays it to the lanes' inner
+latency, so the flat figure is expected to exceed 595 ps until that tree is
+rebuilt as the plan's corridor. R7 is run with a short profile, so
 the last gate slot tested is that profile's last slot and not slot 31, because
 a 32-gate profile and its dump take about a million core cycles, far more
 than the bench's time budget allows.

@@ -47,3 +47,41 @@ that balance clock-gate branches and keep output port paths from repair. On
 this lane those steps add one buffer ahead of each of the 17 ``rx_fclk``
 gates and touch nothing else, so a rebuild from the committed scripts redoes
 the lane from its clock tree on, with that small difference.
+
+Sign-off
+========
+
+The whole ``signoff run signoff/bf_lane.toml --record`` on this layout gave:
+
+::
+
+   SIGNOFF OPEN bf_lane (not signed off): 24 passed; open: slack, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   fail output_hold/shift/SS: -0.16179 ns (at least 0), u_output.row_data[31]$_DFF_P_/QN to row_data[21]; 103 of 106 endpoints miss
+   fail hold/shift/SS: -0.09538 ns (at least 0), scan_in[4] to u_buffer.assembly[213]$_DFF_P_/SI; 121 of 13989 endpoints miss
+   fail removal/shift/FF: -0.041952 ns (at least 0), link_reset_request_n$_DFF_P_/QN to u_link_reset_sync.first_stage$_DFF_PN0_/RESETN
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[2], scan_in[3], scan_in[4]
+
+A first whole run, before the configuration was corrected, had also failed
+the crossings check (the buffer rows' names had changed with the row rework,
+and the ends of the ``rx_fclk`` scan chains at ``scan_out`` were not listed)
+and the port-skew part of the clocks check (the ten capture flops sit 198 ps
+ahead of the tree's mean by design); both pass once the crossings are named
+and the capture flops are listed as registers clocked apart.
+
+========================================== ==============
+Figure (signoff report)                    lane-route-11
+========================================== ==============
+Setup, func, SS / TT / FF                  +1.0 / +112.8 / +162.0 ps
+Hold, func, SS / TT / FF                   +34.2 / +22.1 / +11.8 ps
+Hold, shift, SS / TT / FF                  -161.8 / -123.1 / -103.3 ps
+Clock skew, clock latency                  329 ps, 405 ps
+IR drop                                    0.22% (1.5 mV)
+Power (workload)                           6.8 mW
+DRC violations                             0
+Utilization (signoff's count)              67.5%
+========================================== ==============
+
+The shift-mode misses are all at ports or at the reset synchronizer, in the
+mode whose repair ran on placement parasitics. The fix is a hold ECO in shift
+mode on the routed lane, with a buffer on each of the three scan inputs; it
+has not been run.

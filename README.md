@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the cell density of the placed top (run top-place-9): the eight lanes along the west edge, the corner-turn banks and the beam path east of them, and the lag accumulators in two columns at the east side.
 
-The design is not signed off. Both levels have been taken through clock tree synthesis and global routing with scan chains stitched, and both were in detailed routing when this was written; the full `signoff` run has not been made at either level yet, so every check it judges after layout stands open in `signoff/pending`. The RTL is frozen (section Status).
+The design is not signed off. The lane has been routed to GDS and has had its whole `signoff` run, which passes every check but shift-mode hold at its ports and the port buffers of three scan inputs. The top has been taken through clock tree synthesis and global routing with no overflow, and its detailed routing has not completed, so its `signoff` run has not been made. Every open item stands in `signoff/pending`. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -18,9 +18,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Top own cells at synthesis | about 18,000 | 29,833, over the plan | top-place-9 | dc2dde1 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
 | Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
-| Lane setup after global route, func, SS | slack at least 0 | -25.1 ps (one scan input path) | lane-grt-11 | b3b4f96 |
-| Lane hold after global route, func, FF | slack at least 0 | +13.0 ps | lane-grt-11 | b3b4f96 |
-| Lane hold after global route, shift, FF | slack at least 0 | -27.3 ps (TNS -141 ps) | lane-grt-11 | b3b4f96 |
+| Lane setup, routed, func, SS (signoff) | slack at least 0 | +1.0 ps | lane-route-11 | 5faddab |
+| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +11.8 ps (FF) | lane-route-11 | 5faddab |
+| Lane hold, routed, shift, SS (signoff) | slack at least 0 | -161.8 ps at the row_data outputs, open | lane-route-11 | 5faddab |
+| Lane detailed-routing violations and DRC | 0 | 0 and 0 (12,134 markers in rules that stock blocks break too) | lane-route-11 | 5faddab |
+| Lane LVS, equivalence, gate-level bench | pass | pass | lane-route-11 | 5faddab |
+| Lane static IR drop | 1.0% (the lane's share) | 0.22% (1.5 mV) | lane-route-11 | 5faddab |
+| Lane power, workload | none | 6.8 mW (2.6 mW clock) | lane-route-11 | 5faddab |
+| SLVT share | 28% at most | 6.5% lane, 8.2% top, 6.7% overall (after the trees) | lane-cts-10, top-cts-12 | 7e46ab6 |
+| Channels between lanes | 12 um at most | 8.64 um (placed top) | top-place-9 | 7e46ab6 |
 | Top setup after clock tree, func, SS | slack at least 0 | -703.6 ps, on scan paths now excluded in this mode | top-cts-12 | b3b4f96 |
 | Top hold after clock tree, func, FF | slack at least 0 | -48.1 ps (TNS -6.7 ns) | top-cts-12 | b3b4f96 |
 | Top hold after clock tree, shift, FF | slack at least 0 | -234.8 ps, output link pins (budget since widened) | top-cts-12 | b3b4f96 |
@@ -28,7 +34,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Top global routing overflow | 0 | 0 (M3 16.4% used) | top-route-12 | b3b4f96 |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
-| Lane utilization | 58% | 57.9% planned with one delay cell per scan flop | lane-grt-11 | b3b4f96 |
+| Lane utilization | 58% | 67.2% after routing (57.9% planned with one delay cell per scan flop) | lane-route-11 | 7e46ab6 |
 | Lane outline | strip | 145.584 x 62.64 um | lane-grt-11 | b3b4f96 |
 | Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
@@ -40,7 +46,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
 | Bench CPU time | 40 s | 85 s (top), 101 s (lane) | signoff bench | f75e600 |
 
-Capture skew per lane, flat timing, flat clock skew and insertion delay, output pin skew, IR drop, SLVT share, DRC and LVS are measured on the routed databases, which did not exist yet when this was written (see Status).
+Capture skew per lane, flat timing, flat clock skew and insertion delay, output pin skew and the IR drop summed over the levels need the routed top, so they have not been measured (see Status).
 
 ## Status
 
