@@ -17,8 +17,17 @@ RAILS = ("VDD", "VSS")
 LEVELS = ("bf_lane", "bf_top")
 
 
+def number(value):
+    """A figure as signoff writes it, a number or a record that holds one."""
+    if isinstance(value, dict):
+        value = value.get("value")
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        return None
+    return float(value)
+
+
 def rail_figure(figures, rail):
-    """The drop of one rail in percent, from figures such as ir_drop_VDD_pct."""
+    """A figure of one rail in percent, such as ir_drop_VDD_pct."""
     pattern = re.compile(rf"(^|_){rail}(_|$)", re.IGNORECASE)
     found = {name: value for name, value in figures.items()
              if name.lower().startswith("ir_drop") and name.lower().endswith("_pct")
@@ -26,6 +35,17 @@ def rail_figure(figures, rail):
     if len(found) > 1:
         raise common.Cannot(f"several figures for {rail}: {sorted(found)}")
     return next(iter(found.items()), None)
+
+
+def rail_item(ir, rail, path):
+    """The ir check's item drop/RAIL, whose text starts with the drop in percent."""
+    for item in ir.get("items", []):
+        if item.get("name") == f"drop/{rail}":
+            match = re.match(r"^\s*([-+0-9.eE]+)\s*%", item.get("text", ""))
+            if not match:
+                raise common.Cannot(f"unparsed item drop/{rail} in {path}: {item.get('text')!r}")
+            return f"drop/{rail}", float(match.group(1))
+    return None
 
 
 def read_level(path, level):
@@ -43,8 +63,9 @@ def read_level(path, level):
     figures.update(ir.get("figures", {}))
     drops = {}
     for rail in RAILS:
-        found = rail_figure(figures, rail)
-        # signoff gives one figure, the worst rail's, which then bounds each rail
+        # A figure of the rail, else the check's item of the rail, else the worst
+        # rail's figure, which then bounds each rail
+        found = rail_figure(figures, rail) or rail_item(ir, rail, path)
         if found is None and "ir_drop_pct" in figures:
             found = ("ir_drop_pct", figures["ir_drop_pct"])
         if found is None:
@@ -53,9 +74,9 @@ def read_level(path, level):
             raise common.Cannot(f"no IR figure for {rail} in {path} "
                                 f"(figures: {names or 'none'}, ir items: {items or 'none'})")
         name, value = found
-        if not isinstance(value, (int, float)):
+        if number(value) is None:
             raise common.Cannot(f"{name} in {path} is not a number: {value!r}")
-        drops[rail] = (name, float(value))
+        drops[rail] = (name, number(value))
     return ir.get("status", "unknown"), drops
 
 
