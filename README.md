@@ -27,6 +27,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Lane power, workload | none | 6.8 mW (2.6 mW clock) | lane-route-11 | 5faddab |
 | Capture skew per lane (estimate: routed lanes, top after its tree with estimated parasitics) | 40 ps at most | 15.2 ps at SS, 10.3 ps at FF, worst lane | lane-route-11, top-cts-12 | 984f30d |
 | Lane core_clk insertion, from its pin, SS | 250 ps share of 595 ps | 251.7 ps (about 30 ps of it the port driving cell), open | lane-route-11 | 984f30d |
+| Scan shift simulation, routed lane netlist (make scan-sim) | every chain flushes | pass, 5 chains of 1,283 to 1,471 flops, 92 s | lane-route-11 | 4068056 |
 | SLVT share | 28% at most | 6.5% lane, 8.2% top, 6.7% overall (after the trees) | lane-cts-10, top-cts-12 | 7e46ab6 |
 | Channels between lanes | 12 um at most | 8.64 um (placed top) | top-place-9 | 7e46ab6 |
 | Top setup after clock tree, func, SS | slack at least 0 | -703.6 ps, on scan paths now excluded in this mode | top-cts-12 | b3b4f96 |
