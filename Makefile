@@ -11,7 +11,10 @@ BUILD      := $(ROOT)/build
 FLOW_BUILD := $(BUILD)/flow
 STAMPS     := $(FLOW_BUILD)/stamps
 PYTHON     ?= python3
+# Threads per OpenROAD step, pinned so that a run repeats exactly. The top's steps
+# run alone on the machine once the lane is routed, so they take more.
 NUM_CORES  ?= 8
+TOP_CORES  ?= 14
 
 # The platform's list is replaced, so it is repeated here with the scan-less flops added.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -22,10 +25,10 @@ TOP_SDC    ?= $(ROOT)/constraints/bf_top.func.sdc
 # One ORFS step at a time, also under a parallel make. ORFS lists steps as goals of one
 # call, which a job server would start together.
 ORFS       = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-             NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
-LANE_ORFS  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bf_lane/config.mk WORK_HOME=$(BUILD)/bf_lane \
+             DONT_USE_CELLS="$(DONT_USE)"
+LANE_ORFS  = $(ORFS) NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(ROOT)/flow/bf_lane/config.mk WORK_HOME=$(BUILD)/bf_lane \
              SDC_FILE=$(LANE_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_lane
-TOP_ORFS   = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/bf_top/config.mk WORK_HOME=$(BUILD)/bf_top \
+TOP_ORFS   = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/bf_top/config.mk WORK_HOME=$(BUILD)/bf_top \
              SDC_FILE=$(TOP_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_top LANE_VIEWS=$(LANE_RESULTS)
 
 LANE_RESULTS := $(BUILD)/bf_lane/results/asap7/bf_lane/base
@@ -42,13 +45,13 @@ hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-1
 COMMON_RTL := $(wildcard $(ROOT)/rtl/common/*.sv)
 LANE_RTL   := $(COMMON_RTL) $(wildcard $(ROOT)/rtl/lane/*.sv)
 TOP_RTL    := $(COMMON_RTL) $(wildcard $(ROOT)/rtl/top/*.sv)
-SETTINGS   := $(DONT_USE) $(NUM_CORES)
+SETTINGS   := $(DONT_USE)
 
 # A level's settings by the stage that first reads them. Settings that no later group
 # names count for synthesis, so that every line of a configuration reruns something.
 FLOORPLAN_VARS := FOOTPRINT_TCL|PDN_TCL|POST_FLOORPLAN_TCL|POST_TAPCELL_TCL|MACRO_[A-Z_]*|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
 PLACE_VARS     := PLACE_DENSITY|[A-Z_]*GLOBAL_PLACE[A-Z_]*
-CTS_VARS       := CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|EARLY_CLOCK_[A-Z_]*|MATCHED_CLOCKS|HOLD_SLACK_MARGIN|BF_SHIFT_SDC
+CTS_VARS       := CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|EARLY_CLOCK_[A-Z_]*|MATCHED_CLOCKS|HOLD_SLACK_MARGIN|BF_SHIFT_SDC|SHIFT_HOLD_[A-Z_]*
 ROUTE_VARS     := PRE_GLOBAL_ROUTE_TCL|ROUTING_LAYER_ADJUSTMENTS|DETAILED_ROUTE_END_ITERATION
 FINAL_VARS     := PRE_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS|SKIP_REPORT_METRICS
 LATER_VARS     := $(FLOORPLAN_VARS)|$(PLACE_VARS)|$(CTS_VARS)|$(ROUTE_VARS)|$(FINAL_VARS)
@@ -56,23 +59,23 @@ settings       = $(shell grep -E '^export +($(2)) ' $(1) | tr -s ' ')
 other_settings = $(shell grep -vE '^export +($(LATER_VARS)) ' $(1) | grep -v '^\#' | tr -s ' ')
 
 LANE_CONFIG    := flow/bf_lane/config.mk
-LANE_SYNTH     := $(call hash,$(LANE_RTL) $(wildcard $(LANE_SDC)),$(SETTINGS) $(LANE_SDC) $(call other_settings,$(LANE_CONFIG)))
+LANE_SYNTH     := $(call hash,$(LANE_RTL) $(wildcard $(LANE_SDC)),$(SETTINGS) $(NUM_CORES) $(LANE_SDC) $(call other_settings,$(LANE_CONFIG)))
 LANE_FLOORPLAN := $(call hash,flow/floorplan.py flow/scan_swap.tcl,$(LANE_SYNTH) $(call settings,$(LANE_CONFIG),$(FLOORPLAN_VARS)))
 LANE_PLACE     := $(call hash,flow/scan_stitch.tcl,$(LANE_FLOORPLAN) $(call settings,$(LANE_CONFIG),$(PLACE_VARS)))
 CTS_SCRIPTS    := flow/pre_cts.tcl flow/post_cts.tcl flow/read_constraints.tcl flow/shift_hold.tcl
 LANE_CTS       := $(call hash,$(CTS_SCRIPTS) constraints/bf_lane.shift.sdc,$(LANE_PLACE) $(call settings,$(LANE_CONFIG),$(CTS_VARS)))
-LANE_ROUTE     := $(call hash,flow/pre_global_route.tcl,$(LANE_CTS) $(call settings,$(LANE_CONFIG),$(ROUTE_VARS)))
+LANE_ROUTE     := $(call hash,flow/pre_global_route.tcl flow/shift_hold.tcl,$(LANE_CTS) $(call settings,$(LANE_CONFIG),$(ROUTE_VARS)))
 LANE_FINAL     := $(call hash,flow/pre_final.tcl,$(LANE_ROUTE) $(call settings,$(LANE_CONFIG),$(FINAL_VARS)))
 LANE_VIEWS     := $(call hash,flow/write_views.tcl,$(LANE_CTS))
 LANE_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(LANE_FINAL))
 LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
 
 TOP_CONFIG     := flow/bf_top/config.mk
-TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_SDC) $(LANE_VIEWS) $(call other_settings,$(TOP_CONFIG)))
+TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) $(LANE_VIEWS) $(call other_settings,$(TOP_CONFIG)))
 TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
 TOP_PLACE      := $(call hash,flow/pre_global_place.tcl flow/scan_stitch.tcl,$(TOP_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(PLACE_VARS)))
 TOP_CTS        := $(call hash,$(CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(LANE_ROUTED_VIEWS) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
-TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)))
+TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl flow/shift_hold.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)))
 TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(LANE_FINAL) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
@@ -124,6 +127,15 @@ $(1) run RUN_SCRIPT=$(ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=$(4) \
   CHECK_ODB=$(2) CHECK_SDC=$(3)
 endef
 
+# Global routing with its functional repair, the shift-mode hold pass on its
+# parasitics, then detailed routing and fill. $(1): ORFS command
+define route
+$(1) do-5_1_grt
+$(1) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold \
+  SHIFT_HOLD_STAGE=grt
+$(1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
@@ -144,11 +156,12 @@ $(STAMPS)/lane-place.$(LANE_PLACE): | $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
 
 $(STAMPS)/lane-cts.$(LANE_CTS): | $(STAMPS)/lane-place.$(LANE_PLACE)
 	$(LANE_ORFS) do-cts
-	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  SHIFT_HOLD_STAGE=cts
 	$(call stamp,lane-cts,$(LANE_CTS))
 
 $(STAMPS)/lane-route.$(LANE_ROUTE): | $(STAMPS)/lane-cts.$(LANE_CTS)
-	$(LANE_ORFS) do-route
+	$(call route,$(LANE_ORFS))
 	$(call stamp,lane-route,$(LANE_ROUTE))
 
 $(STAMPS)/lane-final.$(LANE_FINAL): | $(STAMPS)/lane-route.$(LANE_ROUTE)
@@ -210,11 +223,12 @@ $(STAMPS)/top-place.$(TOP_PLACE): | $(STAMPS)/top-floorplan.$(TOP_FLOORPLAN)
 
 $(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
 	$(TOP_ORFS) do-cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  SHIFT_HOLD_STAGE=cts
 	$(call stamp,top-cts,$(TOP_CTS))
 
 $(STAMPS)/top-route.$(TOP_ROUTE): | $(STAMPS)/top-cts.$(TOP_CTS)
-	$(TOP_ORFS) do-route
+	$(call route,$(TOP_ORFS))
 	$(call stamp,top-route,$(TOP_ROUTE))
 
 $(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE) $(STAMPS)/lane-final.$(LANE_FINAL)

@@ -65,9 +65,9 @@ set_output_delay {*}$scan_reference -max $scan_outside $scan_outputs
 set_output_delay {*}$scan_reference -min 0             $scan_outputs
 
 # The output link flops sit on a tap about 250 ps ahead of the tree in every mode,
-# so their pins may change that much before the mean arrival. Nothing samples the
-# link in this mode.
-set_output_delay {*}$scan_reference -min -300 [get_ports {tx_data[*] tx_fclk}]
+# so their pins change that much before the mean arrival. No receiver of the link
+# is clocked in this mode, and the budget allows them 300 ps.
+set_output_delay {*}$scan_reference -min 300 [get_ports {tx_data[*] tx_fclk}]
 
 # ----------------------------------------------------------------------------
 # Resets

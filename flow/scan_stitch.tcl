@@ -272,6 +272,32 @@ proc scan_stitch::connect_input {iterm net old_nets_var} {
   $iterm connect $net
 }
 
+# The net that a chain starts on: the output of the port's input buffer. The flow
+# buffers only ports with loads, and a scan input has none before stitching, so a
+# buffer is added beside the port where the flow left none.
+proc scan_stitch::port_input {port_name} {
+  variable block
+  variable buffer_master
+  set port_net [[$block findBTerm $port_name] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        return $out
+      }
+    }
+  }
+  set suffix [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$suffix"]
+  lassign [port_center $port_name] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_net_$suffix"]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # Drive an output port from a net. A port buffer from the flow is kept and
 # rewired, otherwise a buffer is added. The port's tie-off is removed.
 proc scan_stitch::drive_port {port_name net near old_nets_var} {
@@ -606,7 +632,7 @@ proc scan_stitch::run {} {
   set latch_total 0
   foreach entry $stitched {
     lassign $entry port order
-    set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set net [port_input "scan_in\[$port\]"]
     set previous ""
     set latches 0
     set trees {}

@@ -41,13 +41,6 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# The output link flops sit on an early tap in every mode, and nothing samples the
-# link during shift
-[[timing.port]]
-name      = ["tx_data*", "tx_fclk"]
-modes     = ["shift"]
-output_ns = [-0.3, 2.0]
-
 # The output link flops hang on a buffer of their own beside the east pins, ahead
 # of the balanced tree, so that the forwarded clock stays within its insertion
 # limit and its data are matched to it by structure (flow/post_cts.tcl)

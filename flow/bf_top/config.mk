@@ -92,6 +92,9 @@ export EARLY_CLOCK_BUFFER    = BUFx8_ASAP7_75t_L
 # The AXI registers exchange data with core registers every other core cycle
 export MATCHED_CLOCKS        = axi_clk core_clk
 export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
+# Shift hold repair leaves the output link pins alone, because its delay cells would
+# lengthen the forwarded clock's insertion in the functional mode
+export SHIFT_HOLD_KEEP_PORTS = tx_data[*] tx_fclk
 
 # ----------------------------------------------------------------------------
 # Routing
