@@ -74,9 +74,9 @@ TOP_CONFIG     := flow/bf_top/config.mk
 TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) $(LANE_VIEWS) $(call other_settings,$(TOP_CONFIG)))
 TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
 TOP_PLACE      := $(call hash,flow/pre_global_place.tcl flow/scan_stitch.tcl,$(TOP_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(PLACE_VARS)))
-TOP_CTS        := $(call hash,$(CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(LANE_ROUTED_VIEWS) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
+TOP_CTS        := $(call hash,$(CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(LANE_VIEWS) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
 TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl flow/shift_hold.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)))
-TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(LANE_FINAL) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
+TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(LANE_FINAL) $(LANE_ROUTED_VIEWS) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -186,7 +186,8 @@ $(STAMPS)/lane-typical-view.$(LANE_VIEWS): | $(STAMPS)/lane-cts.$(LANE_CTS)
 	$(call stamp,lane-typical-view,$(LANE_VIEWS))
 
 # Views of the routed lane with its extracted parasitics, written over the early ones.
-# The top's placement runs on the early views, and its clock tree on these.
+# The top runs on the early views up to detailed routing, and its final report and
+# sign-off on these.
 $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS): | $(STAMPS)/lane-final.$(LANE_FINAL) $(STAMPS)/lane-views.$(LANE_VIEWS) $(STAMPS)/lane-typical-view.$(LANE_VIEWS)
 	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_slow \
 	  CORNERS=slow VIEW_SOURCE=6_final
@@ -221,7 +222,9 @@ $(STAMPS)/top-place.$(TOP_PLACE): | $(STAMPS)/top-floorplan.$(TOP_FLOORPLAN)
 	$(TOP_ORFS) do-place
 	$(call stamp,top-place,$(TOP_PLACE))
 
-$(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
+# The tree and routing run on the lane's views after its tree, so that the top need
+# not wait for the lane's detailed routing. The final report reads the routed views.
+$(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE) $(STAMPS)/lane-views.$(LANE_VIEWS)
 	$(TOP_ORFS) do-cts
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  SHIFT_HOLD_STAGE=cts
@@ -231,7 +234,7 @@ $(STAMPS)/top-route.$(TOP_ROUTE): | $(STAMPS)/top-cts.$(TOP_CTS)
 	$(call route,$(TOP_ORFS))
 	$(call stamp,top-route,$(TOP_ROUTE))
 
-$(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE) $(STAMPS)/lane-final.$(LANE_FINAL)
+$(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	$(call stamp,top-final,$(TOP_FINAL))
