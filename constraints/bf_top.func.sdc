@@ -124,12 +124,31 @@ set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $link_outputs
 # driven only by the last flop of a chain (flow/scan_stitch.tcl stitches nothing
 # else, and its chain report lists each port's flops). scan_en is held at 0 in this
 # mode, so no SI pin is selected and these paths carry no data. They are timed in
-# shift mode.
+# full in shift mode.
 set core_reference [at_mean_arrival core_clk]
-set_input_delay  {*}$core_reference 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+set scan_outside   470
+
+set_input_delay  {*}$core_reference -max $scan_outside [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_reference -min 0             [get_ports {scan_in[*]}]
+set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0             [get_ports {scan_out[*]}]
+
+# Four core cycles for the scan ports, whose SI pins are never selected here
+set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold  3 -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 4 -to   [get_ports {scan_out[*]}]
+set_multicycle_path -hold  3 -to   [get_ports {scan_out[*]}]
+
+# The lanes' link scan chains (their scan_in and scan_out 2 to 4) join the top's
+# core_clk chains, and the lanes' views time those pins on rx_fclk. The hops carry
+# no data here, as above, and are bounded as the lanes bound their own crossings.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk_$lane]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_fclk_$lane] -to [get_clocks core_clk]
+  # A crossing has no hold relation
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk_$lane]
+  set_false_path -hold -from [get_clocks rx_fclk_$lane] -to [get_clocks core_clk]
+}
 
 # ----------------------------------------------------------------------------
 # Resets

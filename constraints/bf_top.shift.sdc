@@ -9,7 +9,10 @@
 
 set scan_period 10000.0
 
-create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+# The lanes' views are functional, so their link registers hang on the rx_fclk
+# pins. In this mode the tester drives the scan clock on the rx_fclk ports too,
+# which the lanes' multiplexers ignore, and those registers are timed on scan_clk.
+create_clock -name scan_clk -period $scan_period [get_ports {scan_clk rx_fclk_*}]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold  50  [get_clocks scan_clk]
 
@@ -51,12 +54,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_256x
 
 # The tester applies inputs and strobes outputs within the first fifth of
 # the scan period, which leaves half a period for the lanes' falling-edge
-# capture flops. The rx_fclk pins are plain inputs here, since each lane
-# clocks its link domain from scan_clk.
+# capture flops.
 source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
 set scan_outside   2000
-set scan_inputs    [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready rx_fclk_* rx_frame_* rx_data_* scan_in[*]}]
+set scan_inputs    [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready rx_frame_* rx_data_* scan_in[*]}]
 set scan_outputs   [all_outputs]
 
 set_input_delay  {*}$scan_reference -max $scan_outside $scan_inputs

@@ -6,6 +6,9 @@
 include = "signoff/bf_top.limits.toml"
 design  = "design.json"
 
+# About 202,000 instances with the lanes, so every tool gets four times its time-out
+patience = 4
+
 # axi_clk rises with every other core_clk rising edge, from the same reference
 related_clocks = [["axi_clk", "core_clk"]]
 
@@ -34,12 +37,27 @@ sdc  = ["constraints/bf_top.shift.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 
+# Scan ports in the functional mode, where they carry no data: half a period outside
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 # Shift: a fifth of the scan period outside
 [[timing.port]]
-name      = ["s_axi_*", "rx_fclk_*", "rx_frame_*", "rx_data_*", "scan_in*", "scan_out*"]
+name      = ["s_axi_*", "rx_frame_*", "rx_data_*", "scan_in*", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The output link flops sit on an early tap in every mode, so their pins change
+# about 250 ps before the tree's mean arrival. No receiver of the link is clocked
+# during shift.
+[[timing.port]]
+name      = ["tx_data*", "tx_fclk"]
+modes     = ["shift"]
+output_ns = [0.3, 2.0]
 
 # The output link flops hang on a buffer of their own beside the east pins, ahead
 # of the balanced tree, so that the forwarded clock stays within its insertion
