@@ -33,7 +33,7 @@ read_constraints $::env(BF_SHIFT_SDC)
 # The guides carry no parasitics, so the routes are made again, as the flow's step
 # made them
 if {$stage eq "grt"} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
 }
