@@ -72,10 +72,24 @@ def scenarios():
     # a shift of 10 and clamps, so the lag-0 product is the full-scale 2^31.
     tone_phase = phase_word(-4096, -4096)
 
+    nine_rng = random.Random(9)
+    nine_coefficients = random_coefficients(nine_rng)
+    nine_phases = random_phases(nine_rng)
+
     return {
+        # The workload run's profile is one gate long, so that its dump takes 8 gate
+        # periods instead of 15. Lags 1 to 3 of random beams are in nine_gates.
         "workload": bf_model.Settings(
+            gates=1, integration=2, shifts=shifts_word(7, 7, 2), seed=1, profiles=4, dumps=4,
+            phases=workload_phases, coefficients=workload_coefficients),
+        # The first workload case, G = 2, for the link resets of each gate slot
+        "two_gates": bf_model.Settings(
             gates=2, integration=2, shifts=shifts_word(7, 7, 2), seed=1, profiles=4, dumps=4,
             phases=workload_phases, coefficients=workload_coefficients),
+        # Nine gates, so that the dump order crosses gate 8 in every beam
+        "nine_gates": bf_model.Settings(
+            gates=9, integration=1, shifts=shifts_word(7, 7, 3), seed=9, profiles=1, dumps=1,
+            phases=nine_phases, coefficients=nine_coefficients),
         "basic": bf_model.Settings(
             gates=1, integration=1, shifts=shifts_word(7, 7, 1), seed=2, profiles=4, dumps=4,
             phases=[UNITY_PHASE] * bf_model.BEAMS, coefficients=[UNITY_COEFFICIENT] * 64),

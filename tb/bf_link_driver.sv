@@ -84,15 +84,19 @@ module bf_link_driver (
   // Link clock, frame and data
   // --------------------------------------------------------------------------
 
-  // Data changes halfway between edges so that every edge sits in the centre
-  // of its UI. A stopped clock keeps its level while the stream runs on, so it
-  // resumes on the global timeline.
+  // Data changes between edges, on the core clock edge nearest the middle of
+  // the UI (at most a quarter core period from it), so that every link edge
+  // has at least 0.26 UI of data on either side. Changing on a core edge adds
+  // no time step of its own to the simulation, where a change halfway between
+  // link edges would add one per UI and lane. A stopped clock keeps its level
+  // while the stream runs on, so it resumes on the global timeline.
   initial begin
     longint      k;
     longint      k_base;
     longint      ui;
     longint      snapshot;
     longint      nominal_fs;
+    longint      change_fs;
     longint      edge_fs;
     longint      half_fs;
     longint      last_edge_fs;
@@ -133,7 +137,9 @@ module bf_link_driver (
 
       // data for this UI
       nominal_fs = edge_time(k);
-      wait_until(nominal_fs - half_fs / 2);
+      change_fs  = nominal_fs - half_fs / 2;
+      change_fs  = ((change_fs + core_period_fs / 4) / (core_period_fs / 2)) * (core_period_fs / 2);  // core edge
+      wait_until(change_fs);
       ui = k - k_base;
       if (ui < 0) begin
         rx_frame = 1'b0;

@@ -45,7 +45,6 @@ module bf_link_receiver (
 
   // Set by the bench
   bit          disturbed = 1'b0;
-  bit          uniform   = 1'b0;
 
   // Packet being received
   logic [31:0] packet_words [71];
@@ -118,8 +117,6 @@ module bf_link_receiver (
   endfunction
 
   function automatic logic [31:0] expected_gate_word(input int q, input int g, input int b);
-    if (uniform)
-      return case_words[GATE_BASE + b];
     return case_words[GATE_BASE + (q * gates_per_profile + g) * 64 + b];
   endfunction
 
@@ -142,7 +139,6 @@ module bf_link_receiver (
     profile_variants   = int'(case_words[5]);
     dump_variants      = int'(case_words[6]);
     integration_length = case_integration;
-    uniform            = 1'b0;
     if (case_words[0] != 32'hBF0C_A5E0 || gates_per_profile < 1 || gates_per_profile > 32
         || profile_variants < 1 || case_integration < 1 || case_words[3][4:0] != case_words[3][12:8]
         || GATE_BASE + profile_variants * gates_per_profile * 64
@@ -150,20 +146,6 @@ module bf_link_receiver (
       report($sformatf("case file %s is missing or malformed (magic 0x%08h)", path, case_words[0]));
       return 1'b0;
     end
-    return 1'b1;
-  endfunction
-
-  // The full-scale tone is the same in every gate and profile, so a tone case
-  // can run with any gate count against its first gate's words. Its dump is
-  // then compared with the lag products alone.
-  function automatic bit use_gates(input int gates);
-    if (!case_words[4][31] || gates < 1 || gates > 32) begin
-      report($sformatf("%0d gates need a case with the full-scale tone (seed 0x%08h)", gates, case_words[4]));
-      return 1'b0;
-    end
-    gates_per_profile = gates;
-    dump_variants     = 0;
-    uniform           = 1'b1;
     return 1'b1;
   endfunction
 
@@ -687,6 +669,10 @@ module bf_link_receiver (
     latest   = sequence_valid ? last_profile : integration_floor;
     lowest   = first_dump_in_epoch ? first_profile - 1 : integration_floor + 1;
     expected = allowed_start();
+    // In a disturbed run an integration may be cut short before any of its
+    // gates was sent, so it may start after the last profile received
+    if (disturbed && latest <= expected)
+      latest = expected + 1;
     found    = 1'b0;
     start    = expected;
     clamped  = 1'b0;

@@ -393,6 +393,22 @@ module bf_tb;
     end
   endtask
 
+  // Until the first packet of the next dump has been received
+  task automatic wait_dump_begun(input int profiles, input string what);
+    longint deadline;
+    int     target;
+    target   = u_receiver.dumps_checked;
+    deadline = now_fs() + longint'(profiles) * profile_fs();
+    while (!u_receiver.dump_open) begin
+      if (u_receiver.dumps_checked > target) begin
+        fail($sformatf("%s ended before the bench saw it begin", what));
+        finish_run();
+      end
+      check_deadline(deadline, what);
+      cycles(16);
+    end
+  endtask
+
   // ==========================================================================
   // Register access
   // ==========================================================================
@@ -461,7 +477,7 @@ module bf_tb;
   // Arrival offsets are up to 7 UI plus the phase, so lanes stay within 8 UI
   function automatic void randomize_lanes();
     for (int lane = 0; lane < 8; lane++) begin
-      lane_phase_fs[lane]  = longint'($urandom_range(0, 32'(2 * link_half_fs - 1)));
+      lane_phase_fs[lane] = longint'($urandom_range(0, 32'(2 * link_half_fs - 1)));
       lane_offset_fs[lane] = longint'($urandom_range(0, 32'(7 * link_half_fs)));
       lane_jitter_fs[lane] = 0;
       lane_epoch[lane]++;
@@ -625,20 +641,39 @@ module bf_tb;
 
   task automatic check_final_status(input bit saturated);
     logic [31:0] status;
-    logic [31:0] count;
-    int          done;
     read_status(status);
     if (status[7:0] != 8'hFF || !status[STATUS_ALIGNED])
       fail($sformatf("STATUS 0x%08h is not locked and aligned at the end", status));
     if (status[STATUS_ALIGN_LOST] || status[STATUS_EB_ERROR] || status[STATUS_PROFILE_ERROR])
       fail($sformatf("STATUS 0x%08h has a sticky error bit at the end of a clean run", status));
+    check_saturation_and_dumps(status, saturated, 1'b1);
+  endtask
+
+  // LAG_SATURATED against the lag products, and DUMP_COUNT against the dumps
+  // received, with one more allowed while a dump may still be on the link
+  task automatic check_saturation_and_dumps(input logic [31:0] status, input bit saturated,
+                                            input bit dump_in_flight);
+    logic [31:0] count;
+    int          done;
     if (status[STATUS_LAG_SATURATED] != saturated)
       fail($sformatf("STATUS.LAG_SATURATED is %0d, the lag products give %0d", status[STATUS_LAG_SATURATED],
                      saturated));
     read_register(ADDRESS_DUMP_COUNT, count);
     done = u_receiver.dumps_checked - dumps_at_reset;
-    if (int'(count) != done && int'(count) != done + 1)
+    if (int'(count) != done && !(dump_in_flight && int'(count) == done + 1))
       fail($sformatf("DUMP_COUNT is %0d, %0d dumps were received", count, done));
+  endtask
+
+  // After RUN was cleared in a clean run: no alignment, no sticky error bit,
+  // since clearing RUN does not set ALIGN_LOST, and every dump counted
+  task automatic check_stopped_status(input bit saturated);
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_ALIGNED])
+      fail($sformatf("STATUS 0x%08h is aligned after RUN was cleared", status));
+    if (status[STATUS_ALIGN_LOST] || status[STATUS_EB_ERROR] || status[STATUS_PROFILE_ERROR])
+      fail($sformatf("STATUS 0x%08h has a sticky error bit after RUN was cleared in a clean run", status));
+    check_saturation_and_dumps(status, saturated, 1'b0);
   endtask
 
   // Every alignment loss in the disturbed runs is an align_lost case, which
@@ -750,13 +785,15 @@ module bf_tb;
   // workload
   // --------------------------------------------------------------------------
 
+  // Sustained traffic from the first profile until the first integration
+  // has been dumped, with the dump packets between the gate packets
   task automatic run_workload();
     real snapshot_cycles;
     start_case("tests/cases/workload.hex");
     power_on();
     program_case(int'(case_word(2)), 1'b1);
     poll_status = 1'b1;
-    wait_dumps(2, 40, "two dumps");
+    wait_dumps(1, 14, "the first dump");
     poll_status = 1'b0;
     check_final_status(u_receiver.lag_saturated);
     if (u_receiver.throughput_last_snapshot > u_receiver.throughput_first_snapshot) begin
@@ -784,7 +821,8 @@ module bf_tb;
     $display("reset 0   lanes %s  latency %0d..%0d", slip_text(), u_receiver.reset_latency_min,
              u_receiver.reset_latency_max);
     for (int round = 1; round <= 6; round++) begin
-      cycles(300 + int'($urandom_range(0, 600)));
+      // while the first dump packet follows the gate packet
+      cycles(20 + int'($urandom_range(0, 400)));
       core_reset_begin();
       cycles(20);
       retime_link();
@@ -832,7 +870,9 @@ module bf_tb;
     program_case(int'(case_word(2)), 1'b0);
     write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << 3));
 
-    lead   = 130;
+    // 4 snapshots plus the link reset's synchronizer and the lane's phase put
+    // the edge at about 131/32 to 132/32, so two trials usually suffice
+    lead   = 131;
     caught = 1'b0;
     missed = 1'b0;
     for (int trial = 0; trial < 8 && !(caught && missed); trial++) begin
@@ -863,12 +903,13 @@ module bf_tb;
         if (!caught)
           lead++;
       end
-      write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << 3));
+      // lane 3 back into its link reset for the next trial; after the last
+      // trial the alignment that it found stays
+      if (!(caught && missed) && trial < 7)
+        write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << 3));
     end
     if (!(caught && missed))
       $display("note      lane 3 locked on the same side of the marker in every trial");
-    write_register(ADDRESS_CONTROL, 32'h1);
-    wait_new_gates(1, 4, "alignment after the trials");
 
     // Lane 6 relocks 72 UI ahead of the others, so it holds its next row at
     // every release and must show one or two rows while aligned
@@ -909,11 +950,12 @@ module bf_tb;
     u_receiver.disturbed = 1'b1;
     power_on();
     program_case(int'(case_word(2)), 1'b1);
-    wait_new_gates(1, 4, "the first gate");
+    wait_aligned(2, "the first alignment");
 
-    // Stops the clock inside the last snapshot of a gate, 12 to 50 ns after
-    // its nominal start, so that the lane stays locked but shows no row at
-    // the gate's last release. Lanes start up to 8.1 ns late.
+    // Stops the clock inside the last snapshot of the first gate of the
+    // alignment, 12 to 50 ns after its nominal start, so that the lane stays
+    // locked but shows no row at the gate's last release. Lanes start up to
+    // 8.1 ns late.
     lane          = 3;
     stop_snapshot = current_snapshot() + 5;
     while (stop_snapshot % 32 != 31)
@@ -968,14 +1010,22 @@ module bf_tb;
   // r6_r7_back_to_back
   // --------------------------------------------------------------------------
 
+  // The first dump goes out between gate packets while profiles pass, which
+  // must not count towards the next integration. Once the second dump has
+  // begun, RUN is cleared: the alignment ends without ALIGN_LOST and the rest
+  // of the dump goes out at the full link rate.
   task automatic run_r6_r7_back_to_back();
     start_case("tests/cases/basic.hex");
     power_on();
     program_case(1, 1'b1);
     poll_status = 1'b1;
-    wait_dumps(2, 30, "two consecutive dumps");
+    wait_dumps(1, 14, "the first dump");
+    wait_dump_begun(4, "the second dump");
     poll_status = 1'b0;
     check_final_status(u_receiver.lag_saturated);
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_dumps(1, 8, "the rest of the second dump after RUN was cleared");
+    check_stopped_status(u_receiver.lag_saturated);
   endtask
 
   // --------------------------------------------------------------------------
@@ -990,12 +1040,12 @@ module bf_tb;
     int     received;
     int     drained_gate;
     longint deadline;
-    start_case("tests/cases/workload.hex");
+    start_case("tests/cases/two_gates.hex");
     u_receiver.disturbed = 1'b1;
     power_on();
     program_case(int'(case_word(2)), 1'b1);
-    wait_new_gates(1, 4, "the first gate");
 
+    // trial 0 takes the first gate packet of the alignment
     for (int trial = 0; trial < link_gates; trial++) begin
       lane     = int'($urandom_range(0, 7));
       deadline = now_fs() + 3 * profile_fs();
@@ -1128,9 +1178,10 @@ module bf_tb;
     check_register(ADDRESS_SHIFTS, 32'h0002_0707);
     check_register(phase_address(9), 32'h0123_4567);
 
-    // traffic
+    // traffic: the checks start once aligned, so that the phase write below
+    // lands in the first gate and the second gate is the first negated one
     program_case(int'(case_word(2)), 1'b1);
-    wait_new_gates(1, 4, "the first gate");
+    wait_aligned(2, "the first alignment");
     read_status(status);
     if (status[7:0] != 8'hFF || !status[STATUS_ALIGNED] || status[19:16] != 0)
       fail($sformatf("STATUS 0x%08h while aligned", status));
@@ -1165,7 +1216,6 @@ module bf_tb;
     write_register(phase_address(10), case_word(8 + 10));
     u_receiver.end_rule_change(10);
     phase_shadow[10] = case_word(8 + 10) & 32'h0FFF_FFFF;
-    wait_new_gates(1, 4, "a gate with beam 10 restored");
 
     read_register(ADDRESS_GATE_COUNT, count);
     sent = u_receiver.gates_received - gates_at_reset;
@@ -1181,7 +1231,8 @@ module bf_tb;
     expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST after a write of 0");
     write_register(ADDRESS_STATUS, 32'h0001_0000);
     expect_status_bit(STATUS_ALIGN_LOST, 1'b0, "ALIGN_LOST after a write of 1");
-    wait_new_gates(1, 4, "realignment after the link reset");
+    // the first gate after realignment also shows beam 10 restored
+    wait_new_gates(1, 4, "realignment after the link reset, with beam 10 restored");
     check_realigned_status();
   endtask
 
@@ -1200,8 +1251,10 @@ module bf_tb;
     program_case(int'(case_word(2)), 1'b1);
     wait_new_gates(1, 4, "the first gate");
 
-    // core reset alone, with accesses during it
-    wait_snapshot(current_snapshot() + 3 + longint'($urandom_range(0, 20)));
+    // core reset alone, with accesses during it, in the dump packet that
+    // follows the first gate packet and early enough for the links to be
+    // aligned again at the next marker
+    wait_snapshot(current_snapshot() + 1 + longint'($urandom_range(0, 8)));
     core_reset_begin();
     cycles(4);
     check_register(ADDRESS_STATUS, 32'h0, '1, SLVERR);
@@ -1228,9 +1281,9 @@ module bf_tb;
     check_register(ADDRESS_GATE_COUNT, 32'h0);
     check_register(ADDRESS_DUMP_COUNT, 32'h0);
     check_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FE00);
-    wait_new_gates(1, 4, "alignment after the core reset");
 
-    // core reset at each phase of the tx_fclk divider
+    // core reset at each phase of the tx_fclk divider, while the links
+    // realign after the core reset alone
     for (int phase = 0; phase < 4; phase++) begin
       @(posedge tx_fclk);
       repeat (phase) @(posedge core_clk);
@@ -1242,7 +1295,7 @@ module bf_tb;
       core_rst_n = 1'b1;
       cycles(30);
     end
-    wait_new_gates(1, 4, "alignment after the divider-phase resets");
+    wait_new_gates(1, 4, "alignment after the core reset alone and the divider-phase resets");
 
     // AXI reset alone with a read in flight, whose response must be dropped
     fork
@@ -1304,7 +1357,8 @@ module bf_tb;
     u_receiver.disturbed = 1'b1;
     power_on();
     program_case(int'(case_word(2)), 1'b1);
-    wait_new_gates(1, 4, "the first gate");
+    // trial 0 falls in the first alignment, whose marker comes 8 snapshots
+    // after RUN, trial 1 in traffic
     for (int trial = 0; trial < 2; trial++) begin
       lead   = trial == 0 ? 2 : 5;
       marker = next_marker(current_snapshot() + lead + 2);
@@ -1336,7 +1390,15 @@ module bf_tb;
   // With one profile per integration, alignment is lost before gate 0 of the
   // integration that follows the first dump closes. That integration must
   // still end and be dumped, and its dump must be all zero, because no gate
-  // slot was written in it.
+  // slot was written in it, although the accumulators still hold the first
+  // integration's sums.
+  //
+  // Neither dump needs gate packets around it. RUN is cleared once the first
+  // dump has begun, so it goes out at the full link rate, and set again after
+  // it, so that the next integration starts at the first marker of a new
+  // alignment. The lane that loses the alignment is then held in its link
+  // reset until the second dump has been received: that dump must come out
+  // with no further gate and no realignment.
   task automatic run_case4_loss_in_last_profile();
     longint marker;
     bit     empty;
@@ -1344,22 +1406,27 @@ module bf_tb;
     u_receiver.disturbed = 1'b1;
     power_on();
     program_case(1, 1'b1);
-    wait_dumps(1, 16, "the first dump");
+    wait_dump_begun(4, "the first dump");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_dumps(1, 8, "the first dump after RUN was cleared");
 
-    marker = next_marker((u_receiver.last_dump_end_fs - link_start_fs) / snapshot_fs - 1);
-    while (link_start_fs + (marker + 1) * snapshot_fs + 20 * core_period_fs < u_receiver.last_dump_end_fs)
-      marker += 32 * link_gates;
+    retime_link();
+    write_register(ADDRESS_CONTROL, 32'h1);
+    wait_aligned(2, "alignment after the first dump");
+    marker = (current_snapshot() / (32 * link_gates)) * (32 * link_gates);
     wait_snapshot(marker + 10);
-    pulse_link_reset(2, 20);
+    write_register(ADDRESS_CONTROL, 32'h1 | (32'h100 << 2));
     $display("loss      link reset of lane 2 at snapshot %0d, inside the integration of marker %0d",
              marker + 10, marker);
-    wait_dumps(1, 16, "the dump of the integration cut short");
+    wait_dumps(1, 8, "the dump of the integration cut short, with lane 2 in its link reset");
     empty = 1'b1;
     for (int i = 0; i < u_receiver.dump_length(); i++)
       if (u_receiver.dump_words[i] != 0)
         empty = 1'b0;
     if (!empty)
       fail("the dump of the integration cut before its only gate closed is not all zero");
+    write_register(ADDRESS_CONTROL, 32'h1);
+    wait_aligned(2, "alignment after lane 2 left its link reset");
     check_realigned_status();
   endtask
 
@@ -1367,46 +1434,23 @@ module bf_tb;
   // dump_nine_gates
   // --------------------------------------------------------------------------
 
-  // The tone of the long integration case runs in profiles of nine gates, so
-  // the dump order passes gate 8 in every beam. The first dump is compared
-  // with the lag products of profile 0 once it has passed beam 0 (80 words),
-  // and the run ends there, because the whole stream takes 66 gate periods.
+  // Profiles of nine gates of random beams, so the dump order passes gate 8
+  // in every beam and lags 1 to 3 are formed from random words. The first
+  // dump is compared with the case file and the lag products of profile 0
+  // once it has passed beam 0 (80 words or more), and the run ends there,
+  // because the whole stream takes 66 gate periods.
   task automatic run_dump_nine_gates();
-    longint deadline;
-    int     difference;
-    int     checked;
-    start_case("tests/cases/long_integration.hex");
-    if (!u_receiver.use_gates(9)) begin
-      fail("cannot run the long integration case with nine gates");
+    start_case("tests/cases/nine_gates.hex");
+    if (link_gates != 9) begin
+      fail($sformatf("the nine-gate case has %0d gates", link_gates));
       finish_run();
     end
-    link_gates = 9;
     power_on();
-    program_case(1, 1'b1);
-
-    deadline = now_fs() + 2 * profile_fs();
-    while (!u_receiver.dump_open || u_receiver.dump_next < 80) begin
-      if (u_receiver.dumps_checked > 0) begin
-        fail("the nine-gate dump ended before the bench compared its first beam");
-        finish_run();
-      end
-      check_deadline(deadline, "beam 0 of the nine-gate dump");
-      cycles(16);
-    end
-
-    checked = u_receiver.dump_next;
+    program_case(int'(case_word(2)), 1'b1);
+    check_dump_start(80, 2, "the nine-gate dump");
     if (!u_receiver.profile_gate_mask.exists(u_receiver.first_profile)
         || u_receiver.profile_gate_mask[u_receiver.first_profile] != 32'h1FF)
       fail("profile 0 did not send all nine gates");
-    if (u_receiver.dump_integration != 0)
-      fail($sformatf("the first dump after a core reset is integration %0d", u_receiver.dump_integration));
-    difference = u_receiver.dump_prefix_difference(u_receiver.first_profile);
-    if (difference >= 0)
-      fail($sformatf("nine-gate dump %s is 0x%08h, the lag products of profile 0 give 0x%08h",
-                     u_receiver.dump_index_text(difference), u_receiver.dump_words[difference],
-                     u_receiver.own_words[difference]));
-    else
-      $display("dump      words 0 to %0d of integration 0 match the lag products of profile 0", checked - 1);
   endtask
 
   // ==========================================================================
@@ -1420,11 +1464,20 @@ module bf_tb;
     wait (core_period_fs > 0);
     $display("test      %s, core period %0d fs", test_name, core_period_fs);
 
+    // About twice each run's length, which is 11 to 32 us
     case (test_name)
-      "workload":                   watchdog_us = 250;
-      "r4_saturation":              watchdog_us = 200;
-      "r6_r7_back_to_back":         watchdog_us = 150;
-      "case4_loss_in_last_profile": watchdog_us = 150;
+      "workload":                   watchdog_us = 50;
+      "latency_resets":             watchdog_us = 60;
+      "r1_early_lane_last":         watchdog_us = 70;
+      "r3_link_stop":               watchdog_us = 30;
+      "r4_saturation":              watchdog_us = 50;
+      "r6_r7_back_to_back":         watchdog_us = 70;
+      "r8_lane_reset_restart":      watchdog_us = 40;
+      "registers":                  watchdog_us = 30;
+      "resets":                     watchdog_us = 40;
+      "case2_marker_lockup":        watchdog_us = 35;
+      "case4_loss_in_last_profile": watchdog_us = 55;
+      "dump_nine_gates":            watchdog_us = 55;
       default:                      watchdog_us = 100;
     endcase
     fork

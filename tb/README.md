@@ -32,7 +32,7 @@ The plusargs are listed below.
 | `+test=NAME` | `workload` | the run (section 4) |
 | `+period_ns=P` | 0.9412 | `core_clk` period in ns, from which every other clock is derived |
 
-A passing run ends with `BENCH PASS`. Each error prints a line starting with `BENCH FAIL`, and a failing run ends with a `BENCH FAIL` count. A run stops after 30 errors, and a watchdog ends it after 100 to 250 us of simulated time.
+A passing run ends with `BENCH PASS`. Each error prints a line starting with `BENCH FAIL`, and a failing run ends with a `BENCH FAIL` count. A run stops after 30 errors, and a watchdog ends it after 30 to 70 us of simulated time, about twice the run's length, so that a run that hangs (a mutant's, say) costs little.
 
 ## 3. Stimulus and checks
 
@@ -45,7 +45,7 @@ The clocks are derived from `+period_ns` as follows.
 | `rx_fclk_N` | 68/32 P | random per lane, drawn again at the resets that a run applies |
 | `scan_clk` | 10 ns | free running, with `test_mode` and `scan_en` held low |
 
-Each link model sends profile after profile from profile index 0, with 32 x G snapshots in each and the 16-UI marker on the first. The samples follow the stimulus formula with the case file's seed. Data and frame change halfway between link clock edges. Each lane's arrival is delayed by a random time of up to 7 UI on top of its clock phase, so the lanes arrive within 8 UI of each other and a snapshot may start on either edge. When RUN is set, the streams move to a timeline whose next marker is 8 snapshots away, so that alignment follows quickly. A run can also hold one lane's frame pin high for a chosen number of UI in one chosen snapshot.
+Each link model sends profile after profile from profile index 0, with 32 x G snapshots in each and the 16-UI marker on the first. The samples follow the stimulus formula with the case file's seed. Data and frame change between link clock edges, on the `core_clk` edge nearest the middle of the UI, so at least 0.26 UI from either link edge. Each lane's arrival is delayed by a random time of up to 7 UI on top of its clock phase, so the lanes arrive within 8 UI of each other and a snapshot may start on either edge. When RUN is set, the streams move to a timeline whose next marker is 8 snapshots away, so that alignment follows quickly. A run can also hold one lane's frame pin high for a chosen number of UI in one chosen snapshot.
 
 The receiver applies the checks below in every run.
 
@@ -61,7 +61,7 @@ The receiver applies the checks below in every run.
 | Integration start | An integration starts at the first profile after a core reset. Otherwise it starts at the first profile that began after the previous dump's last read, which is at most 1250 cycles before the dump's end, or at the profile after it. |
 | Latency | At most 72 core cycles, and varying by at most 1 within a run. |
 
-The bench can form the lag products from the beam words because OUT_SHIFT equals LAG_IN_SHIFT in every case file. A case with the full-scale tone gives the same samples in every gate and profile, so it can be run with more gates than its file holds. Every gate is then compared with the file's first gate, and the dump with the lag products alone.
+The bench can form the lag products from the beam words because OUT_SHIFT equals LAG_IN_SHIFT in every case file. In a run with link disturbances, an integration that was cut short before any of its gates was sent has no gate to form products from, so its dump must then be all zero.
 
 The latency of a gate is floor((t_beat - t_capture) / P). Here t_capture is the link clock edge that samples the last UI of the gate's last snapshot on the latest lane, and t_beat is the `tx_fclk` edge at which the first nibble of the gate's header is sampled.
 
@@ -71,18 +71,18 @@ The runs are listed below with the case file that each one uses.
 
 | Run | Case | What it checks |
 |---|---|---|
-| `workload` | workload | Sustained traffic with G = 2 and two integrations of two profiles with their dumps. STATUS, GATE_COUNT and DUMP_COUNT are checked while waiting. |
-| `latency_resets` | basic | Six core resets, each with new phases, offsets and slips, after which the streams restart 8 snapshots before a marker. In two of them the link edge at which the row pointer advances lies within 5 ps of a core edge, with 3 ps of jitter. The latency range is printed for each reset. |
-| `r1_early_lane_last` | basic | Lanes 3 and 6 arrive 8 UI ahead of the others. Lane 3 leaves its link reset about 4 snapshots before a marker, in steps of 1/32 snapshot, until it has once caught and once missed the marker, so that it locks last and at the marker. Lane 6 is then relocked 72 UI ahead of the others. It holds its next row at every release, so its LANE_STATUS occupancy must read 1 or 2, and both, at every even core cycle of a snapshot. RUN is then cleared, every link moves one core cycle later and RUN is set again. ALIGN_LOST must stay clear, and the occupancy reads are repeated at the odd core cycles. |
-| `r3_link_stop` | basic | `rx_fclk_3` stops for 31 snapshots, inside the last snapshot of a gate. The lane is still locked at that gate's last release but has no row, so the alignment must end there and the gate must not be sent. The lane must unlock, ALIGNED must drop and ALIGN_LOST must be set, no gate may be misaligned, and alignment must return. |
+| `workload` | workload | Sustained traffic with G = 1 from the first profile until the first integration, of two profiles, has been dumped between the gate packets and compared with the case file: nine gate packets, whose spacing gives the snapshot rate over 256 snapshots. STATUS, GATE_COUNT and DUMP_COUNT are checked while waiting. |
+| `latency_resets` | basic | Six core resets, each 20 to 420 cycles after a gate packet, in the dump packet that follows it, and each with new phases (one per lane), offsets and slips, after which the streams restart 8 snapshots before a marker. In two of them the link edge at which the row pointer advances lies within 5 ps of a core edge, with 3 ps of jitter. The latency range is printed for each reset. |
+| `r1_early_lane_last` | basic | Lanes 3 and 6 arrive 8 UI ahead of the others. Lane 3 leaves its link reset about 4 snapshots before a marker (131/32 at the first trial), in steps of 1/32 snapshot, until it has once caught and once missed the marker, so that it locks last and at the marker. The alignment of the last trial stays. Lane 6 is then relocked 72 UI ahead of the others. It holds its next row at every release, so its LANE_STATUS occupancy must read 1 or 2, and both, at every even core cycle of a snapshot. RUN is then cleared, every link moves one core cycle later and RUN is set again. ALIGN_LOST must stay clear, and the occupancy reads are repeated at the odd core cycles. |
+| `r3_link_stop` | basic | `rx_fclk_3` stops for 31 snapshots, inside the last snapshot of the first gate of the alignment. The lane is still locked at that gate's last release but has no row, so the alignment must end there and the gate must not be sent. The lane must unlock, ALIGNED must drop and ALIGN_LOST must be set, no gate may be misaligned, and alignment must return. |
 | `r4_saturation` | saturate, long_integration | The full-scale tone saturates the lag accumulators and sets LAG_SATURATED. After a core reset, seven profiles at LAG_OUT_SHIFT 3 must not. Both results lie in word 0, so each dump is compared with the case file and the lag products up to the end of its first packet, and the run moves on. |
-| `r6_r7_back_to_back` | basic | With INTEGRATION = 1, two consecutive integrations are dumped and compared with the case file. With G = 1 the only gate slot is also the profile's last. |
-| `r8_lane_reset_restart` | workload | A link reset lands early in gate n while gate n-1 is on the link, once for each gate slot. The draining packet must match, and PROFILE_ERROR must stay clear. |
-| `registers` | basic | ID, reset values, reserved addresses and the field rules of GATES, INTEGRATION, SHIFTS and CONTROL. A write and a read of one address in the same cycle, and write address and data in different cycles in both orders. One lane's coefficient against the others, and unity after a core reset alone. LANE_STATUS with its slip bit, a phase write during traffic (beam 10 turned by 180 degrees and back) and the write-1-to-clear rule of STATUS. |
-| `resets` | basic | A core reset alone in mid-traffic, with SLVERR and no effect on core-side registers during it and an access in the first cycle after it. A core reset at each of the four phases of the `tx_fclk` divider. An AXI reset alone with a read in flight, and one with requests offered before its first edge, each followed by an access in the first cycle after it. One lane's link reset alone. |
-| `case2_marker_lockup` | basic | Lane 7's link is reset 2 and then 5 snapshots before a marker that the other lanes keep. Alignment must return. Lane 5 then sends a marker whose frame is 17 UI wide. Two snapshots later the lane must be unlocked, ALIGNED clear and ALIGN_LOST set, and alignment must return at the next marker. |
-| `case4_loss_in_last_profile` | basic | With INTEGRATION = 1, alignment is lost before the only gate of the integration after the first dump closes. That integration must still be dumped, and its dump must be all zero. |
-| `dump_nine_gates` | long_integration | The links send profiles of nine gates with GATES = 9 and INTEGRATION = 1, so the dump order crosses gate 8 in every beam. The first dump is compared with the lag products of profile 0 once it has passed beam 0 (80 words or more), and the run ends there. |
+| `r6_r7_back_to_back` | basic | With INTEGRATION = 1, two consecutive integrations are dumped and compared with the case file. The first dump goes out between gate packets while profiles pass. With G = 1 the only gate slot is also the profile's last. Once the second dump has begun, STATUS is checked and RUN is cleared, so the rest of that dump goes out at the full link rate. STATUS must then show no alignment and no sticky error bit (clearing RUN sets no ALIGN_LOST), and DUMP_COUNT must count both dumps. |
+| `r8_lane_reset_restart` | two_gates | A link reset lands early in gate n while gate n-1 is on the link, once for each gate slot, the first time on the first gate packet of the alignment. The draining packet must match, and PROFILE_ERROR must stay clear. |
+| `registers` | basic | ID, reset values, reserved addresses and the field rules of GATES, INTEGRATION, SHIFTS and CONTROL. A write and a read of one address in the same cycle, and write address and data in different cycles in both orders. One lane's coefficient against the others, and unity after a core reset alone. LANE_STATUS with its slip bit, a phase write during traffic (beam 10 turned by 180 degrees in the first gate of the alignment and checked on the second, then turned back) and the write-1-to-clear rule of STATUS after a link reset. The first gate after that realignment must show beam 10 turned back. |
+| `resets` | basic | A core reset alone in mid-traffic, in the dump packet after the first gate packet, with SLVERR and no effect on core-side registers during it and an access in the first cycle after it. A core reset at each of the four phases of the `tx_fclk` divider, while the links realign, and then a gate. An AXI reset alone with a read in flight, and one with requests offered before its first edge, each followed by an access in the first cycle after it. One lane's link reset alone. |
+| `case2_marker_lockup` | basic | Lane 7's link is reset 2 snapshots before the first marker after RUN and then, in traffic, 5 snapshots before a marker, which the other lanes keep. Alignment must return. Lane 5 then sends a marker whose frame is 17 UI wide. Two snapshots later the lane must be unlocked, ALIGNED clear and ALIGN_LOST set, and alignment must return at the next marker. |
+| `case4_loss_in_last_profile` | basic | With INTEGRATION = 1, alignment is lost before the only gate of the integration after the first dump closes. That integration must still be dumped, and its dump must be all zero, although the accumulators still hold the first integration's sums. RUN is cleared once the first dump has begun, so that it goes out at the full link rate, and set again after it, so that the next integration starts at the first marker of a new alignment. Lane 2 then loses the alignment 10 snapshots into that integration and is held in its link reset until the second dump has been received, so that dump must come out with no further gate. Alignment must then return. |
+| `dump_nine_gates` | nine_gates | The links send profiles of nine gates of random beams with GATES = 9 and INTEGRATION = 1, so the dump order crosses gate 8 in every beam and lags 1 to 3 are formed from random words. The first dump is compared with the case file and the lag products of profile 0 once it has passed beam 0 (80 words or more, 140 in practice), and the run ends there. |
 
 ## 5. Figures
 
@@ -94,14 +94,14 @@ Each run prints the figures below.
 | `FIGURE snapshot_cycles X` | `workload` | mean core cycles per snapshot through the top, from the spacing of gate packets |
 | `FIGURE cycles N` | every run | core cycles simulated |
 
-Sign-off's coverage check counts all runs together and asks for 90% of lines and of branches at each level. It gave the figures below with `signoff run signoff/bf_top.toml --only coverage`, and with `signoff/bf_lane.toml` for the lane.
+Sign-off's coverage check counts all runs together and asks for 90% of lines and of branches at each level. It gave the figures below with `signoff run signoff/bf_top.toml --only coverage`, and with `signoff/bf_lane.toml` for the lane, before and again after the shortening of section 6.
 
 | Level | Lines | Branches | Not reached |
 |---|---|---|---|
 | top | 99.0% (1227 of 1239) | 97.4% (443 of 455) | positive saturation of a corrected sample and of a beam word, negative saturation of a lag accumulator, scan clock selection, AXI wait states and default items |
 | lane | 98.8% (318 of 322) | 96.6% (85 of 88) | positive saturation of a corrected sample, scan clock selection |
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. It gave the figures below with `signoff run signoff/bf_top.toml --only mutants`, and with `signoff/bf_lane.toml` for the lane. The survivors are listed in section 6.
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. It gave the figures below with `signoff run signoff/bf_top.toml --only mutants`, and with `signoff/bf_lane.toml` for the lane, before and again after the shortening of section 6, with the same survivors. The survivors are listed in section 6.
 
 | Level | All modules | Control logic |
 |---|---|---|
@@ -110,25 +110,45 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
 
 ## 6. Known weaknesses
 
-The runs need about 372,000 core cycles together, and the full design simulates at only about 3 to 4.5 us of circuit time per second. Sign-off's bench checks (`signoff run signoff/bf_top.toml --only bench`, and `signoff/bf_lane.toml`) therefore measured 85 s of CPU for the top's twelve runs and 101 s for the lane's eleven, against the 40 s that they ask for. Most of the time goes into dumps, because the link carries one dump packet of at most 70 words per gate period. A dump takes 8 gate periods at G = 1 and 15 at G = 2. The results of `workload`, `r6_r7_back_to_back` and `case4_loss_in_last_profile` need six whole dumps, two of them at G = 2, and `dump_nine_gates` needs a whole profile of nine gates. The budget cannot be met without giving up one of these results.
+The runs need about 259,000 core cycles together at the top (233,000 at the lane, which has no `dump_nine_gates`), and the whole design simulates at about 4.5 to 7 us of circuit time per CPU second. Sign-off's bench check asks for at most 40 s of CPU for all runs together; the last record before the changes below was 85 s at the top and 101 s at the lane, and the same measurement as below gave 107 s and 110 s. After the changes, with a random phase for each lane as before, they took 56 s at the top and 52 s at the lane (`signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants -j 4`, and the same for `signoff/bf_lane.toml`), on a machine shared with detailed routing, where the same runs vary by 10% or more from one measurement to the next. Both levels therefore still miss the 40 s.
 
-The runs were shortened where a result needs fewer snapshots, and two checks were added, as listed below.
+Almost all of the time goes into the design itself, whatever the bench does. A profile of `r3_link_stop` gave 87% of the instructions to the lanes' RTL, most of it the elastic buffer's 128-way read multiplexer, which every lane evaluates on every `core_clk` edge, 10% to the simulator's scheduling and under 1% to the bench's own processes. The cost is therefore about a fixed amount per core cycle plus a smaller amount per time step, and only the number of core cycles and of time steps can be cut from the bench. Most of the cycles go into dumps, because the link carries one dump packet of at most 70 words per gate period, so a dump takes 8 gate periods at G = 1 (17,400 cycles), and into the 2,800 cycles from RUN to the first gate packet, which every run spends once and some runs several times.
+
+The changes below cut the time. Every check of the bench is still made, in the same runs or, for lags 1 to 3 of random beams, in `dump_nine_gates`. What the runs give up is listed after the tables.
+
+| Change | Effect |
+|---|---|
+| Data and frame change on the `core_clk` edge nearest the middle of the UI, not halfway between link edges | 15% fewer instructions per core cycle, by removing a time step per UI and lane |
+| Runs shortened where a wait served no check (table below) | 30% fewer core cycles |
+| Watchdogs of about twice each run's length, 30 to 70 us instead of 100 to 250 us | no effect on passing runs, shorter hangs under mutants |
 
 | Run | Change | Core cycles before | Core cycles after |
 |---|---|---|---|
-| `latency_resets` | streams restarted after each reset, instead of the reset being held until 8 snapshots before a marker | 39,621 | 31,325 |
-| `r4_saturation` | each dump compared up to the end of its first packet | 52,971 | 24,011 |
-| `r1_early_lane_last` | lane 6 a snapshot ahead, with occupancy reads at both `axi_clk` parities | 27,465 | 32,079 |
-| `case2_marker_lockup` | marker frame of 17 UI on lane 5 | 15,673 | 19,043 |
-| all runs | | 401,638 | 372,366 |
+| `workload` | one gate per profile, and the run ends with the first dump (the second integration's start is checked by `r6_r7_back_to_back`) | 86,659 | 23,229 |
+| `latency_resets` | each reset 20 to 420 cycles after the gate packet instead of 300 to 900 | 31,325 | 29,467 |
+| `r1_early_lane_last` | first trial at 131/32 instead of 130/32, and no further relock of lane 3 after the last trial | 32,079 | 21,181 |
+| `r3_link_stop` | the clock stops in the first gate of the alignment | 13,501 | 11,325 |
+| `r4_saturation` | none | 24,011 | 24,011 |
+| `r6_r7_back_to_back` | RUN cleared once the second dump has begun, so that the rest goes out at the full link rate | 39,969 | 33,761 |
+| `r8_lane_reset_restart` | the first trial on the first gate packet | 22,833 | 18,483 |
+| `registers` | the phase write in the first gate, and the restored beam checked on the gate after the link reset | 19,597 | 13,067 |
+| `resets` | the core reset alone early enough for the next marker, and one wait for alignment after it and the divider-phase resets | 22,095 | 17,743 |
+| `case2_marker_lockup` | the first trial in the first alignment | 19,043 | 14,691 |
+| `case4_loss_in_last_profile` | both dumps without gate packets around them (RUN cleared, then lane 2 held in its link reset) | 35,765 | 25,669 |
+| `dump_nine_gates` | random beams instead of the tone (slightly longer, and lags 1 to 3 of random words) | 25,489 | 26,129 |
+| all runs | | 372,366 | 258,756 |
 
-The CPU times below were measured on a machine shared with layout runs. The unchanged run `case4_loss_in_last_profile` took from 7.9 to 12.3 s in these measurements, so the cycle counts are the firmer figure.
+The CPU times below come from sign-off's bench check, each run with its own output folder, on a machine that ran layout jobs throughout (a load of about 7 to 22 on 15 cores). The figures before the changes are from `--only bench`, and those after from the run with coverage and mutants named above.
 
 | Measurement | Before | After |
 |---|---|---|
-| sign-off bench check, top (12 runs) | 107 s | 85 s |
-| sign-off bench check, lane (11 runs) | not run | 101 s |
-| both benches built alike, each run of the two side by side | 129 s | 124 s |
+| sign-off bench check, top (12 runs) | 107.1 s | 56 s |
+| sign-off bench check, lane (11 runs) | 110.4 s | 52 s |
+| Verilator build of the top's bench (conversion, then C++ at 4 jobs; not counted in the 40 s) | 15 s and 108 s | 13 s and 97 s |
+
+The runs give up the following. `workload` compares one dump, of one gate per profile, where it compared two dumps of two gates per profile: lag 1 of random beams is now compared on beam 0 and the start of beam 1 of `dump_nine_gates` (with lags 2 and 3, which no run compared on random beams before) instead of on all 64 beams, and the start of an integration after a dump is checked at G = 1 only, by `r6_r7_back_to_back` and the disturbed runs. `r6_r7_back_to_back` and `case4_loss_in_last_profile` send part of their dumps with no gate packets around them, which the scheduler's sizing against the next gate packet does not act on; that sizing is still exercised by every other dump. Coverage and mutant figures at both levels are unchanged (section 5).
+
+What is left of the top's 56 s are the dumps that checks need, the nine gates of `dump_nine_gates`, the seven profiles of `r4_saturation`, the six resets of `latency_resets` with a phase per lane, and a first gate in every run. Further cuts would take out or weaken a check: `r4_saturation` with three profiles at LAG_OUT_SHIFT 2 instead of seven at 3 would save about 8,700 cycles. One phase shared by all lanes would save about 20%, but the lanes' link clocks must have independent random phases.
 
 No run checks that STATUS.EB_ERROR or the `eb_error` bit of LANE_STATUS is ever set. Both are only checked to be clear.
 

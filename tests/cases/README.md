@@ -36,11 +36,13 @@ An integration whose first profile has index i is expected to dump stream q0 = i
 
 ## 2. Scenarios
 
-The scenarios below are generated. OUT_SHIFT equals LAG_IN_SHIFT in every file, so a lag operand is exactly the 16-bit I or Q of a received beam word.
+The scenarios below are generated. OUT_SHIFT equals LAG_IN_SHIFT in every file, so a lag operand is exactly the 16-bit I or Q of a received beam word. The workload's profile is one gate long, so that its dump takes 8 gate periods of the bench's time and not 15. `two_gates.hex` is the earlier workload case with two gates, for the link resets of each gate slot, and `nine_gates.hex` carries random beams through nine gates, so that lags 1 to 3 are formed from random words.
 
 | File | Words | Seed | G | P | Q | D | SHIFTS | Coefficients | Phase words |
 |---|---|---|---|---|---|---|---|---|---|
-| `workload.hex` | 4744 | 1 | 2 | 2 | 4 | 4 | `0x00020707` | random, gain 0.8 to 1.2 | random, unit magnitude |
+| `workload.hex` | 2440 | 1 | 1 | 2 | 4 | 4 | `0x00020707` | random, gain 0.8 to 1.2 | random, unit magnitude |
+| `two_gates.hex` | 4744 | 1 | 2 | 2 | 4 | 4 | `0x00020707` | as `workload.hex` | as `workload.hex` |
+| `nine_gates.hex` | 5320 | 9 | 9 | 1 | 1 | 1 | `0x00030707` | random, gain 0.8 to 1.2 | random, unit magnitude |
 | `basic.hex` | 2440 | 2 | 1 | 1 | 4 | 4 | `0x00010707` | unity | cos 4096, sin 0 |
 | `saturate.hex` | 712 | `0x80000000` | 1 | 1 | 1 | 1 | `0x00000A0A` | unity | cos -4096, sin -4096 |
 | `long_integration.hex` | 712 | `0x80000000` | 1 | 7 | 1 | 1 | `0x00030A0A` | unity | cos -4096, sin -4096 |
@@ -50,11 +52,13 @@ The shift fields of these SHIFTS values are listed below.
 | File | OUT_SHIFT | LAG_IN_SHIFT | LAG_OUT_SHIFT |
 |---|---|---|---|
 | `workload.hex` | 7 | 7 | 2 |
+| `two_gates.hex` | 7 | 7 | 2 |
+| `nine_gates.hex` | 7 | 7 | 3 |
 | `basic.hex` | 7 | 7 | 1 |
 | `saturate.hex` | 10 | 10 | 0 |
 | `long_integration.hex` | 10 | 10 | 3 |
 
-An OUT_SHIFT of 7 puts the random beam words at an rms of about 6,700 and a peak of about 22,800, so no beam word saturates. Except in `saturate.hex`, LAG_OUT_SHIFT is the smallest shift s whose longest integration without saturation (2^s - 1 profiles) covers P.
+An OUT_SHIFT of 7 puts the random beam words at an rms of about 6,400 to 6,800 and a peak of about 22,800, so no beam word saturates. Except in `saturate.hex` and in `nine_gates.hex`, whose shift of 3 makes the lag products of random beams round away three bits, LAG_OUT_SHIFT is the smallest shift s whose longest integration without saturation (2^s - 1 profiles) covers P.
 
 ## 3. Saturation
 
@@ -63,6 +67,8 @@ The tone scenarios are built to reach the full-scale lag product. The tone lands
 | File | Saturated beam words | Saturated dump words | STATUS.LAG_SATURATED |
 |---|---|---|---|
 | `workload.hex` | none | none | clear |
+| `two_gates.hex` | none | none | clear |
+| `nine_gates.hex` | none | none | clear |
 | `basic.hex` | none | none | clear |
 | `saturate.hex` | beam 0 of every gate (`0x80008000`) | beam 0, gate 0, lag 0 I (`0x7FFFFFFF`) | set |
 | `long_integration.hex` | beam 0 of every gate (`0x80008000`) | none, beam 0 lag 0 I ends at 7 * 2^28 (`0x70000000`) | clear |
