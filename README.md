@@ -93,7 +93,7 @@ make lane-place-timing top-place-timing   # slack per mode and corner of the pla
 make pictures            # doc/figures from the placed databases
 ```
 
-The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `6_final.v`, `6_final.spef`, `6_final.gds` and `6_final.sdc` in `build/bf_lane/results/asap7/bf_lane/base/`; the top's are in the same place under `bf_top`. A detailed route needs up to 18.5 GB at the top and 14 GB in a lane, so the two are not run side by side on a 47 GB machine.
+The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `6_final.v`, `6_final.spef`, `6_final.gds` and `6_final.sdc` in `build/bf_lane/results/asap7/bf_lane/base/`; the top's are in the same place under `bf_top`. The top's clock tree and routing run on the lane's views from after its tree, so the top can be placed, given its tree and routed while the lane is in detailed routing; its final report and sign-off read the routed lane's views. The lane's OpenROAD steps run at 8 threads and the top's at 14 (`NUM_CORES`, `TOP_CORES`), each pinned so that a run repeats. In runs lane-route-13 and top-route-13 the two detailed routes ran side by side, at 13.9 GB and about 23 GB.
 
 `build/` holds every result and is not kept in the repository.
 
