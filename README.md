@@ -18,13 +18,13 @@ The table below gives each target with its limit, the measured result and the ru
 | Top own cells at synthesis | about 18,000 | 29,833, over the plan | top-place-9 | dc2dde1 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
 | Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
-| Lane setup, routed, func, SS (signoff) | slack at least 0 | +1.0 ps | lane-route-11 | 5faddab |
-| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +11.8 ps (FF) | lane-route-11 | 5faddab |
-| Lane hold, routed, shift, SS (signoff) | slack at least 0 | -161.8 ps at the row_data outputs, open | lane-route-11 | 5faddab |
-| Lane detailed-routing violations and DRC | 0 | 0 and 0 (12,134 markers in rules that stock blocks break too) | lane-route-11 | 5faddab |
-| Lane LVS, equivalence, gate-level bench | pass | pass | lane-route-11 | 5faddab |
-| Lane static IR drop | 1.0% (the lane's share) | 0.22% (1.5 mV) | lane-route-11 | 5faddab |
-| Lane power, workload | none | 6.8 mW (2.6 mW clock) | lane-route-11 | 5faddab |
+| Lane setup, routed, func, SS (signoff) | slack at least 0 | -28.1 ps on 11 cfg_wdata inputs behind hold buffers, open (+1.0 ps in lane-route-11) | lane-route-13 | 321f9cf |
+| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +11.2 ps (FF) | lane-route-13 | 321f9cf |
+| Lane hold, routed, shift, SS (signoff) | slack at least 0 | -131.1 ps at the row_data outputs, -86.7 ps at scan_in[4], open | lane-route-13 | 321f9cf |
+| Lane detailed-routing violations and DRC | 0 | 0 and 0 (12,278 markers in rules that stock blocks break too) | lane-route-13 | 321f9cf |
+| Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-route-13 | 321f9cf |
+| Lane static IR drop | 1.0% (the lane's share) | 0.25% (1.8 mV) | lane-route-13 | 321f9cf |
+| Lane power, workload | none | 6.7 mW (2.6 mW clock) | lane-route-13 | 321f9cf |
 | Capture skew per lane (estimate: routed lanes, top after its tree with estimated parasitics) | 40 ps at most | 15.2 ps at SS, 10.3 ps at FF, worst lane | lane-route-11, top-cts-12 | 984f30d |
 | Lane core_clk insertion, from its pin, SS | 250 ps share of 595 ps | 251.7 ps (about 30 ps of it the port driving cell), open | lane-route-11 | 984f30d |
 | Scan shift simulation, routed lane netlist (make scan-sim) | every chain flushes | pass, 5 chains of 1,283 to 1,471 flops, 92 s | lane-route-11 | 4068056 |
@@ -47,7 +47,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Coverage, lane | 90% of lines and branches | 98.8% lines, 96.6% branches | signoff coverage | f75e600 |
 | Mutants, top | caught or argued | 28 of 30 and 18 of 20 caught, 4 argued unobservable | signoff mutants | f75e600 |
 | Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
-| Bench CPU time | 40 s | 85 s (top), 101 s (lane) | signoff bench | f75e600 |
+| Bench CPU time | 40 s | 56 s (top), 52 s (lane), on a loaded machine | signoff bench | 40e0c89 |
 
 Capture skew per lane, flat timing, flat clock skew and insertion delay, output pin skew and the IR drop summed over the levels need the routed top, so they have not been measured (see Status).
 
