@@ -133,18 +133,21 @@ set_input_delay  {*}$core_reference -min 0             [get_ports {scan_in[*]}]
 set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0             [get_ports {scan_out[*]}]
 
-# Four core cycles for the scan ports, whose SI pins are never selected here
-set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold  3 -from [get_ports {scan_in[*]}]
-set_multicycle_path -setup 4 -to   [get_ports {scan_out[*]}]
-set_multicycle_path -hold  3 -to   [get_ports {scan_out[*]}]
+# Four cycles of the capturing clock for the scan ports, whose SI pins are never
+# selected here. Hold stays on the capturing clock's first edge, for axi_clk too.
+set_multicycle_path -setup 4      -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold  3 -end -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 4      -to   [get_ports {scan_out[*]}]
+set_multicycle_path -hold  3 -end -to   [get_ports {scan_out[*]}]
 
-# The lanes' link scan chains (their scan_in and scan_out 2 to 4) join the top's
-# core_clk chains, and the lanes' views time those pins on rx_fclk. The hops carry
-# no data here, as above, and are bounded as the lanes bound their own crossings.
+# The lanes' link scan chains (their scan_in and scan_out 2 to 4) hang on the top's
+# scan ports, and the lanes' views time those pins on rx_fclk. These are the only
+# paths between core_clk and rx_fclk at this level. They carry no data here, as
+# above, and are bounded to the scan ports' four core cycles.
+set scan_bound [expr {4 * $core_period}]
 for {set lane 0} {$lane < 8} {incr lane} {
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk_$lane]
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_fclk_$lane] -to [get_clocks core_clk]
+  set_max_delay $scan_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk_$lane]
+  set_max_delay $scan_bound -ignore_clock_latency -from [get_clocks rx_fclk_$lane] -to [get_clocks core_clk]
   # A crossing has no hold relation
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk_$lane]
   set_false_path -hold -from [get_clocks rx_fclk_$lane] -to [get_clocks core_clk]

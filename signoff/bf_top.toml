@@ -101,6 +101,37 @@ scheme = "reset"
 from   = ["core_rst_n", "axi_rst_n"]
 reason = "asynchronous reset pins, each into its own reset synchronizer"
 
+# The lanes' link-tree scan chains (their scan_in and scan_out 2 to 4) hang on the
+# top's scan ports, which the functional constraints time on core_clk. Scan data
+# moves only in shift mode, where every flop runs on scan_clk.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_lane_*.scan_in"]
+reason = "scan input port to the first flop of a lane's link-tree scan chain, used in shift mode only"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lane_*.scan_out"]
+to     = ["scan_out"]
+reason = "last flop of a lane's link-tree scan chain to its scan output port, used in shift mode only"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The slave answers every transfer with OKAY or SLVERR, so bit 0 of each response is 0
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"
+
+# Registers are 32-bit words
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register map has only 32-bit registers, so the byte address bits are not decoded"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

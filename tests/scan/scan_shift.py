@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import os
@@ -434,10 +435,12 @@ def main():
     patterns = [[rng.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
     (work / "pattern.txt").write_text(
         "".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in patterns))
-    clocks = scan_clock_ports(args.sdc or ROOT / f"constraints/{level}.shift.sdc")
-    missing = [clock for clock in clocks if clock not in [name for _, name, _ in ports]]
+    clock_patterns = scan_clock_ports(args.sdc or ROOT / f"constraints/{level}.shift.sdc")
+    names = [name for _, name, _ in ports]
+    missing = [pattern for pattern in clock_patterns if not fnmatch.filter(names, pattern)]
     if missing:
         raise Failure(f"scan clock ports {missing} are not ports of {level}")
+    clocks = [name for name in names if any(fnmatch.fnmatchcase(name, pattern) for pattern in clock_patterns)]
     write_bench(work / "scan_shift_tb.sv", level, ports, cycles, clocks)
 
     build_start = time.time()
