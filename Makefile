@@ -416,10 +416,13 @@ reset-x:
 
 .PHONY: pictures
 
-# Placed top and lane for the documents, from the databases as they stand
+# Placed top and lane, and the routed top, for the documents, from the databases as
+# they stand
 pictures:
 	mkdir -p doc/figures
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(ROOT)/doc/figures/top_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl
 	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=$(ROOT)/doc/figures/lane_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(ROOT)/doc/figures/top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl

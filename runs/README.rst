@@ -38,6 +38,7 @@ top-cts-11        top    clock tree     -439.0    -60,764     -300.6      n/a   
 top-cts-12        top    clock tree     -703.6    -51,766     -234.8      n/a            n/a   not recorded   top-cts-12.rst
 top-route-12      top    global route   not read  not read    not read    0              n/a   not recorded   top-route-12.rst
 lane-route-13     lane   GDS            -28.1     -136        -131.1      0              0     5,832          lane-route-13.rst
+top-route-13      top    GDS            -162.9    -6,682      -61.0       0              n/a   7,033          top-route-13.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -46,6 +47,8 @@ slack after the clock tree was read with both corners loaded in the flow's
 own session (lane-cts-9, lane-cts-10, top-cts-9, top-cts-11) or with one
 corner loaded (lane-grt-11 and top-cts-12, by flow/report_timing.tcl); the
 hold column of top-cts-12 is shift mode at FF (functional hold -48.1 ps).
+The figures of top-route-13 are the sign-off command's, read in groups with
+``--only``: setup in functional mode at SS and hold in shift mode at SS.
 The figures of lane-route-11 and lane-route-13 are the sign-off command's:
 setup in functional mode at SS, hold in shift mode at SS (functional hold
 +11.8 and +11.2 ps at FF), and the DRC deck's count.

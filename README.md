@@ -2,11 +2,11 @@
 
 Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, taken from SystemVerilog RTL to GDS in the ASAP7 kit at 1.0625 GHz. Eight hardened lane partitions (`bf_lane`) each capture one digitizer's DDR link, correct the gain and phase of eight subarrays and run an 8-point row FFT. The top (`bf_top`) corner-turns the rows in SRAM, runs the column FFT, rotates and gates 64 beams, forms lag products over an integration and sends gates and lag dumps on one 4-pin DDR output link. The top holds 21 SRAMs.
 
-![Placed top, cell density](doc/figures/top_placed.png)
+![Routed top, cell density](doc/figures/top_routed.png)
 
-The picture shows the cell density of the placed top (run top-place-9): the eight lanes along the west edge, the corner-turn banks and the beam path east of them, and the lag accumulators in two columns at the east side.
+The picture shows the cell density of the routed top (run top-route-13): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. The lane has been routed to GDS and has had its whole `signoff` run, which passes every check but shift-mode hold at its ports and the port buffers of three scan inputs. The top has been taken through clock tree synthesis and global routing with no overflow, and its detailed routing has not completed, so its `signoff` run has not been made. Every open item stands in `signoff/pending`. The RTL is frozen (section Status).
+The design is not signed off. Both levels have been rebuilt from the committed files and routed to GDS with no detailed-routing violation (runs lane-route-13 and top-route-13). The lane's whole `signoff` run is OPEN: it passes 25 checks, and slack is open on functional setup at 11 inputs and on shift-mode hold at its ports. The top's `signoff` checks were run in groups with `--only`, so its verdict is PARTIAL; setup and hold, slew, clock slew, static IR drop and the levels check miss there. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -30,11 +30,16 @@ The table below gives each target with its limit, the measured result and the ru
 | Scan shift simulation, routed lane netlist (make scan-sim) | every chain flushes | pass, 5 chains of 1,283 to 1,471 flops, 92 s | lane-route-11 | 4068056 |
 | SLVT share | 28% at most | 6.5% lane, 8.2% top, 6.7% overall (after the trees) | lane-cts-10, top-cts-12 | 7e46ab6 |
 | Channels between lanes | 12 um at most | 8.64 um (placed top) | top-place-9 | 7e46ab6 |
-| Top setup after clock tree, func, SS | slack at least 0 | -703.6 ps, on scan paths now excluded in this mode | top-cts-12 | b3b4f96 |
-| Top hold after clock tree, func, FF | slack at least 0 | -48.1 ps (TNS -6.7 ns) | top-cts-12 | b3b4f96 |
-| Top hold after clock tree, shift, FF | slack at least 0 | -234.8 ps, output link pins (budget since widened) | top-cts-12 | b3b4f96 |
+| Top setup, routed, func, SS (signoff) | slack at least 0 | -162.9 ps (173 endpoints, TNS -6.68 ns), open | top-route-13 | 75f89b5 |
+| Top hold, routed, func, FF (signoff) | slack at least 0 | -39.6 ps on 19 paths from scan inputs (-53.0 ps at SS), open | top-route-13 | 75f89b5 |
+| Top hold, routed, shift, SS (signoff) | slack at least 0 | -61.0 ps on 274 scan hops, open | top-route-13 | 75f89b5 |
+| Top slew and capacitance (signoff) | Liberty's limits | 452 pins over the slew limit at SS (worst 761.5 ps), 1 over capacitance at FF, open | top-route-13 | 75f89b5 |
+| Top static IR drop (signoff) | 1.5% (the top's share) | 8.66% VDD, 8.27% VSS, open | top-route-13 | 75f89b5 |
+| Top detailed-routing violations | 0 | 0 | top-route-13 | 75f89b5 |
+| Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-route-13 | 75f89b5 |
+| Scan shift simulation, routed top netlist with the lanes' (make scan-sim) | every chain flushes | pass, 48 chains, 536 s | top-route-13 | 75f89b5 |
 | Lane global routing overflow | 0 | 0 (M2 49.8% used) | lane-grt-11 | b3b4f96 |
-| Top global routing overflow | 0 | 0 (M3 16.4% used) | top-route-12 | b3b4f96 |
+| Top global routing overflow | 0 | 0 (M3 18.7% used) | top-route-13 | 75f89b5 |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
 | Lane utilization | 58% | 67.2% after routing (57.9% planned with one delay cell per scan flop) | lane-route-11 | 7e46ab6 |
