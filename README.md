@@ -25,11 +25,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-route-13 | 321f9cf |
 | Lane static IR drop | 1.0% (the lane's share) | 0.25% (1.8 mV) | lane-route-13 | 321f9cf |
 | Lane power, workload | none | 6.7 mW (2.6 mW clock) | lane-route-13 | 321f9cf |
-| Capture skew per lane (estimate: routed lanes, top after its tree with estimated parasitics) | 40 ps at most | 15.2 ps at SS, 10.3 ps at FF, worst lane | lane-route-11, top-cts-12 | 984f30d |
-| Lane core_clk insertion, from its pin, SS | 250 ps share of 595 ps | 251.7 ps (about 30 ps of it the port driving cell), open | lane-route-11 | 984f30d |
+| Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 191.9 ps at SS, 99.7 ps at FF, worst lane, open (15.2 ps on the estimate of top-cts-12) | top-route-13 | 2c5b36d |
+| Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 254.6 ps, open; skew inside the lane 29.7 ps | top-route-13 | 2c5b36d |
+| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 721.6 ps and 423.9 ps, open | top-route-13 | 2c5b36d |
+| Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 440.0 ps | top-route-13 | 2c5b36d |
+| Flat timing, both routed netlists (checks/) | slack at least 0 | func setup -162.9 ps on functional paths and -1,069.6 ps on link-chain scan hops, func hold -41.3 ps, shift hold -386.1 ps at the lanes' synchronizers, open | top-route-13 | 2c5b36d |
+| Static IR drop summed over the levels (checks/) | 2.5% per rail | 8.92% VDD, 8.46% VSS, open | lane-route-13, top-route-13 | 2c5b36d |
 | Scan shift simulation, routed lane netlist (make scan-sim) | every chain flushes | pass, 5 chains of 1,283 to 1,471 flops, 92 s | lane-route-11 | 4068056 |
-| SLVT share | 28% at most | 6.5% lane, 8.2% top, 6.7% overall (after the trees) | lane-cts-10, top-cts-12 | 7e46ab6 |
-| Channels between lanes | 12 um at most | 8.64 um (placed top) | top-place-9 | 7e46ab6 |
+| SLVT share (checks/) | 28% at most | 6.7% overall, routed | top-route-13 | 2c5b36d |
+| Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-route-13 | 2c5b36d |
 | Top setup, routed, func, SS (signoff) | slack at least 0 | -162.9 ps (173 endpoints, TNS -6.68 ns), open | top-route-13 | 75f89b5 |
 | Top hold, routed, func, FF (signoff) | slack at least 0 | -39.6 ps on 19 paths from scan inputs (-53.0 ps at SS), open | top-route-13 | 75f89b5 |
 | Top hold, routed, shift, SS (signoff) | slack at least 0 | -61.0 ps on 274 scan hops, open | top-route-13 | 75f89b5 |
@@ -42,7 +46,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Top global routing overflow | 0 | 0 (M3 18.7% used) | top-route-13 | 75f89b5 |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
-| Lane utilization | 58% | 67.2% after routing (57.9% planned with one delay cell per scan flop) | lane-route-11 | 7e46ab6 |
+| Lane utilization (checks/) | 58% | 67.0% after routing, open (57.9% planned with one delay cell per scan flop) | lane-route-13 | 2c5b36d |
 | Lane outline | strip | 145.584 x 62.64 um | lane-grt-11 | b3b4f96 |
 | Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
@@ -54,15 +58,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
 | Bench CPU time | 40 s | 56 s (top), 52 s (lane), on a loaded machine | signoff bench | 40e0c89 |
 
-Capture skew per lane, flat timing, flat clock skew and insertion delay, output pin skew and the IR drop summed over the levels need the routed top, so they have not been measured (see Status).
+The figures marked checks/ come from the project's own scripts (`make checks`) on the routed levels of runs lane-route-13 and top-route-13, each with one corner loaded at a time. Output pin-to-pin skew had not been read from them at this commit.
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL change needs a reason from a report, a review or a failing test. The die-area goal frozen with it is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (doc/plan.rst, floorplan). The current layouts use the smaller outlines of the table above, and the routed lane is at 67.2%.
+RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL change needs a reason from a report, a review or a failing test. The die-area goal frozen with it is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (doc/plan.rst, floorplan). The current layouts use the smaller outlines of the table above, and the routed lane is at 67.0%.
 
-Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels), constraints for both modes at both levels, scan chains stitched at both levels, and the lane through routing, fill and GDS with no detailed-routing violation (run lane-route-11).
+Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS with no detailed-routing violation (runs lane-route-13 and top-route-13), the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
 
-Open: the top's detailed routing, fill and GDS; the full `signoff` run of the top; the lane's shift-mode hold misses and its three unbuffered scan inputs (see `signoff/pending`); the project's own flat checks (capture skew, flat timing, clock skew and insertion, output pin skew, SLVT share, channels, summed IR drop), which need the routed top; the bench time (85 s against 40 s); and the lane's `core_clk` skew of 134 ps. Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause.
+Open: slack at both levels (the lane's shift-mode port hold and 11 functional inputs, the top's setup, hold and slew), the top's clock slew on 7 pins and its static IR drop, the top's DRC count (its deck had not finished), a whole `signoff` run of the top (its checks were run in groups, so runs/signoff.csv has no row for it), the project's flat checks that miss (flat timing, capture skew, core_clk insertion and skew, summed IR drop, lane utilization) and output pin skew, which was not read, and the bench time (56 s against 40 s). The shift passes of the flow time the lane's ports against a different register from the sign-off command's (runs/lane-route-13.rst). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
 
 ## Layout of the repository
 
