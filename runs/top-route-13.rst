@@ -96,9 +96,10 @@ hold cut by false paths, failed constrained (a clocked port keeps its hold
 check), and the first, with a hold multicycle counted on the launching clock,
 read -2.88 ns of hold at the axi_clk flop that heads one chain.
 
-The DRC deck was started in the decks group and stopped after 60 of its
-windows, so that it could be started again alone at 10 cores; it had not
-finished when this record was written, so the top's DRC count is not known.
+The DRC deck cuts the top into 359 windows. In the decks group it had done 60
+of them in about half an hour, and started again alone at 10 cores it did 17 in
+11 minutes on the loaded machine, so a whole deck run takes two to four hours
+here. Both runs were stopped, and the top's DRC count is not known.
 Total power on the workload was 223.6 mW, 200.0 mW of it in the SRAMs and the
 lanes' own runs.
 

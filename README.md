@@ -29,6 +29,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 254.6 ps, open; skew inside the lane 29.7 ps | top-route-13 | 2c5b36d |
 | Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 721.6 ps and 423.9 ps, open | top-route-13 | 2c5b36d |
 | Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 440.0 ps | top-route-13 | 2c5b36d |
+| Output pin-to-pin skew (checks/) | 60 ps at most | 58.5 ps at SS, 24.0 ps at FF | top-route-13 | 2c5b36d |
 | Flat timing, both routed netlists (checks/) | slack at least 0 | func setup -162.9 ps on functional paths and -1,069.6 ps on link-chain scan hops, func hold -41.3 ps, shift hold -386.1 ps at the lanes' synchronizers, open | top-route-13 | 2c5b36d |
 | Static IR drop summed over the levels (checks/) | 2.5% per rail | 8.92% VDD, 8.46% VSS, open | lane-route-13, top-route-13 | 2c5b36d |
 | Scan shift simulation, routed lane netlist (make scan-sim) | every chain flushes | pass, 5 chains of 1,283 to 1,471 flops, 92 s | lane-route-11 | 4068056 |
@@ -58,7 +59,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
 | Bench CPU time | 40 s | 56 s (top), 52 s (lane), on a loaded machine | signoff bench | 40e0c89 |
 
-The figures marked checks/ come from the project's own scripts (`make checks`) on the routed levels of runs lane-route-13 and top-route-13, each with one corner loaded at a time. Output pin-to-pin skew had not been read from them at this commit.
+The figures marked checks/ come from the project's own scripts (`make checks`) on the routed levels of runs lane-route-13 and top-route-13, each with one corner loaded at a time.
 
 ## Status
 
@@ -66,7 +67,7 @@ RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL
 
 Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS with no detailed-routing violation (runs lane-route-13 and top-route-13), the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
 
-Open: slack at both levels (the lane's shift-mode port hold and 11 functional inputs, the top's setup, hold and slew), the top's clock slew on 7 pins and its static IR drop, the top's DRC count (its deck had not finished), a whole `signoff` run of the top (its checks were run in groups, so runs/signoff.csv has no row for it), the project's flat checks that miss (flat timing, capture skew, core_clk insertion and skew, summed IR drop, lane utilization) and output pin skew, which was not read, and the bench time (56 s against 40 s). The shift passes of the flow time the lane's ports against a different register from the sign-off command's (runs/lane-route-13.rst). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
+Open: slack at both levels (the lane's shift-mode port hold and 11 functional inputs, the top's setup, hold and slew), the top's clock slew on 7 pins and its static IR drop, the top's DRC count (its deck had not finished), a whole `signoff` run of the top (its checks were run in groups, so runs/signoff.csv has no row for it), the project's flat checks that miss (flat timing, capture skew, core_clk insertion and skew, summed IR drop, lane utilization), and the bench time (56 s against 40 s). The shift passes of the flow time the lane's ports against a different register from the sign-off command's (runs/lane-route-13.rst). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
 
 ## Layout of the repository
 
