@@ -76,9 +76,12 @@ TOP_CONFIG     := flow/bf_top/config.mk
 TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) $(LANE_ROUTED_VIEWS) $(call other_settings,$(TOP_CONFIG)))
 TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
 TOP_PLACE      := $(call hash,flow/pre_global_place.tcl flow/scan_stitch.tcl,$(TOP_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(PLACE_VARS)))
-TOP_CTS        := $(call hash,$(CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
-TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl flow/shift_hold.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)))
+TOP_CTS_SCRIPTS := flow/top_pre_cts.tcl flow/top_post_cts.tcl flow/core_trunk.tcl
+TOP_CTS        := $(call hash,$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
+TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)) no-shift-pass)
 TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
+TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
+TOP_ECO        := $(call hash,flow/top_eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_top.shift.sdc,$(TOP_FINAL) $(TOP_ECO_MARGINS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -88,12 +91,12 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: all lane top clean-stamps
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check
 
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-check
+top: top-final top-eco top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -111,6 +114,7 @@ top-place:      $(STAMPS)/top-place.$(TOP_PLACE)
 top-cts:        $(STAMPS)/top-cts.$(TOP_CTS)
 top-route:      $(STAMPS)/top-route.$(TOP_ROUTE)
 top-final:      $(STAMPS)/top-final.$(TOP_FINAL)
+top-eco:        $(STAMPS)/top-eco.$(TOP_ECO)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
 # Stamp: drop the stage's older stamps, then record the hash
@@ -130,11 +134,10 @@ $(1) run RUN_SCRIPT=$(ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=$(4) \
 endef
 
 # Global routing with its functional repair, the shift-mode hold pass on its
-# parasitics, then detailed routing and fill. $(1): ORFS command
+# parasitics where $(2) is 'shift', then detailed routing and fill. $(1): ORFS command
 define route
 $(1) do-5_1_grt
-$(1) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold \
-  SHIFT_HOLD_STAGE=grt
+$(if $(filter shift,$(2)),$(1) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold SHIFT_HOLD_STAGE=grt)
 $(1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
@@ -163,7 +166,7 @@ $(STAMPS)/lane-cts.$(LANE_CTS): | $(STAMPS)/lane-place.$(LANE_PLACE)
 	$(call stamp,lane-cts,$(LANE_CTS))
 
 $(STAMPS)/lane-route.$(LANE_ROUTE): | $(STAMPS)/lane-cts.$(LANE_CTS)
-	$(call route,$(LANE_ORFS))
+	$(call route,$(LANE_ORFS),shift)
 	$(call stamp,lane-route,$(LANE_ROUTE))
 
 $(STAMPS)/lane-final.$(LANE_FINAL): | $(STAMPS)/lane-route.$(LANE_ROUTE)
@@ -226,6 +229,9 @@ $(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE)
 	  SHIFT_HOLD_STAGE=cts
 	$(call stamp,top-cts,$(TOP_CTS))
 
+# No shift-mode pass at global routing: that pass times shift mode alone, and its
+# delay cells took 223 ps of functional setup on AXI to core paths (run top-route-15).
+# The top's ECO repairs shift hold within the functional setup budgets instead.
 $(STAMPS)/top-route.$(TOP_ROUTE): | $(STAMPS)/top-cts.$(TOP_CTS)
 	$(call route,$(TOP_ORFS))
 	$(call stamp,top-route,$(TOP_ROUTE))
@@ -234,6 +240,21 @@ $(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	$(call stamp,top-final,$(TOP_FINAL))
+
+# Timing ECO of the routed top, one session a step: slew, capacitance and functional
+# hold at SS, functional hold at FF, shift-mode hold at both, each delay cell within the
+# functional setup budget that the steps before it leave (7_eco_budget.tcl), then
+# detailed routing, extraction and the stream, as 7_eco.* beside 6_final. Functional
+# steps load one corner, since the forwarded clock's latency mixes corners otherwise.
+TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco.tcl \
+              ECO_BUDGET=$(TOP_RESULTS)/7_eco_budget.tcl $(TOP_ECO_MARGINS)
+$(STAMPS)/top-eco.$(TOP_ECO): | $(STAMPS)/top-final.$(TOP_FINAL)
+	$(TOP_ECO_RUN) ECO_STEP=design CORNERS=slow RUN_LOG_NAME_STEM=7_1_eco_design
+	$(TOP_ECO_RUN) ECO_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=7_2_eco_hold
+	$(TOP_ECO_RUN) ECO_STEP=shift RUN_LOG_NAME_STEM=7_3_eco_shift
+	$(TOP_ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=7_4_eco_route
+	$(TOP_ORFS) -f $(ROOT)/flow/eco_gds.mk eco-gds
+	$(call stamp,top-eco,$(TOP_ECO))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
 	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
@@ -391,7 +412,8 @@ signoff-runs:
 	exit $$status
 
 checks:
-	$(PYTHON) checks/run_checks.py --build $(BUILD) \
+	$(PYTHON) checks/run_checks.py --build $(BUILD) --stage 7_eco \
+	  --top-netlist $(TOP_RESULTS)/7_eco.v --top-spef $(TOP_RESULTS)/7_eco.spef \
 	  --lane-netlist $(LANE_RESULTS)/7_eco.v --lane-spef $(LANE_RESULTS)/7_eco.spef \
 	  --lane-odb $(LANE_RESULTS)/7_eco.odb
 
@@ -400,7 +422,7 @@ checks:
 scan-sim:
 	$(PYTHON) tests/scan/scan_shift.py --level bf_lane --netlist $(LANE_RESULTS)/7_eco.v \
 	  --work $(BUILD)/scan/sim_bf_lane
-	$(PYTHON) tests/scan/scan_shift.py --level bf_top --netlist $(TOP_RESULTS)/6_final.v \
+	$(PYTHON) tests/scan/scan_shift.py --level bf_top --netlist $(TOP_RESULTS)/7_eco.v \
 	  --block bf_lane=$(LANE_RESULTS)/7_eco.v,$(LANE_REPORTS)/scan_chains.txt \
 	  --work $(BUILD)/scan/sim_bf_top
 

@@ -16,16 +16,18 @@ related_clocks = [["axi_clk", "core_clk"]]
 # Flow results
 # ----------------------------------------------------------------------------
 
-# A run of an earlier layout can be judged from a copy of its results folders
+# A run of an earlier layout can be judged from a copy of its results folders, and the
+# routed top before its ECO with -D layout=6_final
 [vars]
 top_results  = "build/bf_top/results/asap7/bf_top/base"
 lane_results = "build/bf_lane/results/asap7/bf_lane/base"
 lane_layout  = "7_eco"
+layout       = "7_eco"
 
 [files]
 synth = "$top_results/1_2_yosys.v"
-odb   = "$top_results/6_final.odb"
-gds   = "$top_results/6_final.gds"
+odb   = "$top_results/$layout.odb"
+gds   = "$top_results/$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

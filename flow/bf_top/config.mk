@@ -90,15 +90,23 @@ export HOLD_SLACK_MARGIN     = 20
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT tree buffers: the register tree's insertion delay sets the flat insertion delay
+# against the specification's 595 ps, and the lanes' trunk (core_trunk.tcl) takes the
+# same threshold voltage, so that both sides track each other across corners. Clusters
+# of 20 sinks within 40 um held the leaf nets short over the accumulator columns.
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE      = 20
+export CTS_CLUSTER_DIAMETER  = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
+# The lanes' clock pins come off the tree before it is built and hang on the
+# corridor trunk after it (top_post_cts.tcl)
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 # Output link flops on an early tap beside the east pins
 export EARLY_CLOCK_SINKS     = u_link_out.tx_fclk* u_link_out.tx_data*
 export EARLY_CLOCK_BUFFER    = BUFx8_ASAP7_75t_L
 # The AXI registers exchange data with core registers every other core cycle
 export MATCHED_CLOCKS        = axi_clk core_clk
-export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL          = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # Shift hold repair leaves the output link pins alone, because its delay cells would
 # lengthen the forwarded clock's insertion in the functional mode
 export SHIFT_HOLD_KEEP_PORTS = tx_data[*] tx_fclk
