@@ -43,6 +43,7 @@ top-route-14      top    global route   -153.6    -2,470      -182.4      0     
 lane-eco-14       lane   ECO, GDS       -39.8     -40         -130.9      not read       0     5,966          lane-eco-14.rst
 bench-15          lane   bench          n/a       n/a         n/a         n/a            n/a   n/a            bench-15.rst
 top-route-15      top    GDS            -214.8    -20,760     -24.1       0              0     7,303          top-route-15.rst
+lane-eco-16       lane   ECO, GDS       -36.7     -37         -130.8      0              0     5,965          lane-eco-16.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -64,3 +65,7 @@ FF, register hold in shift mode -51.6 ps at SS).
 Those of top-route-15 are the sign-off command's whole run: setup in
 functional mode at SS, hold in shift mode at SS (functional hold -2.4 ps at
 FF), and the DRC deck's count beyond the stock classes.
+Those of lane-eco-16 are the sign-off command's whole run on the rebuilt lane
+after its ECO: setup in functional mode at SS (one endpoint), output hold in
+shift mode at SS (functional hold +12.2 ps at FF, register hold in shift mode
+-50.9 ps at SS).

@@ -101,13 +101,14 @@ One command rebuilds each stage from the committed files, and a stage reruns whe
 make lane                # lane to GDS, its timing ECO, its routed timing views and the floorplan check
 make lane-eco            # the lane's timing ECO on its routed database (7_eco)
 make lane-routed-views   # the LEF and Liberty of the lane after its ECO, one session a corner
-make top                 # top to GDS, on the lane's routed views
+make top                 # top to GDS on the lane's routed views, then its timing ECO (7_eco)
+make top-eco             # the top's timing ECO on its routed database
 make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
 make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
 make pictures            # doc/figures from the placed databases
 ```
 
-The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `6_final.*` in the same place under `bf_top`. The top's sign-off configuration takes its results folders and the lane's layout as variables (`-D top_results=...`, `-D lane_results=...`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. The lane's OpenROAD steps run at 8 threads and the top's at 14 (`NUM_CORES`, `TOP_CORES`), each pinned. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
+The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `7_eco.*` in the same place under `bf_top`. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. The lane's OpenROAD steps run at 8 threads and the top's at 14 (`NUM_CORES`, `TOP_CORES`), each pinned. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
 
 `build/` holds every result and is not kept in the repository.
 
