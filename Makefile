@@ -11,9 +11,9 @@ BUILD      := $(ROOT)/build
 FLOW_BUILD := $(BUILD)/flow
 STAMPS     := $(FLOW_BUILD)/stamps
 PYTHON     ?= python3
-# Threads per OpenROAD step, pinned so that a run repeats exactly. The top's steps
-# run alone on the machine once the lane is routed, so they take more.
-NUM_CORES  ?= 8
+# Threads per OpenROAD step, pinned so that a run repeats exactly. The lane and
+# the top are built one after the other, each alone on the machine.
+NUM_CORES  ?= 14
 TOP_CORES  ?= 14
 
 # The platform's list is replaced, so it is repeated here with the scan-less flops added.

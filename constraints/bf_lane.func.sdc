@@ -109,3 +109,15 @@ set_false_path -hold -from [get_clocks rx_fclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk]
 # The two clocks have no fixed phase, so a removal or hold check has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk]
+
+# Scan ports: scan_en is held at 0 in this mode (case analysis above), so no
+# SI pin is selected and the link scan chains (scan_in and scan_out 2 to 4),
+# which cross between core_clk, on which these ports are budgeted, and rx_fclk,
+# carry no data here. They are timed in full in shift mode. The top bounds the
+# same paths to four core periods (constraints/bf_top.func.sdc, test ports);
+# the lane takes that bound too, which leaves room for the delay cells that
+# shift-mode hold puts on scan_in. These exceptions are more specific than the
+# one-period crossing bounds above and replace them on these paths.
+set scan_bound [expr {4 * $core_period}]
+set_max_delay $scan_bound -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks rx_fclk]
+set_max_delay $scan_bound -ignore_clock_latency -from [get_clocks rx_fclk] -to [get_ports {scan_out[*]}]

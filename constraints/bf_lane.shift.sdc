@@ -51,9 +51,20 @@ source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
 set scan_outside   2000
 set scan_inputs    [get_ports {core_rst_n link_reset row_release row_discard cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rx_frame rx_data[*] scan_in[*]}]
-set scan_outputs   [all_outputs]
+set scan_outputs   [get_ports {scan_out[*]}]
+set core_outputs   [get_ports {row_valid row_data[*] row_ready row_first link_locked eb_error cfg_rdata[*]}]
 
 set_input_delay  {*}$scan_reference -max $scan_outside $scan_inputs
 set_input_delay  {*}$scan_reference -min 0             $scan_inputs
 set_output_delay {*}$scan_reference -max $scan_outside $scan_outputs
 set_output_delay {*}$scan_reference -min 0             $scan_outputs
+
+# The core-side outputs leave flops on the core_clk tree, and the top takes
+# them into flops on its own core_clk tree, balanced to the lane's. In shift,
+# scan_clk drives the core_clk pin and, through the root multiplexer, the link
+# tree, so the mean arrival of scan_clk at the registers lies on the later link
+# tree (about 460 ps against 221 ps at SS in run lane-eco-16) and says nothing of
+# the top's capture. These outputs are timed from the clock at the pin; the
+# top's flat timing holds them against its own flops.
+set_output_delay -clock scan_clk -max $scan_outside $core_outputs
+set_output_delay -clock scan_clk -min 0             $core_outputs

@@ -550,8 +550,10 @@ AXI and control                 along the north edge
 
 Lanes route on M1 to M5 and the top on M1 to M7. Each lane's power grid ends
 in supply pins on M5, so M6 and M7 over the lanes stay free for the top's
-wiring. The top's grid adds M8 straps at a 21.6 um pitch and M9 straps at
-10.8 um over the whole die. The register files and the phase table have a grid
+wiring. The top's grid adds M8 and M9 straps at a 10.8 um pitch over the
+whole die. M8 was at 21.6 um until run top-route-15, whose worst static drop
+(1.79% on VDD) lay at standard cells up to 10.8 um along thin M5 straps from
+the nearest M8 pair. The register files and the phase table have a grid
 of their own, with 0.408 um M5 straps at 2.7 um and M8 straps at 10.8 um over
 their columns, because a fixed macro power of up to 3 mW dropped 8.7% through
 the shared grid's single thin M5 strap (run top-route-13). Slivers narrower
@@ -568,11 +570,13 @@ The routed lane (run lane-route-11) holds 5,844 um2 of cells, 67.2% of that
 core, because the clock tree, its balancing loads and the repairs took about
 800 um2 more than the allowance. The outlines frozen with the RTL as the
 die-area goal are those that give the routed lane 58%, with the top outline
-that flow/floorplan.py derives from that strip. They are given below with the
-outlines of the current layouts.
+that flow/floorplan.py derives from that strip. The generator takes the lane's
+goal outline as it stands from run lane-eco-17 on, and checks that the
+allowance fits it at no more than 58%. The table gives the goals and the
+outlines of the layouts up to run lane-eco-16.
 
 ========== ====================== =========== ===================== ===========
-Level      Goal (um)              Goal (um2)  Current layout (um)   Current um2
+Level      Goal (um)              Goal (um2)  Up to lane-eco-16     um2
 ========== ====================== =========== ===================== ===========
 bf_lane    157.248 x 66.960       10,529.3    145.584 x 62.640      9,119.4
 bf_top     334.800 x 585.360      195,978.5   314.928 x 550.800     173,462.3

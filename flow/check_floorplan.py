@@ -20,8 +20,9 @@ import tempfile
 # Lane utilization is the area of every standard cell except taps and fill, over the
 # core area, read from the database given. Placement repair may add up to 4 points.
 # Before the clock tree, the planned delay cells of the scan hops are not yet in, so a
-# placed lane is held to the plan's share without them.
-LANE_UTILIZATION = 0.58
+# placed lane is held to the plan's share without them. The plan fills the goal outline
+# to less than 58% before routing, since the clock tree and the repairs take about
+# 800 um2 more (checks/lane_utilization.py holds the routed lane to 58%).
 UTILIZATION_BELOW = 0.02
 UTILIZATION_ABOVE = 0.04
 MAX_CHANNEL = 12.0
@@ -201,7 +202,7 @@ def check_lane(check, design, plan):
              if inst["type"].startswith("CORE") and inst["type"] not in ("CORE_WELLTAP", "CORE_SPACER")
              and not inst["master"].startswith(("TAPCELL", "FILLER", "DECAP"))]
     utilization = sum(area(inst["box"]) for inst in cells) / area(core)
-    target = LANE_UTILIZATION - plan.get("hold_cell_area_um2", 0.0) / area(plan["core"])
+    target = plan["utilization"] - plan.get("hold_cell_area_um2", 0.0) / area(plan["core"])
     low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
     check.result(low <= utilization <= high, "lane utilization",
                  f"{100 * utilization:.1f}% of the core ({len(cells)} cells), "

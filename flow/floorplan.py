@@ -31,7 +31,10 @@ SCAN_TWIN = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 # ----------------------------------------------------------------------------
 
 LANE_UTILIZATION = 0.58
-LANE_ASPECT      = 2.4      # strip width over height
+# The die-area goal frozen with the RTL (doc/plan.rst, Floorplan): the outline at
+# which the routed lane, with its clock tree and repairs (about 800 um2 over the
+# allowance below in run lane-route-11), holds 58% of its core
+LANE_DIE_GOAL    = (157.248, 66.960)   # a strip 2.4 times as wide as high
 LANE_MARGIN_X    = 0.864
 LANE_MARGIN_Y    = 1.080
 # Each scan hop takes one delay cell (HB4xp67, 0.378 x 0.27 um), because the scan
@@ -236,11 +239,18 @@ def lane(arguments):
     plain_area, cell_area, instances, flops = scan_area(cells)
 
     hold_area = flops * HOLD_CELL_AREA
+    # The synthesized area with the scan and hold allowance must fit the goal at
+    # no more than the target; the routed lane then fills it to about the target
     core_area = (cell_area + hold_area) / LANE_UTILIZATION
-    core_height = snap_up(math.sqrt(core_area / LANE_ASPECT), Y_GRID)
-    core_width = snap_up(core_area / core_height, X_GRID)
-    die_width = round(core_width + 2 * LANE_MARGIN_X, 4)
-    die_height = round(core_height + 2 * LANE_MARGIN_Y, 4)
+    die_width, die_height = LANE_DIE_GOAL
+    core_width = round(die_width - 2 * LANE_MARGIN_X, 4)
+    core_height = round(die_height - 2 * LANE_MARGIN_Y, 4)
+    for value, grid in ((core_width, X_GRID), (core_height, Y_GRID)):
+        if abs(value / grid - round(value / grid)) > 1e-6:
+            raise SystemExit(f"floorplan: lane core side {value} is off the {grid} um grid")
+    if core_width * core_height < core_area:
+        raise SystemExit(f"floorplan: the lane's goal core of {core_width * core_height:.1f} um2 is "
+                         f"below the {core_area:.1f} um2 that {LANE_UTILIZATION:.0%} needs")
     utilization = (cell_area + hold_area) / (core_width * core_height)
 
     plan = {
@@ -551,9 +561,12 @@ define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
-# M9 carries no signals, so it is twice as dense as M8. Its offset puts one VDD and
-# one VSS strap over each register file column.
+# M8 and M9 carry no signals (routing ends at M7). M8 at 21.6 um left 1.79% static
+# drop on VDD at standard cells whose M5 straps ran up to 10.8 um to the next M8
+# pair (run top-route-15); at 10.8 um that run halves.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {4.0}
+# M9 has M8's pitch. Its offset puts one VDD and one VSS strap over each register
+# file column.
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {9.22}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}

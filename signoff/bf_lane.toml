@@ -58,10 +58,24 @@ output_ns = [0.0, 0.565]
 
 # Shift: a fifth of the scan period outside
 [[timing.port]]
-name      = ["rx_frame", "rx_data*", "core_rst_n", "link_reset", "row_*", "link_locked", "eb_error", "cfg_*", "scan_in*", "scan_out*"]
+name      = ["rx_frame", "rx_data*", "core_rst_n", "link_reset", "row_release", "row_discard", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
 output_ns = [0.0, 2.0]
+
+# The core-side outputs leave flops on the core_clk tree for top flops on the
+# same tree. In shift, scan_clk drives both the core_clk and the link trees, and
+# the mean of all its registers lies on the later link tree, so these outputs are
+# timed from the clock pin instead (constraints/bf_lane.shift.sdc, port budgets)
+[[timing.port]]
+name      = ["row_valid", "row_data*", "row_ready", "row_first", "link_locked", "eb_error", "cfg_rdata*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+against   = "pin"
 
 # The ten capture flops hang on a buffer of their own at the root of the rx_fclk
 # tree, ahead of the balanced branches, so that the link's hold window is met
