@@ -397,7 +397,7 @@ ci-lane-check:
 signoff:
 	$(MAKE) --no-print-directory lane top lane-routed-views
 	@status=0; \
-	for step in signoff-runs scan-sim reset-x checks; do \
+	for step in signoff-runs scan-sim reset-x scan-select checks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -425,6 +425,14 @@ scan-sim:
 	$(PYTHON) tests/scan/scan_shift.py --level bf_top --netlist $(TOP_RESULTS)/7_eco.v \
 	  --block bf_lane=$(LANE_RESULTS)/7_eco.v,$(LANE_REPORTS)/scan_chains.txt \
 	  --work $(BUILD)/scan/sim_bf_top
+
+# Scan ports of both final netlists in functional mode, for the reason of their exceptions
+.PHONY: scan-select
+scan-select:
+	$(PYTHON) checks/scan_select.py --level bf_lane --netlist $(LANE_RESULTS)/7_eco.v \
+	  --work $(BUILD)/scan/select_bf_lane
+	$(PYTHON) checks/scan_select.py --level bf_top --netlist $(TOP_RESULTS)/7_eco.v \
+	  --lane-lib $(LANE_RESULTS)/bf_lane_slow.lib --work $(BUILD)/scan/select_bf_top
 
 # Four-state simulation of the RTL from reset
 reset-x:

@@ -123,8 +123,8 @@ set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to $link_outputs
 # scan flops, in the top or through a lane's scan_in pins, and every scan_out port is
 # driven only by the last flop of a chain (flow/scan_stitch.tcl stitches nothing
 # else, and its chain report lists each port's flops). scan_en is held at 0 in this
-# mode, so no SI pin is selected and these paths carry no data. They are timed in
-# full in shift mode.
+# mode, so no SI pin is selected and these paths carry no data (checks/scan_select.py
+# shows both on the final netlists). They are timed in full in shift mode.
 set core_reference [at_mean_arrival core_clk]
 set scan_outside   470
 
