@@ -571,7 +571,7 @@ core, because the clock tree, its balancing loads and the repairs took about
 800 um2 more than the allowance. The outlines frozen with the RTL as the
 die-area goal are those that give the routed lane 58%, with the top outline
 that flow/floorplan.py derives from that strip. The generator takes the lane's
-goal outline as it stands from run lane-eco-17 on, and checks that the
+goal outline as it stands from run lane-eco-18 on, and checks that the
 allowance fits it at no more than 58%. The table gives the goals and the
 outlines of the layouts up to run lane-eco-16.
 

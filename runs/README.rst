@@ -44,6 +44,7 @@ lane-eco-14       lane   ECO, GDS       -39.8     -40         -130.9      not re
 bench-15          lane   bench          n/a       n/a         n/a         n/a            n/a   n/a            bench-15.rst
 top-route-15      top    GDS            -214.8    -20,760     -24.1       0              0     7,303          top-route-15.rst
 lane-eco-16       lane   ECO, GDS       -36.7     -37         -130.8      0              0     5,965          lane-eco-16.rst
+top-eco-17        top    global route   -111.3    not read    -71.4       0              n/a   not recorded   top-eco-17.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -69,3 +70,6 @@ Those of lane-eco-16 are the sign-off command's whole run on the rebuilt lane
 after its ECO: setup in functional mode at SS (one endpoint), output hold in
 shift mode at SS (functional hold +12.2 ps at FF, register hold in shift mode
 -50.9 ps at SS).
+The figures of top-eco-17 are the flow's after global routing, with both
+corners loaded, at the forwarded clock's outputs; it was cut off in detailed
+routing.
