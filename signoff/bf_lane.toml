@@ -125,19 +125,20 @@ scheme = "reset"
 from   = ["link_reset_request_n*"]
 reason = "registered core reset and link_reset, into the link domain's reset synchronizer"
 
+# The three scan chains of the rx_fclk tree end on scan_out ports that the functional
+# constraints time on core_clk. Scan data moves only in shift mode, where every flop
+# runs on scan_clk. Which buffer flop ends each chain follows the placement, so this
+# entry comes ahead of the buffer rows' own.
+[[crossing]]
+scheme = "other"
+from   = ["u_buffer.*"]
+to     = ["scan_out*"]
+reason = "last flop of an rx_fclk scan chain to its scan_out port, used in shift mode only"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_buffer.g_row*row_samples*", "u_buffer.g_row*row_flag*"]
 reason = "buffer rows, read only after the synchronized row pointer shows them written"
-
-# The three scan chains of the rx_fclk tree end on scan_out ports that the functional
-# constraints time on core_clk. Scan data moves only in shift mode, where every flop
-# runs on scan_clk.
-[[crossing]]
-scheme = "other"
-from   = ["u_buffer.assembly*", "u_buffer.pair_history*"]
-to     = ["scan_out*"]
-reason = "last flop of an rx_fclk scan chain to its scan_out port, used in shift mode only"
 
 # ----------------------------------------------------------------------------
 # Scan
