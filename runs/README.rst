@@ -45,6 +45,8 @@ bench-15          lane   bench          n/a       n/a         n/a         n/a   
 top-route-15      top    GDS            -214.8    -20,760     -24.1       0              0     7,303          top-route-15.rst
 lane-eco-16       lane   ECO, GDS       -36.7     -37         -130.8      0              0     5,965          lane-eco-16.rst
 top-eco-17        top    global route   -111.3    not read    -71.4       0              n/a   not recorded   top-eco-17.rst
+lane-eco-18       lane   ECO, GDS       +6.6      0           -149.2      0              0     5,953          lane-eco-18.rst
+top-grt-18        top    global route   -68.3     -436        -91.2       0              n/a   not recorded   top-grt-18.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -73,3 +75,9 @@ shift mode at SS (functional hold +12.2 ps at FF, register hold in shift mode
 The figures of top-eco-17 are the flow's after global routing, with both
 corners loaded, at the forwarded clock's outputs; it was cut off in detailed
 routing.
+Those of lane-eco-18 are the sign-off command's whole run: setup in
+functional mode at SS, output hold in shift mode at SS (functional hold
++12.6 ps at FF, register hold in shift mode +6.7 ps at FF).
+Those of top-grt-18 are flow/report_timing.tcl's on the database after global
+routing, one corner a session with placement parasitics: setup in functional
+mode at SS, hold in functional mode at FF (shift mode -127.9 ps at FF).
