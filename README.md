@@ -108,6 +108,7 @@ make lane-routed-views   # the LEF and Liberty of the lane after its ECO, one se
 make top                 # top to GDS on the lane's routed views, then its timing ECO (7_eco)
 make top-eco             # the top's timing ECO on its routed database
 make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
+make scan-sim scan-select reset-x   # scan shift simulation, scan enables and ports, four-state reset simulation
 make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
 make pictures            # doc/figures from the placed databases
 ```
