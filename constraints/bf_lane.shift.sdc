@@ -51,20 +51,22 @@ source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
 set scan_outside   2000
 set scan_inputs    [get_ports {core_rst_n link_reset row_release row_discard cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rx_frame rx_data[*] scan_in[*]}]
-set scan_outputs   [get_ports {scan_out[*]}]
-set core_outputs   [get_ports {row_valid row_data[*] row_ready row_first link_locked eb_error cfg_rdata[*]}]
+set scan_outputs   [get_ports {scan_out[2] scan_out[3] scan_out[4]}]
+set core_outputs   [get_ports {row_valid row_data[*] row_ready row_first link_locked eb_error cfg_rdata[*] scan_out[0] scan_out[1]}]
 
 set_input_delay  {*}$scan_reference -max $scan_outside $scan_inputs
 set_input_delay  {*}$scan_reference -min 0             $scan_inputs
 set_output_delay {*}$scan_reference -max $scan_outside $scan_outputs
 set_output_delay {*}$scan_reference -min 0             $scan_outputs
 
-# The core-side outputs leave flops on the core_clk tree, and the top takes
-# them into flops on its own core_clk tree, balanced to the lane's. In shift,
-# scan_clk drives the core_clk pin and, through the root multiplexer, the link
-# tree, so the mean arrival of scan_clk at the registers lies on the later link
-# tree (about 460 ps against 221 ps at SS in run lane-eco-16) and says nothing of
-# the top's capture. These outputs are timed from the clock at the pin; the
-# top's flat timing holds them against its own flops.
+# The core-side outputs and the two chains of the core_clk tree (scan_out 0
+# and 1) leave flops on the core_clk tree, and the top takes them into flops,
+# or strobes them at its ports, against its own core_clk tree, balanced to the
+# lane's. In shift, scan_clk drives the core_clk pin and, through the root
+# multiplexer, the link tree, so the mean arrival of scan_clk at the registers
+# lies on the later link tree (about 460 ps against 221 ps at SS in run
+# lane-eco-16) and says nothing of the top's capture. These outputs are timed
+# from the clock at the pin, which lies one core tree ahead of the top's
+# reference, so the top's own timing of these paths is the binding one.
 set_output_delay -clock scan_clk -max $scan_outside $core_outputs
 set_output_delay -clock scan_clk -min 0             $core_outputs

@@ -63,16 +63,17 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["scan_out?2?", "scan_out?3?", "scan_out?4?"]
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
-# The core-side outputs leave flops on the core_clk tree for top flops on the
-# same tree. In shift, scan_clk drives both the core_clk and the link trees, and
-# the mean of all its registers lies on the later link tree, so these outputs are
-# timed from the clock pin instead (constraints/bf_lane.shift.sdc, port budgets)
+# The core-side outputs and the core_clk tree's two chains leave flops on that
+# tree for a top on the same tree. In shift, scan_clk drives both the core_clk and
+# the link trees, and the mean of all its registers lies on the later link tree, so
+# these outputs are timed from the clock pin instead (constraints/bf_lane.shift.sdc,
+# port budgets)
 [[timing.port]]
-name      = ["row_valid", "row_data*", "row_ready", "row_first", "link_locked", "eb_error", "cfg_rdata*"]
+name      = ["row_valid", "row_data*", "row_ready", "row_first", "link_locked", "eb_error", "cfg_rdata*", "scan_out?0?", "scan_out?1?"]
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 against   = "pin"

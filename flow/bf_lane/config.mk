@@ -64,9 +64,13 @@ export HOLD_SLACK_MARGIN     = 15
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
-# Capture flops on a buffer of their own, ahead of the balanced rx_fclk tree
+# Capture flops on a buffer of their own, ahead of the balanced rx_fclk tree.
+# The placer puts the two frame flops about 60 um from the eight data flops at
+# the west edge, and the buffer sits at their centre. A BUFx4 there gave 50 ps
+# at its output and 60.4 ps at the frame flops at TT (run lane-eco-18), over
+# the 60 ps limit; BUFx12 has about a third of its output resistance.
 export EARLY_CLOCK_SINKS     = u_capture.*
-export EARLY_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
+export EARLY_CLOCK_BUFFER    = BUFx12_ASAP7_75t_L
 export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
