@@ -52,8 +52,8 @@ SETTINGS   := $(DONT_USE)
 # names count for synthesis, so that every line of a configuration reruns something.
 FLOORPLAN_VARS := FOOTPRINT_TCL|PDN_TCL|POST_FLOORPLAN_TCL|POST_TAPCELL_TCL|MACRO_[A-Z_]*|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
 PLACE_VARS     := PLACE_DENSITY|[A-Z_]*GLOBAL_PLACE[A-Z_]*
-CTS_VARS       := CTS_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|EARLY_CLOCK_[A-Z_]*|MATCHED_CLOCKS|HOLD_SLACK_MARGIN|BF_SHIFT_SDC|SHIFT_HOLD_[A-Z_]*
-ROUTE_VARS     := PRE_GLOBAL_ROUTE_TCL|ROUTING_LAYER_ADJUSTMENTS|DETAILED_ROUTE_END_ITERATION
+CTS_VARS       := CTS_[A-Z_]*|REGISTER_TREE_[A-Z_]*|SKIP_CTS_REPAIR_TIMING|PRE_CTS_TCL|POST_CTS_TCL|EARLY_CLOCK_[A-Z_]*|MATCHED_CLOCKS|HOLD_SLACK_MARGIN|BF_SHIFT_SDC|SHIFT_HOLD_[A-Z_]*
+ROUTE_VARS     := PRE_GLOBAL_ROUTE_TCL|ROUTING_LAYER_ADJUSTMENTS|DETAILED_ROUTE_END_ITERATION|MIN_CLOCK_ROUTING_LAYER
 FINAL_VARS     := PRE_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS|SKIP_REPORT_METRICS
 LATER_VARS     := $(FLOORPLAN_VARS)|$(PLACE_VARS)|$(CTS_VARS)|$(ROUTE_VARS)|$(FINAL_VARS)
 settings       = $(shell grep -E '^export +($(2)) ' $(1) | tr -s ' ')
@@ -76,9 +76,9 @@ TOP_CONFIG     := flow/bf_top/config.mk
 TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) $(LANE_ROUTED_VIEWS) $(call other_settings,$(TOP_CONFIG)))
 TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
 TOP_PLACE      := $(call hash,flow/pre_global_place.tcl flow/scan_stitch.tcl,$(TOP_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(PLACE_VARS)))
-TOP_CTS_SCRIPTS := flow/top_pre_cts.tcl flow/top_post_cts.tcl flow/core_trunk.tcl
+TOP_CTS_SCRIPTS := flow/top_pre_cts.tcl flow/top_post_cts.tcl flow/core_trunk.tcl flow/register_tree.tcl
 TOP_CTS        := $(call hash,$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
-TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)) no-shift-pass)
+TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl flow/top_pre_global_route.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)) no-shift-pass)
 TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
 TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_ECO        := $(call hash,flow/top_eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_top.shift.sdc,$(TOP_FINAL) $(TOP_ECO_MARGINS))
@@ -291,6 +291,16 @@ top-place-timing:
 	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,fast,min)
 	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,shift,fast,min)
 	grep -h -A1 '^report: .* corner\|^worst slack\|^tns' $(BUILD)/bf_top/logs/asap7/bf_top/base/timing_*.log
+
+# Clock arrival at every core_clk register, gate and memory of the top after the
+# tree (or ARRIVALS_STAGE), at SS with placement parasitics, and its summary
+.PHONY: top-clock-arrivals
+ARRIVALS_STAGE ?= 4_cts
+top-clock-arrivals:
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals_$(ARRIVALS_STAGE) \
+	  CORNERS=slow ARRIVALS_ODB=$(TOP_RESULTS)/$(ARRIVALS_STAGE).odb ARRIVALS_SDC=$(TOP_SDC) \
+	  ARRIVALS_TSV=$(TOP_REPORTS)/clock_arrivals_$(ARRIVALS_STAGE).tsv > /dev/null
+	$(PYTHON) flow/clock_arrivals.py $(TOP_REPORTS)/clock_arrivals_$(ARRIVALS_STAGE).tsv
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -602,6 +602,16 @@ Inside a lane                               250 ps
 Total                                       570 ps
 =========================================== ===========
 
+The top's registers hang on an H-tree of equal arms over their bounding box
+(flow/register_tree.tcl), built ahead of the tree builder: the box is halved
+along its longer side until a region is at most 45 um on a side, each region
+has a tap at its centre, and the builder builds only the short trees below the
+taps, the gated nets and the other clocks. The taps are then matched to each
+other with small delay buffers, and the register tree's feed and the corridor
+trunk are matched to each other at the corridor's middle. The builder's own
+tree, which splits the registers into regions of equal count, left the sparse
+registers along the corridor on leaves 200 to 300 um from their branch point.
+
 The ``axi_clk`` tree is matched to ``core_clk`` at the registers that exchange
 data. Each ``rx_fclk`` tree is local to its lane, with the ten capture flops on
 a buffer of their own at the root, ahead of the balanced tree, so that data minus clock arrival differs by at most 40 ps

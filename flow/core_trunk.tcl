@@ -140,6 +140,40 @@ puts [format "core_trunk: %d port buffers removed, %s beside the port" [llength 
 # Carry down the corridor
 # ----------------------------------------------------------------------------
 
+# Wire repeaters that the builder put on the multiplexer's net (named wire* by its
+# long-net repair) go, and their loads hang on that net again. Left in, the
+# repeaters from the multiplexer at the port to the registers' H-tree root made
+# the feed below run back north and down again through seven of them (about 100
+# ps at SS, probe on the placement of run top-grt-18).
+set removed_repeaters 0
+set found 1
+while {$found} {
+  set found 0
+  foreach iterm [$source_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match wire* [$inst getName]]
+        || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+      $load connect $source_net
+    }
+    odb::dbNet_destroy $output
+    incr removed_repeaters
+    set found 1
+    break
+  }
+}
+puts "core_trunk: $removed_repeaters wire repeaters removed from [$source_net getName]"
+
 # The tree's loads come off the multiplexer and are fed again from the corridor's
 # middle, where the carry ends.
 set tree_loads {}
@@ -160,12 +194,14 @@ set tree_x [expr {$sum_x / [llength $tree_loads]}]
 set tree_y [expr {$sum_y / [llength $tree_loads]}]
 
 # A root buffer of the builder that is out of the feed's reach moves halfway towards
-# the middle, where it takes the place of a repeater.
+# the middle, where it takes the place of a repeater. The registers' H-tree
+# (register_tree.tcl) is fixed and stays where it is.
 set tree_reach 0
 foreach iterm $tree_loads {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  if {abs($x - $::trunk_x) + abs($y - $middle_y) > $::trunk_spacing && [regexp {^BUF} [[$inst getMaster] getName]]} {
+  if {abs($x - $::trunk_x) + abs($y - $middle_y) > $::trunk_spacing && [regexp {^BUF} [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] ne "FIRM"} {
     set x [expr {($x + $::trunk_x) / 2}]
     set y [expr {($y + $middle_y) / 2}]
     $inst setLocation $x $y
@@ -283,7 +319,8 @@ while {[llength $pending] > 0} {
     }
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [lsearch $::trunk_cells [[$driver getInst] getName]] >= 0} {
+  if {$driver eq "NULL" || [lsearch $::trunk_cells [[$driver getInst] getName]] >= 0
+      || [[$driver getInst] getPlacementStatus] eq "FIRM"} {
     continue
   }
   set inst [$driver getInst]
@@ -467,11 +504,11 @@ proc register_arrivals {} {
 # gates. The shared script matches the clock gates and the AXI clock to the register
 # tree afterwards.
 #
-# The lanes' path from the port sets the insertion delay, within 10 ps of its limit,
-# and after global routing the register tree's sinks came 10 to 35 ps later against
-# the lanes than after the tree. Buffers therefore go in only while the estimated
-# flat skew is over 90 ps, on one side only, until that is met or the early side
-# changes.
+# After global routing the register tree's sinks came 10 to 35 ps later against
+# the lanes than after the tree (run top-route-15). Buffers therefore go in only
+# while the estimated flat skew is over 60 ps, on one side only, until that is met
+# or the early side changes. With the registers' H-tree their own window is about
+# 45 ps wide (register_tree.tcl), and the lanes' 30 ps.
 proc flat_window {} {
   set pins [lane_pin_mean]
   set arrivals [register_arrivals]
@@ -495,7 +532,7 @@ set window [flat_window]
 set lanes_early [lanes_early $window]
 set trunk_delays 0
 set tree_delays 0
-while {[flat_skew $window] > 90.0 && [lanes_early $window] == $lanes_early
+while {[flat_skew $window] > 60.0 && [lanes_early $window] == $lanes_early
        && $trunk_delays + $tree_delays < 20} {
   puts [format "core_trunk: flat skew %.1f ps, lane flops %.1f to %.1f ps, registers and memories %.1f to %.1f ps" \
     [flat_skew $window] {*}$window]

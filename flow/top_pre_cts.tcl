@@ -22,3 +22,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "top_pre_cts: [llength $::lane_clock_pins] lane clock pins taken off the tree"
+
+# The registers' H-tree, and the builder's list of nets
+source [file join [file dirname [info script]] register_tree.tcl]

@@ -101,6 +101,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The lanes' clock pins come off the tree before it is built and hang on the
 # corridor trunk after it (top_post_cts.tcl)
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+# The registers hang on an H-tree of equal arms with taps over regions of at most
+# 45 um (register_tree.tcl); clock gates three levels above the taps; taps matched
+# with BUFx2 steps of about 12 ps at SS
+export REGISTER_TREE_TAP_SIZE    = 45
+export REGISTER_TREE_GATE_LEVELS = 3
+export REGISTER_TREE_DELAY_CELL  = BUFx2_ASAP7_75t_SL
+export REGISTER_TREE_TAP_STEP    = 12
 # Output link flops on an early tap beside the east pins
 export EARLY_CLOCK_SINKS     = u_link_out.tx_fclk* u_link_out.tx_data*
 export EARLY_CLOCK_BUFFER    = BUFx8_ASAP7_75t_L
@@ -117,6 +124,9 @@ export SHIFT_HOLD_KEEP_PORTS = tx_data[*] tx_fclk
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+# Clock nets from M5 up, the layer of the trees' wire estimate
+export MIN_CLOCK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 # The last few violations can hold detailed routing for dozens of iterations of
 # several minutes each; what is left is listed and repaired by ECO
 export DETAILED_ROUTE_END_ITERATION = 12
