@@ -4,7 +4,7 @@
 # ============================================================================
 
 # One corner (CORNERS), the functional constraints read after the tree, propagated
-# clocks and placement parasitics. Writes one line a clock pin to ARRIVALS_TSV:
+# clocks and placement parasitics with clock wires on M5, as the flow balances them. Writes one line a clock pin to ARRIVALS_TSV:
 # instance, master, arrival (ps, late, rising), x and y (um), the number of cells
 # between the pin and the clock port, and those cells from the port on.
 
@@ -12,6 +12,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ARRIVALS_ODB)
+# The platform's layer resistances first: set_wire_rc -layer takes them from there,
+# and without them M5's came from the technology LEF and read the lanes' core_clk
+# pins at 189 ps where the flow's own sessions read 361 ps
+source $::env(SET_RC_TCL)
 source [file join [file dirname [info script]] read_constraints.tcl]
 read_constraints $::env(ARRIVALS_SDC)
 

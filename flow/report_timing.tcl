@@ -18,7 +18,10 @@ if {[info exists ::env(REPORT_TREE_BUILT)]} {
 read_sdc_signal_ports $::env(REPORT_SDC)
 
 # Clocks
+# Clock wires on M5, as the trees are balanced and, at the top, routed (from
+# commit 718f784 on; before it these reports took the platform's 51 ohm/um)
 source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 if {[info exists ::env(REPORT_TREE_BUILT)] && $::env(REPORT_TREE_BUILT)} {
   set_propagated_clock [all_clocks]
