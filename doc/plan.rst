@@ -612,6 +612,14 @@ trunk are matched to each other at the corridor's middle. The builder's own
 tree, which splits the registers into regions of equal count, left the sparse
 registers along the corridor on leaves 200 to 300 um from their branch point.
 
+In shift mode ``scan_clk`` reaches a lane twice: through the root multiplexer
+and the corridor trunk at its ``core_clk`` pin, and directly at its
+``scan_clk`` pin, which drives its link tree. The lane's own sign-off times
+both pins at one arrival. The ``scan_clk`` pins therefore hang on a second
+trunk of the same shape in the corridor, fed by a carry from the ``scan_clk``
+port, and delay buffers at its split bring their mean arrival to that of the
+``core_clk`` pins in shift mode.
+
 The ``axi_clk`` tree is matched to ``core_clk`` at the registers that exchange
 data. Each ``rx_fclk`` tree is local to its lane, with the ten capture flops on
 a buffer of their own at the root, ahead of the balanced tree, so that data minus clock arrival differs by at most 40 ps

@@ -51,6 +51,7 @@ if {$corridor eq ""} {
 }
 set ::trunk_x  [expr {([$corridor xMin] + [$corridor xMax]) / 2}]
 set middle_y   [expr {([lindex $lane_pins 0 2] + [lindex $lane_pins end 2]) / 2}]
+set ::trunk_middle_y $middle_y
 
 # Cell centred on (x, y)
 proc place_centred {inst x y} {
@@ -140,6 +141,22 @@ puts [format "core_trunk: %d port buffers removed, %s beside the port" [llength 
 # Carry down the corridor
 # ----------------------------------------------------------------------------
 
+# A buffer goes, and its loads hang on the net given
+proc bypass_buffer {inst net} {
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load connect $net
+  }
+  odb::dbNet_destroy $output
+}
+
 # Wire repeaters that the builder put on the multiplexer's net (named wire* by its
 # long-net repair) go, and their loads hang on that net again. Left in, the
 # repeaters from the multiplexer at the port to the registers' H-tree root made
@@ -155,18 +172,7 @@ while {$found} {
         || ![regexp {^BUF} [[$inst getMaster] getName]]} {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach load $loads {
-      $load connect $source_net
-    }
-    odb::dbNet_destroy $output
+    bypass_buffer $inst $source_net
     incr removed_repeaters
     set found 1
     break
@@ -260,25 +266,26 @@ set ::early_clock_sinks $early_sinks
 # Each half of the group hangs on a branch of its own, so every path from the root
 # to a pin has the same length and the same loads wherever the pins are evenly spaced.
 # The last level drives a pair of pins.
-proc trunk_branch {pins input_net parent_y level index} {
+# The lanes' pins named by pin_name hang on it, and its cells take the prefix.
+proc trunk_branch {pins input_net parent_y level index {pin_name core_clk} {prefix core_trunk}} {
   set y [expr {([lindex $pins 0 2] + [lindex $pins end 2]) / 2}]
   set count [repeaters [expr {abs($y - $parent_y)}]]
   set net $input_net
   for {set step 1} {$step <= $count} {incr step} {
     set between [expr {$parent_y + ($y - $parent_y) * $step / ($count + 1)}]
-    set net [trunk_buffer core_trunk_${level}_${index}_$step $::trunk_x $between $net]
+    set net [trunk_buffer ${prefix}_${level}_${index}_$step $::trunk_x $between $net]
   }
-  set net [trunk_buffer core_trunk_${level}_$index $::trunk_x $y $net]
+  set net [trunk_buffer ${prefix}_${level}_$index $::trunk_x $y $net]
   if {[llength $pins] <= 2} {
     foreach pin $pins {
-      [[$::trunk_block findInst [lindex $pin 0]] findITerm core_clk] connect $net
+      [[$::trunk_block findInst [lindex $pin 0]] findITerm $pin_name] connect $net
     }
     return
   }
   set half [expr {[llength $pins] / 2}]
   incr level
-  trunk_branch [lrange $pins 0 [expr {$half - 1}]] $net $y $level [expr {2 * $index}]
-  trunk_branch [lrange $pins $half end] $net $y $level [expr {2 * $index + 1}]
+  trunk_branch [lrange $pins 0 [expr {$half - 1}]] $net $y $level [expr {2 * $index}] $pin_name $prefix
+  trunk_branch [lrange $pins $half end] $net $y $level [expr {2 * $index + 1}] $pin_name $prefix
 }
 
 trunk_branch $lane_pins $split_net $middle_y 0 0
@@ -509,6 +516,15 @@ proc register_arrivals {} {
 # while the estimated flat skew is over 60 ps, on one side only, until that is met
 # or the early side changes. With the registers' H-tree their own window is about
 # 45 ps wide (register_tree.tcl), and the lanes' 30 ps.
+# One delay buffer ahead of a trunk's root buffer, at the corridor's middle
+proc trunk_delay {root_name buffer_name} {
+  insert_buffer -buffer_cell [$::trunk_master getName] -load_pins [get_pins $root_name/A] \
+    -location [list [ord::dbu_to_microns $::trunk_x] [ord::dbu_to_microns $::trunk_middle_y]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  set root_input [[$::trunk_block findInst $root_name] findITerm A]
+  lappend ::trunk_cells [[[[$root_input getNet] getFirstOutput] getInst] getName]
+}
+
 proc flat_window {} {
   set pins [lane_pin_mean]
   set arrivals [register_arrivals]
@@ -524,7 +540,6 @@ proc lanes_early {window} {
   return [expr {$lane_low + $lane_high < $top_low + $top_high}]
 }
 
-set trunk_root [get_pins core_trunk_0_0/A]
 set tree_pins [get_pins [lmap iterm $tree_loads {$iterm getName}]]
 set tree_location [list [ord::dbu_to_microns $tree_x] [ord::dbu_to_microns $tree_y]]
 set delay_cell [$::trunk_master getName]
@@ -537,11 +552,7 @@ while {[flat_skew $window] > 60.0 && [lanes_early $window] == $lanes_early
   puts [format "core_trunk: flat skew %.1f ps, lane flops %.1f to %.1f ps, registers and memories %.1f to %.1f ps" \
     [flat_skew $window] {*}$window]
   if {$lanes_early} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $trunk_root \
-      -location [list [ord::dbu_to_microns $::trunk_x] [ord::dbu_to_microns $middle_y]] \
-      -buffer_name core_trunk_delay_$trunk_delays -net_name core_trunk_delay_net_$trunk_delays
-    set root_input [[$block findInst core_trunk_0_0] findITerm A]
-    lappend ::trunk_cells [[[[$root_input getNet] getFirstOutput] getInst] getName]
+    trunk_delay core_trunk_0_0 core_trunk_delay_$trunk_delays
     incr trunk_delays
   } else {
     insert_buffer -buffer_cell $delay_cell -load_pins $tree_pins -location $tree_location \
@@ -551,6 +562,145 @@ while {[flat_skew $window] > 60.0 && [lanes_early $window] == $lanes_early
   set window [flat_window]
 }
 puts "core_trunk: $trunk_delays delay buffers ahead of the trunk, $tree_delays ahead of the register tree"
+
+# ----------------------------------------------------------------------------
+# Lanes' scan clock trunk
+# ----------------------------------------------------------------------------
+
+# In shift mode a lane's link tree runs from its scan_clk pin and its core tree
+# from its core_clk pin, which then carries scan_clk through the root
+# multiplexer, and the lane's own sign-off times both pins at one arrival. The
+# builder left the eight scan_clk pins on one net of a BUFx24 157 um from the
+# scan_clk port (run top-cts-19), and the routed top of run top-route-15 missed
+# flat shift hold by 314.6 ps at the lanes' link reset synchronizers, whose
+# reset leaves a core_clk flop. The scan_clk pins get a trunk of the core
+# trunk's shape from a carry that runs from the scan_clk port along the north
+# edge and down the corridor, and delay buffers at its split until their mean
+# arrival reaches that of the core_clk pins.
+set scan_pins {}
+set scan_port_net ""
+foreach entry $::lane_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  set iterm [$inst findITerm scan_clk]
+  # The scan clock port: through the buffers ahead of the pin
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set net "NULL"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    error "core_trunk: [$inst getName]/scan_clk is not reached from a port through buffers"
+  }
+  set scan_port_net $net
+  lassign [$iterm getAvgXY] found x y
+  lappend scan_pins [list [$inst getName] $x $y]
+  $iterm disconnect
+}
+set scan_pins [lsort -integer -decreasing -index 2 $scan_pins]
+set scan_port [lindex [$scan_port_net getBTerms] 0]
+set scan_box [[lindex [$scan_port getBPins] 0] getBBox]
+set scan_port_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]
+
+# Carry: one buffer at the port, then repeaters evenly spaced on the path along
+# the north edge to the corridor and down it to the middle
+set scan_top [expr {$port_y - 5 * $row_height / 2}]
+set net [trunk_buffer scan_carry_0 $scan_port_x $scan_top $scan_port_net]
+set along [expr {abs($::trunk_x - $scan_port_x)}]
+set length [expr {$along + $scan_top - $middle_y}]
+set count [repeaters $length]
+for {set step 1} {$step <= $count} {incr step} {
+  set distance [expr {$length * $step / ($count + 1)}]
+  if {$distance <= $along} {
+    set x [expr {$scan_port_x + ($::trunk_x > $scan_port_x ? $distance : -$distance)}]
+    set y $scan_top
+  } else {
+    set x $::trunk_x
+    set y [expr {$scan_top - ($distance - $along)}]
+  }
+  set net [trunk_buffer scan_carry_$step $x $y $net]
+}
+set scan_split_net $net
+
+# The port's other loads (its buffer towards the root multiplexers) move to the
+# carry buffer nearest to them, so that the port's net stays short and shift
+# mode reaches the multiplexers through the carry
+foreach iterm [$scan_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [$inst getName] eq "scan_carry_0"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  for {set step 0} {$step <= $count} {incr step} {
+    set carry [$block findInst scan_carry_$step]
+    lassign [$carry getLocation] carry_x carry_y
+    set distance [expr {abs($carry_x - $x) + abs($carry_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $carry
+      set nearest_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts "core_trunk: [$inst getName] moved from the scan_clk port to [$nearest getName]"
+}
+
+# Buffers that placement put on the way to the multiplexers go (the port buffer,
+# a BUFx24 that drove the lane pins and a slew buffer in run top-cts-19), and
+# their loads hang on the carry directly
+set collapsed 0
+set found 1
+while {$found} {
+  set found 0
+  for {set step 0} {$step <= $count && !$found} {incr step} {
+    set carry_net [[[$block findInst scan_carry_$step] findITerm Y] getNet]
+    foreach iterm [$carry_net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]
+          || [lsearch $::trunk_cells [$inst getName]] >= 0} {
+        continue
+      }
+      bypass_buffer $inst $carry_net
+      incr collapsed
+      set found 1
+      break
+    }
+  }
+}
+puts "core_trunk: $collapsed buffers removed between the scan carry and the root multiplexers"
+trunk_branch $scan_pins $scan_split_net $middle_y 0 0 scan_clk scan_trunk
+
+# Matched to the core_clk pins as shift mode clocks both: a clock on the scan
+# port for the measure, and the test mode set, so that the root multiplexer
+# passes it to the core trunk
+create_clock -name scan_trunk_probe -period 10000 [get_ports [$scan_port getName]]
+set_propagated_clock [get_clocks scan_trunk_probe]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+proc scan_pin_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins [lindex $pin 0]/scan_clk] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set scan_delays 0
+set scan_mean [scan_pin_mean $scan_pins]
+set core_mean [lane_pin_mean]
+set scan_before $scan_mean
+while {$core_mean - $scan_mean > 10.0 && $scan_delays < 20} {
+  trunk_delay scan_trunk_0_0 scan_trunk_delay_$scan_delays
+  incr scan_delays
+  set scan_mean [scan_pin_mean $scan_pins]
+}
+puts [format "core_trunk: shift mode, lanes' scan_clk pins %.1f -> %.1f ps with %d delay buffers, core_clk pins %.1f ps" \
+  $scan_before $scan_mean $scan_delays $core_mean]
+delete_clock [get_clocks scan_trunk_probe]
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Legalize and report

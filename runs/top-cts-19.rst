@@ -141,6 +141,33 @@ values first, as the flow does. flow/report_timing.tcl took the platform's
 51 ohm/um for clock wires until this commit; the slack of run top-grt-18's
 record was read that way and is not comparable with the figures above.
 
+Scan clock trunk
+================
+
+A second build of the same stage, with the lanes' scan clock trunk of the
+next commit (flow/core_trunk.tcl), read in its log::
+
+   core_trunk: input924 moved from the scan_clk port to scan_carry_2
+   core_trunk: 3 buffers removed between the scan carry and the root multiplexers
+   core_trunk: shift mode, lanes' scan_clk pins 366.4 -> 496.9 ps with 8 delay buffers, core_clk pins 504.2 ps
+
+The lanes' scan_clk pins had hung on one net of a BUFx24 beside the root
+multiplexers, 157 um from the scan_clk port at the north-west corner, and
+the routed top of run top-route-15 missed flat shift hold by 314.6 ps at the
+lanes' link reset synchronizers. The trunk brings them to within 7.3 ps of
+the core_clk pins in shift mode, at the cost of eight delay buffers. The
+port's other load, the buffer towards the root multiplexers, now hangs on
+the carry, and three buffers on that way were removed, which brought the
+core_clk pins in shift mode from 612.1 ps (first probe of the trunk) to
+504.2 ps. Functional figures did not move: 4,642 hold buffers after the tree,
+setup -109.0 ps, hold -75.0 ps, TNS -1.45 ns (flow), 5,509 delay cells in the
+shift pass, and flow/report_timing.tcl read -319.9 ps at SS, +14.6 ps at FF
+and +14.5 ps in shift mode at FF.
+
+The scan_clk port itself stays at the north-west corner, 162 um from the
+core_clk port; the floorplan generator, which places it, is shared with the
+lane, whose build it would restart.
+
 What was not run
 ================
 
