@@ -297,8 +297,10 @@ puts "register_tree: the builder takes [llength $clock_nets] clock nets, $root_i
 # Nets left without a tree
 # ----------------------------------------------------------------------------
 
-# After the builder, no net may still clock more registers than a cluster holds:
-# such a net got no tree (see the root buffers above).
+# After the builder, no net may still clock more than twice the registers that a
+# cluster holds: such a net got no tree (see the root buffers above). The
+# builder's own leaves hold up to a few more than a cluster (22 for clusters of
+# 20 on the lane views of run lane-eco-20); the unbuilt net held 163.
 proc check_clock_nets_built {} {
   set missed {}
   foreach net [$::register_tree_block getNets] {
@@ -309,7 +311,7 @@ proc check_clock_nets_built {} {
         incr sinks
       }
     }
-    if {$sinks > $::env(CTS_CLUSTER_SIZE)} {
+    if {$sinks > 2 * $::env(CTS_CLUSTER_SIZE)} {
       lappend missed "[$net getName] ($sinks)"
     }
   }
