@@ -63,7 +63,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 
 [[timing.port]]
-name      = ["scan_out?2?", "scan_out?3?", "scan_out?4?"]
+name      = ["scan_out[2]", "scan_out[3]", "scan_out[4]"]
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
@@ -73,7 +73,7 @@ output_ns = [0.0, 2.0]
 # these outputs are timed from the clock pin instead (constraints/bf_lane.shift.sdc,
 # port budgets)
 [[timing.port]]
-name      = ["row_valid", "row_data*", "row_ready", "row_first", "link_locked", "eb_error", "cfg_rdata*", "scan_out?0?", "scan_out?1?"]
+name      = ["row_valid", "row_data*", "row_ready", "row_first", "link_locked", "eb_error", "cfg_rdata*", "scan_out[0]", "scan_out[1]"]
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 against   = "pin"
