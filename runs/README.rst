@@ -49,6 +49,7 @@ lane-eco-18       lane   ECO, GDS       +6.6      0           -149.2      0     
 top-grt-18        top    global route   -68.3     -436        -91.2       0              n/a   not recorded   top-grt-18.rst
 top-cts-19        top    clock tree     -319.9    -24,905     +14.6       n/a            n/a   not recorded   top-cts-19.rst
 lane-eco-20       lane   ECO, GDS       +9.8      0           +6.6        0              0     5,953          lane-eco-20.rst
+top-grt-20        top    global route   -37.6     -270        +18.4       0              n/a   not recorded   top-grt-20.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -86,6 +87,10 @@ mode at SS, hold in functional mode at FF (shift mode -127.9 ps at FF).
 Those of lane-eco-20 are the sign-off command's whole run: setup in
 functional mode at SS, the worst hold of all modes and corners (shift mode at
 FF); every slack item passed.
+Those of top-grt-20 are flow/report_timing.tcl's on the database after global
+routing, one corner a session with placement parasitics and clock wires on
+M5: setup in functional mode at SS, hold in functional mode at FF (shift mode
+-21.9 ps at FF).
 Those of top-cts-19 are flow/report_timing.tcl's on the database after the
 tree and its shift-mode pass, one corner a session with placement parasitics
 and, from this run on, clock wires estimated on M5: setup in functional mode
