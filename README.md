@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the cell density of the routed top (run top-route-15): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. Both levels have been routed to GDS (the lane in run lane-eco-18 on its goal outline, the top in run top-route-15 on an earlier lane), and each has a whole `signoff` run with `--record`. The lane's passes 24 checks. Functional setup and hold and register hold in shift mode are met, and two items are left: shift-mode output hold at the two core_clk chains' scan outputs (-149.2 ps at SS) and clock slew at the capture flops (60.4 ps against 60 ps at TT on 2 pins). Its verdict line read FAIL because the clock slew row was added to `signoff/pending` during the run (runs/lane-eco-18.rst). The top's, on its new power grid, passes 23 checks including DRC (0 markers beyond a stock block's classes, from 763) and is open on static IR drop (1.79% on VDD against 1.5%, from 8.66%), slack, clock slew, slew and the levels check; its verdict line read FAIL only because the pending row for DRC had nothing left to cover, and that row is removed (runs/top-route-15.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
+The design is not signed off. Both levels have been routed to GDS (the lane in run lane-eco-20 on its goal outline, the top in run top-route-15 on an earlier lane), and each has a whole `signoff` run with `--record`. In the lane's, every slack item of both modes at SS, TT and FF and the clock slew limit are met; one item is left, Liberty's slew limit, exceeded by 3.1 ps at SS on two loads of one flop's net (runs/lane-eco-20.rst). The top has been rebuilt on that lane with a new clock tree (an H-tree over its registers, a trunk for the lanes' scan clocks, clock nets routed from M5) and read at global routing: 0 overflow, setup -37.6 ps at SS, functional hold met, shift hold -21.9 ps at FF (runs/top-grt-20.rst). The top's, on its new power grid, passes 23 checks including DRC (0 markers beyond a stock block's classes, from 763) and is open on static IR drop (1.79% on VDD against 1.5%, from 8.66%), slack, clock slew, slew and the levels check; its verdict line read FAIL only because the pending row for DRC had nothing left to cover, and that row is removed (runs/top-route-15.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -18,14 +18,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Top own cells at synthesis | about 18,000 | 29,833, over the plan | top-place-9 | dc2dde1 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
 | Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
-| Lane setup, routed, func, SS (signoff) | slack at least 0 | +6.6 ps (u_correct.shadow; -36.7 ps on a scan-input path in lane-eco-16, before the four-period scan bound) | lane-eco-18 | 27517d8 |
-| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +12.6 ps (FF) | lane-eco-18 | 27517d8 |
-| Lane hold, routed, shift, SS (signoff) | slack at least 0 | -149.2 ps at scan_out[1] and scan_out[0], the two core_clk chains' outputs (2 of 106; 103 in lane-eco-16), open; register hold +55.2 ps (SS), +6.7 ps (FF) | lane-eco-18 | 27517d8 |
-| Lane routing violations (signoff checker) and DRC | 0 | 0 and 0 (the router's own count ended at 428 markers that the checker does not find) | lane-eco-18 | 27517d8 |
-| Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-eco-18 | 27517d8 |
-| Lane static IR drop | 1.0% (the lane's share) | 0.26% (1.8 mV) | lane-eco-18 | 27517d8 |
-| Lane clock slew, TT (signoff) | 60 ps | 60.4 ps on 2 of 6,982 pins (the capture flops' early buffer), open | lane-eco-18 | 27517d8 |
-| Lane power, workload | none | 6.7 mW | lane-eco-18 | 27517d8 |
+| Lane setup, routed, func, SS (signoff) | slack at least 0 | +9.8 ps (u_correct.shadow) | lane-eco-20 | 1a741e6 |
+| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +12.7 ps (FF) | lane-eco-20 | 1a741e6 |
+| Lane hold, routed, shift, SS and FF (signoff) | slack at least 0 | register hold +57.0 ps (SS), +6.6 ps (FF); output hold +140.1 ps (SS), +68.0 ps (FF), with scan_out[0..1] timed from the pin (-149.2 ps at SS in lane-eco-18) | lane-eco-20 | 1a741e6 |
+| Lane routing violations (signoff checker) and DRC | 0 | 0 and 0 (the router's own count ended at 0 after the ECO) | lane-eco-20 | 1a741e6 |
+| Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-eco-20 | 1a741e6 |
+| Lane static IR drop | 1.0% (the lane's share) | 0.26% VDD (1.8 mV), 0.21% VSS | lane-eco-20 | 1a741e6 |
+| Lane clock slew, TT (signoff) | 60 ps | 45.3 ps (BUFx12 early buffer; 60.4 ps in lane-eco-18) | lane-eco-20 | 1a741e6 |
+| Lane slew, SS (signoff) | Liberty's 320 ps | 323.1 ps and 320.6 ps on 2 pins (loads of u_reader.read_select[105]), open | lane-eco-20 | 1a741e6 |
+| Lane power, workload | none | 6.7 mW | lane-eco-20 | 1a741e6 |
 | Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 11.3 ps at SS, 11.8 ps at FF, worst lane (191.9 ps before the lane's ECO) | lane-eco-14 under top-route-15 | 18cf6bd |
 | Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 254.8 ps, open; skew inside the lane 29.8 ps | lane-eco-14 under top-route-15 | 18cf6bd |
 | Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 735.4 ps and 446.6 ps, open | top-route-15 | 18cf6bd |
@@ -33,8 +34,8 @@ The table below gives each target with its limit, the measured result and the ru
 | Output pin-to-pin skew (checks/) | 60 ps at most | 45.8 ps at SS, 19.4 ps at FF | top-route-15 | 18cf6bd |
 | Flat timing, both routed netlists (checks/) | slack at least 0 | func setup -214.8 ps on functional paths and -1,333.7 ps on link-chain scan hops, func hold -2.4 ps (FF), shift hold -314.6 ps at the lanes' link reset synchronizers, open | top-route-15 | 18cf6bd |
 | Static IR drop summed over the levels (checks/) | 2.5% per rail | 2.05% VDD, 1.62% VSS | lane-eco-14, top-route-15 | 18cf6bd |
-| Scan shift simulation, lane netlist after its ECO (make scan-sim) | every chain flushes | pass, 5 chains, 91 s | lane-eco-18 | 27517d8 |
-| Scan enables and scan ports in functional mode, lane netlist (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass, 6,980 of 6,980 scan flops; the top's netlist not yet run | lane-eco-18 | 27517d8 |
+| Scan shift simulation, lane netlist after its ECO (make scan-sim) | every chain flushes | pass, 5 chains, 82 s | lane-eco-20 | 1a741e6 |
+| Scan enables and scan ports in functional mode, lane netlist (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass, 6,980 of 6,980 scan flops; the top's netlist not yet run | lane-eco-20 | 1a741e6 |
 | SLVT share (checks/) | 28% at most | 6.45% overall (lane 6.29%, top 7.46%), routed | top-route-15 | 18cf6bd |
 | Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-route-15 | 18cf6bd |
 | Top setup, routed, func, SS (signoff) | slack at least 0 | -214.8 ps (413 endpoints, TNS -20.76 ns, most on AXI to core register paths), open | top-route-15 | 18cf6bd |
@@ -50,12 +51,14 @@ The table below gives each target with its limit, the measured result and the ru
 | Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 420 s | top-route-15 with lane-eco-14 | 18cf6bd |
 | Lane global routing overflow | 0 | 0 (M2 49.8% used) | lane-grt-11 | b3b4f96 |
 | Top global routing overflow | 0 | 0 (M3 18.9% used) | top-route-15 | ae1fa51 |
-| Top on the goal outline, after global routing (flow/report_timing.tcl, one corner, placement parasitics) | slack at least 0 | setup -68.3 ps at SS (22 endpoints, TNS -0.44 ns), hold -91.2 ps at FF; 0 overflow; not yet routed | top-grt-18 | 27517d8 |
-| Lanes' core_clk pins from the top's port, SS (corridor trunk, flow's estimate) | equal branches | 378.5 to 379.2 ps over the eight lanes; estimated flat skew 145.6 ps, set by the top's register tree | top-grt-18 | 27517d8 |
+| Top on lane-eco-20, after global routing (flow/report_timing.tcl, one corner, placement parasitics, clock wires on M5) | slack at least 0 | setup -37.6 ps at SS (13 endpoints, TNS -0.27 ns), hold +18.4 ps at FF, shift hold -21.9 ps at FF; 0 overflow with clock nets on M5 to M7; not yet routed | top-grt-20 | 1bc7cdd |
+| Lanes' core_clk pins from the top's port, SS (corridor trunk, flow's estimate) | equal branches | 360.3 to 361.2 ps over the eight lanes | top-grt-20 | 1bc7cdd |
+| Top registers after the tree, SS (registers' H-tree, make top-clock-arrivals) | flat skew 100 ps, insertion 595 ps | ungated 572.4 to 594.9 ps (p5 to p95), latest 602.8 ps, memories up to 631.8 ps; lane flops 585.6 to 615.3 ps; estimated flat skew 75.3 ps (145.6 ps with the builder's tree in top-grt-18); insertion over 595 ps at the memories and the lanes' latest flops | top-grt-20 | 1bc7cdd |
+| Lanes' scan_clk pins against their core_clk pins in shift mode, SS (scan trunk, flow's estimate) | one arrival, as the lane's sign-off times them | 497.0 against 504.0 ps | top-grt-20 | 1bc7cdd |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
-| Lane utilization (checks/) | 58% | 59.07% after the ECO, on the goal outline (68.6% on the old outline in lane-eco-14) | lane-eco-18 | 27517d8 |
-| Lane outline | strip, the frozen goal | 157.248 x 66.96 um | lane-eco-18 | 27517d8 |
+| Lane utilization (checks/) | 58% | 59.07% after the ECO, on the goal outline (68.6% on the old outline in lane-eco-14) | lane-eco-20 | 1a741e6 |
+| Lane outline | strip, the frozen goal | 157.248 x 66.96 um | lane-eco-20 | 1a741e6 |
 | Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
 | Latency (bench) | 72 cycles at most | 44 to 45 | bench, all runs | f75e600 |
@@ -66,15 +69,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
 | Bench CPU time | 40 s | 25.6 s (top), 25.8 s (lane), from 55 s | signoff bench, whole runs (bench-15) | 18cf6bd |
 
-The figures marked checks/ come from the project's own scripts (`make checks`) on the routed top of run top-route-15 and the lane after its ECO (lane-eco-14), each with one corner loaded at a time. The lane's own rows are of run lane-eco-18, the lane rebuilt on its goal outline. No top has been routed on that lane yet, so the flat rows and the top's rows are still those of top-route-15 on lane-eco-14. Run top-grt-18 builds the top on lane-eco-18 and had reached global routing when these figures were taken (runs/top-grt-18.rst).
+The figures marked checks/ come from the project's own scripts (`make checks`) on the routed top of run top-route-15 and the lane after its ECO (lane-eco-14), each with one corner loaded at a time. The lane's own rows are of run lane-eco-20. No top has been routed on the lanes of runs lane-eco-18 or lane-eco-20, so the flat rows and the routed top's rows are still those of top-route-15 on lane-eco-14; the top of run top-grt-20 was read at global routing.
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL change needs a reason from a report, a review or a failing test. The lane's RTL has changed once since, in commit 18cf6bd, for the bench time that the sign-off report gave (55 s against 40 s); the synthesized hardware did not change (runs/bench-15.rst). The die-area goal frozen with it is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (doc/plan.rst, floorplan). The lane's floorplan has been built on that goal since run lane-eco-18 (59.07% after its ECO), and the top's floorplan generator derives the goal's top outline from it.
+RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL change needs a reason from a report, a review or a failing test. The lane's RTL has changed once since, in commit 18cf6bd, for the bench time that the sign-off report gave (55 s against 40 s); the synthesized hardware did not change (runs/bench-15.rst). The die-area goal frozen with it is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (doc/plan.rst, floorplan). The lane's floorplan has been built on that goal since run lane-eco-18 (59.07% after its ECO in runs lane-eco-18 and lane-eco-20), and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels, 25.6 s of bench time at the top), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS (runs lane-eco-18 and top-route-15), a whole `signoff` run recorded at each level, the DRC of both levels, the static IR drop summed over the levels, the per-lane capture skew, the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
+Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels, 25.6 s of bench time at the top), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS (runs lane-eco-20 and top-route-15), every slack item and the clock slew of the lane, a whole `signoff` run recorded at each level, the DRC of both levels, the static IR drop summed over the levels, the per-lane capture skew, the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
 
-Open: slack at both levels (the lane's shift-mode hold at its two core_clk scan outputs; the top's setup on its AXI to core register paths, its shift-mode hold at the gated accumulator slices and its slew), clock slew at both levels (the lane's capture flops, the top's 53 pins), the top's static IR drop (1.79% on VDD against its 1.5% share, on the grid before its M8 pitch was halved), and the project's flat checks that miss (flat timing, core_clk insertion and skew). The top has not yet been routed on the lane of run lane-eco-18. The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO stages of both levels (flow/eco.tcl, flow/top_eco.tcl) read that arc as sign-off does; the top's has not yet run to its end. The core_clk corridor trunk to the lanes is built by flow/core_trunk.tcl after the top's tree (runs top-eco-17 and top-grt-18). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
+Open: the lane's slew at two pins (3.1 ps over Liberty's limit at SS, to be mended by a slew pass in its ECO); the top's slack (setup on its AXI to core register paths, shift-mode hold), clock slew (53 pins) and slew, and its static IR drop (1.79% on VDD against its 1.5% share, on the grid before its M8 pitch was halved), all from run top-route-15; and the project's flat checks that miss (flat timing, core_clk insertion and skew). The top has not yet been routed on the lane of run lane-eco-20; run top-grt-20 reached global routing with the new trees, and its estimated flat skew is 75.3 ps, with insertion delay still over 595 ps at the memories and the lanes' latest flops. The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO stages of both levels (flow/eco.tcl, flow/top_eco.tcl) read that arc as sign-off does; the top's has not yet run to its end. The top's registers hang on an equal-arm H-tree built ahead of the tree builder (flow/register_tree.tcl, run top-cts-19), and the core_clk corridor trunk to the lanes and a second trunk to the lanes' scan_clk pins are built by flow/core_trunk.tcl after the tree (runs top-cts-19 and top-grt-20). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
 
 ## Layout of the repository
 
@@ -110,6 +113,7 @@ make top-eco             # the top's timing ECO on its routed database
 make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
 make scan-sim scan-select reset-x   # scan shift simulation, scan enables and ports, four-state reset simulation
 make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
+make top-clock-arrivals  # core_clk arrival at every top register, gate and memory after the tree, and a map
 make pictures            # doc/figures from the placed databases
 ```
 
