@@ -86,7 +86,8 @@ routing, one corner a session with placement parasitics: setup in functional
 mode at SS, hold in functional mode at FF (shift mode -127.9 ps at FF).
 Those of lane-eco-20 are the sign-off command's whole run: setup in
 functional mode at SS, the worst hold of all modes and corners (shift mode at
-FF); every slack item passed.
+FF); every slack item passed, and the second whole run read SIGNOFF OPEN, open
+on Liberty's slew at two pins.
 Those of top-grt-20 are flow/report_timing.tcl's on the database after global
 routing, one corner a session with placement parasitics and clock wires on
 M5: setup in functional mode at SS, hold in functional mode at FF (shift mode

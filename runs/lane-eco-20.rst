@@ -46,7 +46,7 @@ Sign-off
 ========
 
 The first whole run (``signoff run signoff/bf_lane.toml --record``, -j 4,
-about 40 minutes) read::
+40 minutes) read::
 
    FAIL  electrical   11 of 13 items passed
            fail slew/func/SS: 2 pins over; worst place2954/A 0.3231 ns (at most 0.32), place2952/A 0.3206 ns (at most 0.32)
@@ -64,8 +64,17 @@ scan outputs with ? patterns, which match no port; with exact names
 (`scan_out[0]` and so on) ``--only sdc`` passed 21 of 21. The slew miss is new:
 both pins load the net of u_reader.read_select[105], an SDFHx1 with eight
 loads over 53 um, and the lane's ECO repairs hold alone. It stands in
-`signoff/pending` as bf_lane:electrical. A second whole run with the corrected
-configuration and rows is recorded in runs/README.rst.
+`signoff/pending` as bf_lane:electrical.
+
+The second whole run, with the corrected configuration and pending rows
+(``--record``, -j 4, 37 minutes, while the top's clock tree and global
+routing ran), read::
+
+   OPEN  electrical   11 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF OPEN bf_lane (not signed off): 25 passed; open: electrical
 
 =========================== ============================== ===============================
 Figure                      lane-eco-18                    lane-eco-20

@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the cell density of the routed top (run top-route-15): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. Both levels have been routed to GDS (the lane in run lane-eco-20 on its goal outline, the top in run top-route-15 on an earlier lane), and each has a whole `signoff` run with `--record`. In the lane's, every slack item of both modes at SS, TT and FF and the clock slew limit are met; one item is left, Liberty's slew limit, exceeded by 3.1 ps at SS on two loads of one flop's net (runs/lane-eco-20.rst). The top has been rebuilt on that lane with a new clock tree (an H-tree over its registers, a trunk for the lanes' scan clocks, clock nets routed from M5) and read at global routing: 0 overflow, setup -37.6 ps at SS, functional hold met, shift hold -21.9 ps at FF (runs/top-grt-20.rst). The top's, on its new power grid, passes 23 checks including DRC (0 markers beyond a stock block's classes, from 763) and is open on static IR drop (1.79% on VDD against 1.5%, from 8.66%), slack, clock slew, slew and the levels check; its verdict line read FAIL only because the pending row for DRC had nothing left to cover, and that row is removed (runs/top-route-15.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
+The design is not signed off. Both levels have been routed to GDS (the lane in run lane-eco-20 on its goal outline, the top in run top-route-15 on an earlier lane), and each has a whole `signoff` run with `--record`. The lane's reads SIGNOFF OPEN with 25 checks passed: every slack item of both modes at SS, TT and FF and the clock slew limit are met, and one item is left, Liberty's slew limit, exceeded by 3.1 ps at SS on two loads of one flop's net (runs/lane-eco-20.rst). The top has been rebuilt on that lane with a new clock tree (an H-tree over its registers, a trunk for the lanes' scan clocks, clock nets routed from M5) and read at global routing: 0 overflow, setup -37.6 ps at SS, functional hold met, shift hold -21.9 ps at FF (runs/top-grt-20.rst). The top's, on its new power grid, passes 23 checks including DRC (0 markers beyond a stock block's classes, from 763) and is open on static IR drop (1.79% on VDD against 1.5%, from 8.66%), slack, clock slew, slew and the levels check; its verdict line read FAIL only because the pending row for DRC had nothing left to cover, and that row is removed (runs/top-route-15.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -44,6 +44,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Top slew and capacitance (signoff) | Liberty's limits | 372 pins over the slew limit at SS (worst 760.8 ps), open | top-route-15 | 18cf6bd |
 | Top static IR drop (signoff) | 1.5% (the top's share) | 1.79% VDD, 1.43% VSS (8.66% and 8.27% in top-route-13), open | top-route-15 | 18cf6bd |
 | Top DRC (signoff, 359 of 1,792 windows) | 0 beyond a stock block's classes | 0 (763 in top-route-13) | top-route-15 | 18cf6bd |
+| Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open: electrical (2 pins) | lane-eco-20 | 1a741e6 |
 | Top whole signoff run (--record) | SIGNOFF PASS | 23 passed; open: ir, slack, clocks, electrical, levels; drc read FAIL for its stale pending row only | top-route-15 | 18cf6bd |
 | Top detailed-routing violations | 0 | 0 (79 min at 14 threads) | top-route-15 | 18cf6bd |
 | Top global routing with the new grid | no overflow | 0 after 5 extra iterations (28 with a 20% slew margin in top-route-14) | top-route-15 | ae1fa51 |
@@ -127,4 +128,4 @@ The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.l
 make ci
 ```
 
-It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit bd0fdec with an empty HOME gave `14 passed, 0 failed` in 11.0 minutes on this machine (15 cores). `.ci/run` installs what is missing and runs it.
+It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit 7c8df11 with an empty HOME gave `14 passed, 0 failed` in 11.5 minutes on this machine (15 cores). `.ci/run` installs what is missing and runs it.
