@@ -93,13 +93,15 @@ S5 The core_clk insertion split of 50 + 250 + 300 ps is serious  Lane share redu
 Open points
 ===========
 
-The clock-tree findings R5, R9 and S5 are covered by reports that need the
-routed top, which does not exist yet. Of S5, the lane's own part is measured:
+The clock-tree findings R5, R9 and S5 are covered by the project's flat
+checks on a routed top (checks/). Of S5, the lane's own part is measured:
 its tree reaches its flops at 108 to 242 ps at SS, within the 250 ps share
-(run lane-cts-10). The top's register tree reaches its flops at 510 to 570 ps
-(run top-cts-12), because the tree builder delays it to the lanes' inner
-latency, so the flat figure is expected to exceed 595 ps until that tree is
-rebuilt as the plan's corridor. R7 is run with a short profile, so
+(run lane-cts-10). The routed top of run top-route-15, built before the
+corridor trunk, read 735.4 ps of flat core_clk insertion and 446.6 ps of skew.
+The top of run top-grt-20 has the corridor trunk (eight lane pins within
+0.9 ps) and an equal-arm H-tree over its registers; after its tree the flow
+estimates 75.3 ps of flat skew and insertion up to 631.8 ps, still over
+595 ps, and it has not been routed. R7 is run with a short profile, so
 the last gate slot tested is that profile's last slot and not slot 31, because
 a 32-gate profile and its dump take about a million core cycles, far more
 than the bench's time budget allows.
