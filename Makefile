@@ -67,7 +67,7 @@ CTS_SCRIPTS    := flow/pre_cts.tcl flow/post_cts.tcl flow/read_constraints.tcl f
 LANE_CTS       := $(call hash,$(CTS_SCRIPTS) constraints/bf_lane.shift.sdc,$(LANE_PLACE) $(call settings,$(LANE_CONFIG),$(CTS_VARS)))
 LANE_ROUTE     := $(call hash,flow/pre_global_route.tcl flow/shift_hold.tcl,$(LANE_CTS) $(call settings,$(LANE_CONFIG),$(ROUTE_VARS)))
 LANE_FINAL     := $(call hash,flow/pre_final.tcl,$(LANE_ROUTE) $(call settings,$(LANE_CONFIG),$(FINAL_VARS)))
-ECO_MARGINS    := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10
+ECO_MARGINS    := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10
 LANE_ECO       := $(call hash,flow/eco.tcl flow/eco_gds.mk,$(LANE_FINAL) $(ECO_MARGINS))
 LANE_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(LANE_ECO))
 LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
@@ -80,7 +80,7 @@ TOP_CTS_SCRIPTS := flow/top_pre_cts.tcl flow/top_post_cts.tcl flow/core_trunk.tc
 TOP_CTS        := $(call hash,$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
 TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl flow/top_pre_global_route.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)) no-shift-pass)
 TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
-TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
+TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=5
 TOP_ECO        := $(call hash,flow/top_eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_top.shift.sdc,$(TOP_FINAL) $(TOP_ECO_MARGINS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 

@@ -622,8 +622,14 @@ port, and delay buffers at its split bring their mean arrival to that of the
 
 The ``axi_clk`` tree is matched to ``core_clk`` at the registers that exchange
 data. Each ``rx_fclk`` tree is local to its lane, with the ten capture flops on
-a buffer of their own at the root, ahead of the balanced tree, so that data minus clock arrival differs by at most 40 ps
-across a lane's five inputs. The ``tx_fclk`` divider and output flops sit
+a buffer of their own at the root, ahead of the balanced tree, so that data
+minus clock arrival differs by at most 40 ps across a lane's five inputs. The
+capture flops and their input buffers sit beside the link pins at the west
+edge, and the root multiplexer (``rx_fclk`` or, in shift, ``scan_clk``) beside
+the ``rx_fclk`` pin, driving the early buffer and one buffer towards the tree;
+the ``scan_clk`` leg to it crosses the lane on repeaters (flow/pre_cts.tcl,
+flow/post_cts.tcl). Every link input then takes the same path to its flop and
+the same hold padding in shift mode. The ``tx_fclk`` divider and output flops sit
 beside the east pins on a tap up to about 80 ps earlier than the mean, because
 the divider at the full insertion delay plus its clock-to-output and port
 driver would exceed the 714 ps limit at the ``tx_fclk`` pin. The output pins

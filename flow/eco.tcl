@@ -10,7 +10,9 @@
 #           written to 7_eco.*
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source [file join [file dirname [info script]] read_constraints.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir read_constraints.tcl]
+source [file join $flow_dir eco_procs.tcl]
 
 set step         $::env(ECO_STEP)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
@@ -20,32 +22,11 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The kit's clock gates carry the condition ENA + !ENA*SE on their falling CLK to
-# GCLK arc. With ENA unknown the timer propagates no clock arrival through the gate,
-# so the clock reached only 1,811 of the 6,982 registers. The flow then chose its port
-# reference among the ungated ones (mean arrival 235 ps at SS instead of 386 ps) and
-# never timed the scan hops behind the row gates. Copies without that one condition
-# are read instead, as sign-off reads them.
-proc unconditional_gate_liberty {path} {
-  set copy $::env(OBJECTS_DIR)/lib/[file tail $path]
-  file mkdir [file dirname $copy]
-  set source_file [open $path]
-  set text [read $source_file]
-  close $source_file
-  regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
-    $text {\1} text
-  set copy_file [open $copy w]
-  puts -nonewline $copy_file $text
-  close $copy_file
-  return $copy
-}
-
-foreach corner $::env(CORNERS) {
-  set key [string toupper $corner]_LIB_FILES
-  set ::env($key) [lmap path $::env($key) {
-    expr {[string match *_SEQ_* [file tail $path]] ? [unconditional_gate_liberty $path] : $path}
-  }]
-}
+# The clock gates' Liberty as sign-off reads it (flow/gate_liberty.tcl). With the
+# kit's own, the clock reached only 1,811 of the lane's 6,982 registers in shift mode,
+# the port reference was taken among the ungated ones (mean arrival 235 ps at SS
+# instead of 386 ps) and the scan hops behind the row gates went untimed.
+source [file join $flow_dir gate_liberty.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # ----------------------------------------------------------------------------
@@ -53,55 +34,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # ----------------------------------------------------------------------------
 
 read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Fill goes before the estimator is set up, since any later change to the block stops
+# the next repair with EST-0104
+if {$step eq "repair"} {
+  remove_fillers
+}
 source $::env(SET_RC_TCL)
 
 # One set of extracted parasitics for both corners, since the kit has one rule deck
-proc read_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
-}
+# (read_parasitics, flow/eco_procs.tcl); nets changed by the repair are estimated
 read_parasitics
-
-# Port budgets are taken from the mean clock arrival when the SDC is read. The
-# parasitics are read again afterwards, since loads set by the SDC are not seen
-# until then.
-proc read_mode {sdc} {
-  set ::clock_tree_built 1
-  read_sdc_signal_ports $sdc
-  set_propagated_clock [all_clocks]
-  read_parasitics
-  puts "eco: port references [array get ::clock_arrival::chosen]"
-  report_worst_slack -min
-  report_worst_slack -max
-}
-
-proc worst_slack_to {pin side} {
-  set ends [find_timing_paths -to $pin -path_delay $side]
-  if {![llength $ends]} {
-    return 1e9
-  }
-  return [get_property [lindex $ends 0] slack]
-}
-
-# Worst hold slack through a cell's output and the cell's delay on that path
-proc hold_through {output} {
-  set ends [find_timing_paths -through $output -path_delay min]
-  if {![llength $ends]} {
-    return {1e9 0}
-  }
-  set end [lindex $ends 0]
-  set previous 0
-  set delay 0
-  foreach point [get_property $end points] {
-    set arrival [get_property $point arrival]
-    if {[get_full_name [get_property $point pin]] eq [get_full_name $output]} {
-      set delay [expr {$arrival - $previous}]
-    }
-    set previous $arrival
-  }
-  return [list [get_property $end slack] $delay]
-}
 
 # ----------------------------------------------------------------------------
 # Budget
@@ -191,9 +134,17 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [$inst getLocation]
 }
 
-remove_fillers
-
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and capacitance
+# Run lane-eco-20 left two pins at 323.1 and 320.6 ps against the 320 ps limit at
+# SS, both loads of u_reader.read_select[105] (an SDFHx1 with eight loads over
+# 53 um): the flow's repairs had met the limit on placement estimates, and the
+# routed net is slower. They are repaired here on the extracted parasitics, with a
+# margin; the new nets are estimated from placement.
+est::set_parasitics_src placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 
 # Hold buffers off the failing functional setup paths (cfg_wdata, rx_data)
@@ -211,56 +162,9 @@ foreach name $removed_buffers {
 set delay_cells {
   BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
+set delay_prefix eco_hold
 set added 0
-
-# Input pin of an instance (dbITerm)
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-# Delay cells in front of load, a dbITerm, for the hold of endpoint
-proc repair_endpoint {endpoint load room} {
-  global delay_cells added hold_margin
-  set hold [worst_slack_to $endpoint min]
-  set setup [worst_slack_to $endpoint max]
-  for {set stage 0} {$stage < 4 && $hold < $hold_margin} {incr stage} {
-    set load_cell [$load getInst]
-    insert_buffer -buffer_cell [lindex $delay_cells 0] -buffer_name eco_hold_$added \
-      -load_pins [get_pins [$load_cell getName]/[[$load getMTerm] getName]]
-    incr added
-    foreach iterm [[$load getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set new_cell [$iterm getInst]
-      }
-    }
-    set cell [get_cells [$new_cell getName]]
-    set best {}
-    foreach master $delay_cells {
-      replace_cell $cell $master
-      set new_hold [worst_slack_to $endpoint min]
-      set left [expr {$room - ($setup - [worst_slack_to $endpoint max])}]
-      if {$left >= 0 && (![llength $best] || $new_hold > [lindex $best 1])} {
-        set best [list $master $new_hold $left]
-      }
-      if {$left >= 0 && $new_hold >= $hold_margin} {
-        break
-      }
-    }
-    if {![llength $best]} {
-      remove_buffers [$new_cell getName]
-      puts "eco: [get_full_name $endpoint] stage $stage no room, hold $hold"
-      return
-    }
-    lassign $best master hold left
-    replace_cell $cell $master
-    puts "eco: [get_full_name $endpoint] stage $stage $master hold $hold setup room $left"
-    set load [input_of $new_cell]
-  }
-}
+set kept_wires [dict create]
 
 # Endpoints are read out before the first change
 set failing {}
@@ -331,58 +235,9 @@ puts "eco: $rerouted nets to route again"
 
 # The database holds detailed routes only, which the incremental global router cannot
 # take up (GRT-0703). A plain global route leaves every routed net as it is and
-# guides the rest.
-source_env_var_if_exists FASTROUTE_TCL
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# A pin whose access is taken by wires kept from the first routing stops the router
-# (DRT-1231). The nets on that cell and on its neighbours then lose their wires, get
-# guides again, and the routing starts over.
-set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  set pin ""
-  if {[file exists $route_log]} {
-    set handle [open $route_log]
-    set text [read $handle]
-    close $handle
-    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set pin $name
-    }
-  }
-  set stuck [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$attempt > 3 || $pin eq "" || $stuck eq "NULL"} {
-    error "eco: detailed routing failed ($message)"
-  }
-  set reach [ord::microns_to_dbu 2.0]
-  set box [$stuck getBBox]
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
-        || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  puts "eco: $pin has no access point, $cleared nets around it routed again (attempt $attempt)"
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$attempt.rpt
-}
+# guides the rest (global_route_eco and detailed_route_eco, flow/eco_procs.tcl).
+global_route_eco $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route_eco [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -392,14 +247,4 @@ global_connect
 # Results
 # ----------------------------------------------------------------------------
 
-orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/7_eco.def
-write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/7_eco.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco.spef
-file delete $::env(DESIGN_NAME).totCap
+write_eco_results

@@ -102,6 +102,85 @@ dict for {net_name inst_names} $early_groups {
   puts "post_cts: $count early sinks on clkbuf_early_$group_index from $net_name"
   incr group_index
 }
+
+# Multiplexers beside their ports again, scan clock leg repeated
+# The builder takes a multiplexer that drives a tree root back towards the root's
+# sinks: pre_cts.tcl put the lane's beside rx_fclk and the built tree had it 46 um
+# away again, its capture clock at 154 ps at SS. It goes back beside its port, next
+# to the early buffer. Its input from EARLY_CLOCK_SCAN_PORT (through one gate, the
+# scan clock enable) then spans the block; that net gets a BUFx12 every
+# EARLY_CLOCK_REPEATER_SPACING um, since the tree builder does not see it (the
+# functional constraints hold the multiplexer on its functional input). At 174 um
+# driven by the AND2x2 alone, the scan clock took 84 ps from that gate to the
+# multiplexer's output at FF, and the hold repair padded every link input with
+# three HB4xp67 against the later capture clock of shift mode.
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach entry $::early_multiplexers {
+  lassign $entry mux_name port_name
+  set mux [$block findInst $mux_name]
+  move_to $mux [port_location [$block findBTerm $port_name]]
+  set scan_port [$block findBTerm $::env(EARLY_CLOCK_SCAN_PORT)]
+  set scan_input ""
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver_iterm [[$iterm getNet] getITerms] {
+      if {![$driver_iterm isOutputSignal]} {
+        continue
+      }
+      foreach gate_input [[$driver_iterm getInst] getITerms] {
+        if {[$gate_input isInputSignal] && [$gate_input getNet] ne "NULL"} {
+          set found [port_behind [$gate_input getNet]]
+          if {$found ne "" && [lindex $found 0] eq $scan_port} {
+            set scan_input $iterm
+            set gate [$driver_iterm getInst]
+          }
+        }
+      }
+    }
+  }
+  if {$scan_input eq ""} {
+    error "post_cts: no input of $mux_name comes from $::env(EARLY_CLOCK_SCAN_PORT) through one gate"
+  }
+  lassign [$gate getLocation] x0 y0
+  lassign [$mux getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set spacing [ord::microns_to_dbu $::env(EARLY_CLOCK_REPEATER_SPACING)]
+  set count [expr {max(0, int(ceil(double($length) / $spacing)) - 1)}]
+  set net [$scan_input getNet]
+  $scan_input disconnect
+  for {set index 1} {$index <= $count} {incr index} {
+    set repeater [odb::dbInst_create $block $repeater_master "scan_clock_repeater_$index"]
+    set fraction [expr {double($index) / ($count + 1)}]
+    move_to $repeater [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    set output [odb::dbNet_create $block "scan_clock_repeated_$index"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    set net $output
+  }
+  $scan_input connect $net
+
+  # The tree's root buffers, 45 um away, through a buffer beside the multiplexer, so
+  # that the multiplexer drives the early buffer and that buffer alone (65 ps at SS
+  # into 10.2 fF without it)
+  set root [[$mux findITerm Y] getNet]
+  set root_buffer [odb::dbInst_create $block $repeater_master "${port_name}_tree_buffer"]
+  move_to $root_buffer [port_location [$block findBTerm $port_name]]
+  set tree_net [odb::dbNet_create $block "${port_name}_tree"]
+  $tree_net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkbuf_early_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $tree_net
+    }
+  }
+  [$root_buffer findITerm A] connect $root
+  [$root_buffer findITerm Y] connect $tree_net
+  puts [format "post_cts: %s beside port %s, %d repeaters over %.0f um from %s, tree behind %s" \
+    $mux_name $port_name $count [ord::dbu_to_microns $length] [$gate getName] [$root_buffer getName]]
+}
 global_connect
 
 # Constraints against the built tree

@@ -144,6 +144,16 @@ if {$step eq "design"} {
   refresh "slew repair, long wires"
   report_check_types -max_slew -max_capacitance -violators
 
+  # Setup at SS
+  # Run top-eco-21's routed top missed setup by up to 10.9 ps at four
+  # u_beam_path.front_profile endpoints, on paths from u_lane_0/row_valid through two
+  # HB4xp67 hold cells (145 and 105 ps). Cells on failing paths are resized, swapped
+  # or, for buffers, removed; no buffer is added. Hold that this gives up is repaired
+  # by the hold rounds below and in the next steps, within the setup budget.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_REPAIR_MARGIN) \
+    -skip_buffering -skip_gate_cloning
+  refresh "setup repair"
+
   # Slew repair against the slack before it
   set lost 0
   dict for {name slack} [setup_slacks] {
@@ -208,20 +218,25 @@ if {$step eq "shift"} {
   est::set_parasitics_src placement
   hold_round "shift hold repair" 1.0
 
-  # Global routing
-  dict for {name value} $kept_wires {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  # Global routing of every net
+  # Run top-eco-21 kept the wires of the 6_final nets that the ECO left unchanged
+  # and routed only the 4,616 others: detailed routing stalled at 697 violations from
+  # its fourth pass to its twelfth, 383 of them M1 and M2 spacing between the
+  # clock nets (kept, with their CTS non-default rules) and the VDD and VSS rails at
+  # the register tree's and the gated clocks' buffers. The routing of 6_final from
+  # its own global routing had come down from 941 to 7 in its third pass and to 0.
+  # Whether the kept wires or the new cells beside those buffers stall the router was
+  # not separated; the ECO's placement is now routed whole, as the flow routes it.
   set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
     }
   }
-  puts "eco: $unrouted nets to route again"
+  puts "eco: $unrouted nets to route"
   global_route_eco $::env(REPORTS_DIR)/congestion_eco.rpt
   orfs_write_db $::env(RESULTS_DIR)/7_3_eco.odb
   exit

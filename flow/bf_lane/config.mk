@@ -71,6 +71,12 @@ export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/pre_cts.tcl
 # the 60 ps limit; BUFx12 has about a third of its output resistance.
 export EARLY_CLOCK_SINKS     = u_capture.*
 export EARLY_CLOCK_BUFFER    = BUFx12_ASAP7_75t_L
+# The capture flops and their input buffers beside the link ports, and the scan
+# clock multiplexer sized up beside rx_fclk (flow/pre_cts.tcl)
+export EARLY_CLOCK_SINKS_AT_PORTS = 1
+# The scan clock's leg to that multiplexer, repeated (flow/post_cts.tcl)
+export EARLY_CLOCK_SCAN_PORT = scan_clk
+export EARLY_CLOCK_REPEATER_SPACING = 45
 export POST_CTS_TCL          = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
