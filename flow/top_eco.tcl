@@ -119,6 +119,71 @@ if {$step eq "design"} {
   # Fill goes before the estimator is set up, since any later change to the block
   # stops the next repair with EST-0104
   remove_fillers
+
+  # Long clock leaves
+  # A leaf net of a clock (register clock pins alone) whose farthest pin lies more
+  # than ECO_CLOCK_LEAF_SPAN um from its driver gets a BUFx12 at its pins' centre.
+  # In run top-eco-21 the axi_clk leaf from wire4994 (BUFx12f) reached the two
+  # u_axi_reset_sync flops 95.8 um away and gave them 66.8 ps of clock slew at TT
+  # against 60 ps; the longest leaf that the tree builder made spans 36.9 um. The
+  # netlist is changed before the estimator is set up (EST-0104), so the leaves'
+  # buffers are legalized here and their nets estimated by the first read.
+  set leaf_cells_before [cell_table]
+  set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set span [ord::microns_to_dbu $::env(ECO_CLOCK_LEAF_SPAN)]
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend loads $iterm
+      } else {
+        set loads {}
+        break
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$far <= $span} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $leaf_master "eco_clock_leaf_$leaves"]
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "eco_clock_leaf_${leaves}_net"]
+    $leaf setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $leaf
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    puts [format "eco: clock leaf %s spans %.1f um, %d pins behind %s" [$net getName] \
+      [ord::dbu_to_microns $far] [llength $loads] [$buffer getName]]
+    incr leaves
+  }
+  puts "eco: $leaves long clock leaves buffered, [legalize_changed_cells $leaf_cells_before] cells moved"
+
   start_step $::env(BF_SDC) 6_final 0
   set setup_before [setup_slacks]
 
