@@ -449,6 +449,18 @@ scan-select:
 reset-x:
 	$(PYTHON) tests/reset_x/run_reset_x.py --work $(BUILD)/scan/reset_x
 
+# Link capture paths of the lane at one stage (CAPTURE_ODB, default the clock tree's),
+# functional mode at SS and shift mode at FF and SS, logs capture_*.log in its logs
+.PHONY: lane-capture
+CAPTURE_ODB ?= 4_cts.odb
+lane-capture:
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_capture.tcl RUN_LOG_NAME_STEM=capture_func_slow \
+	  CORNERS=slow REPORT_ODB=$(CAPTURE_ODB) REPORT_SDC=$(ROOT)/constraints/bf_lane.func.sdc
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_capture.tcl RUN_LOG_NAME_STEM=capture_shift_fast \
+	  CORNERS=fast REPORT_ODB=$(CAPTURE_ODB) REPORT_SDC=$(ROOT)/constraints/bf_lane.shift.sdc
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_capture.tcl RUN_LOG_NAME_STEM=capture_shift_slow \
+	  CORNERS=slow REPORT_ODB=$(CAPTURE_ODB) REPORT_SDC=$(ROOT)/constraints/bf_lane.shift.sdc
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

@@ -51,6 +51,7 @@ top-cts-19        top    clock tree     -319.9    -24,905     +14.6       n/a   
 lane-eco-20       lane   ECO, GDS       +9.8      0           +6.6        0              0     5,953          lane-eco-20.rst
 top-grt-20        top    global route   -37.6     -270        +18.4       0              n/a   not recorded   top-grt-20.rst
 top-eco-21        top    GDS            -10.9     -29         -58.7       0              0     7,156          top-eco-21.rst
+lane-cts-22       lane   global route   +5.3      0           +15.0       0              n/a   not recorded   lane-cts-22.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -98,3 +99,7 @@ Those of top-cts-19 are flow/report_timing.tcl's on the database after the
 tree and its shift-mode pass, one corner a session with placement parasitics
 and, from this run on, clock wires estimated on M5: setup in functional mode
 at SS, hold in functional mode at FF (shift mode +14.5 ps at FF).
+Those of lane-cts-22 are the flow's own after its clock tree and shift pass
+(both corners loaded, placement parasitics): setup in functional mode, hold
+in shift mode; the overflow is its global routing's. Its detailed routing was
+stopped.
