@@ -104,7 +104,12 @@ run lane-eco-20, it reads 614.1 ps of flat core_clk insertion at the lanes'
 latest flops. The lanes' flops span 555.3 to 614.1 ps and the top's latest
 register is at 583.2 ps; the skew figure of 311.9 ps also counts the tx_fclk
 divider on its early tap (302.2 ps). The per-lane capture skew in that run is 173.6 ps at SS against
-its 40 ps target, and its cause is not yet traced. R7 is run with a short profile, so
+its 40 ps target. Its cause is traced in run lane-cts-22: the root multiplexer
+sat 45 um from rx_fclk as an AO21x1 (capture clock 180.6 ps at SS), the frame
+flops 75 um from their pin, and the shift repair padded the link inputs
+unequally. With the flops and the multiplexer beside the pins, that run's
+clock tree reads a capture clock of 84.3 ps and 2.2 ps of spread over a
+lane's flops; it is not yet routed. R7 is run with a short profile, so
 the last gate slot tested is that profile's last slot and not slot 31, because
 a 32-gate profile and its dump take about a million core cycles, far more
 than the bench's time budget allows.
