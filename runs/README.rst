@@ -52,6 +52,7 @@ lane-eco-20       lane   ECO, GDS       +9.8      0           +6.6        0     
 top-grt-20        top    global route   -37.6     -270        +18.4       0              n/a   not recorded   top-grt-20.rst
 top-eco-21        top    GDS            -10.9     -29         -58.7       0              0     7,156          top-eco-21.rst
 lane-cts-22       lane   global route   +5.3      0           +15.0       0              n/a   not recorded   lane-cts-22.rst
+top-eco-22        top    ECO, GDS       +7.4      0           -47.1       not read       n/a   not recorded   top-eco-22.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -103,3 +104,8 @@ Those of lane-cts-22 are the flow's own after its clock tree and shift pass
 (both corners loaded, placement parasitics): setup in functional mode, hold
 in shift mode; the overflow is its global routing's. Its detailed routing was
 stopped.
+Those of top-eco-22 are the ECO's own estimates (extracted parasitics on
+unchanged nets, placement estimates on changed ones): setup in functional
+mode at SS after its setup pass, hold in shift mode after its shift step
+(functional hold -11.1 ps at FF); its detailed routing ended at 0
+violations, and its database was lost before `signoff` read it.

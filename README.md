@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the cell density of the routed top (run top-eco-21, before its ECO): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. Both levels have been routed to GDS on the lane's goal outline: the lane in run lane-eco-20 and the top on that lane's views in run top-eco-21. The lane's whole `signoff` run reads SIGNOFF OPEN with 25 checks passed: every slack item of both modes at SS, TT and FF and the clock slew limit are met, and one item is left, Liberty's slew limit, exceeded by 3.1 ps at SS on two loads of one flop's net (runs/lane-eco-20.rst). The top was routed with a new clock tree (an H-tree over its registers, a trunk for the lanes' scan clocks, clock nets routed from M5) and 0 routing violations. Before its timing ECO it reads setup -10.9 ps at SS on 4 endpoints (from -214.8 ps in run top-route-15), functional hold -17.5 ps at FF, shift hold -58.7 ps at FF, 337 pins over Liberty's slew limit at SS, and static IR drop of 0.90% on VDD and 1.08% on VSS, within the top's 1.5% share. Its whole `signoff` run on that database reads SIGNOFF OPEN with 25 checks passed, DRC and LVS among them, and is open on slack, clock slew, slew and the levels check. Its ECO repaired slew and most of the hold by its own estimate, but its routing ended with 697 violations among the accumulator RAM columns and two overlapping cells, so its results were not written, and the top's figures are those of the routed database before it (runs/top-eco-21.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
+The design is not signed off. Both levels have been routed to GDS on the lane's goal outline: the lane in run lane-eco-20 and the top on that lane's views in run top-eco-21. The lane's whole `signoff` run reads SIGNOFF OPEN with 25 checks passed: every slack item of both modes at SS, TT and FF and the clock slew limit are met, and one item is left, Liberty's slew limit, exceeded by 3.1 ps at SS on two loads of one flop's net (runs/lane-eco-20.rst). The top was routed with a new clock tree (an H-tree over its registers, a trunk for the lanes' scan clocks, clock nets routed from M5) and 0 routing violations. Before its timing ECO it reads setup -10.9 ps at SS on 4 endpoints (from -214.8 ps in run top-route-15), functional hold -17.5 ps at FF, shift hold -58.7 ps at FF, 337 pins over Liberty's slew limit at SS, and static IR drop of 0.90% on VDD and 1.08% on VSS, within the top's 1.5% share. Its whole `signoff` run on that database reads SIGNOFF OPEN with 25 checks passed, DRC and LVS among them, and is open on slack, clock slew, slew and the levels check. Its ECO repaired slew and most of the hold by its own estimate, but its routing ended with 697 violations among the accumulator RAM columns and two overlapping cells (runs/top-eco-21.rst). Run again with a setup pass and every net routed anew (run top-eco-22), the ECO's routing ended with 0 violations and its results were written, but the build cache that held them was lost with the machine before `signoff` read them, so the top's sign-off figures are those of the routed database before the ECO (runs/top-eco-22.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -48,6 +48,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical, levels (the routed database before its ECO, 86 min at -j 10) | top-eco-21 (6_final) | 3ed7e8e |
 | Top detailed-routing violations | 0 | 0 (78.5 min at 14 threads, 26.5 GB) | top-eco-21 | 3ed7e8e |
 | Top timing ECO (flow/top_eco.tcl) | routed, 0 violations | stopped: 697 routing violations among the accumulator RAM columns and two overlapping cells; results not written | top-eco-21 | 3ed7e8e |
+| Top timing ECO (flow/top_eco.tcl), every net routed anew | routed, 0 violations | 0 violations (76 min, 25.7 GB); by its estimate setup +7.4 ps at SS, functional hold -11.1 ps at FF (4), shift hold -47.1 ps (30); the database was lost before `signoff` read it | top-eco-22 | dbe7dce |
 | Top global routing with the new grid | no overflow | 0 after 5 extra iterations (28 with a 20% slew margin in top-route-14) | top-route-15 | ae1fa51 |
 | Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-eco-21 (6_final) | 3ed7e8e |
 | Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 426 s (the top's 6_final netlist) | top-eco-21 with lane-eco-20 | 3ed7e8e |
@@ -79,7 +80,7 @@ RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL
 
 Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels, 25.6 s of bench time at the top), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS (runs lane-eco-20 and top-eco-21), every slack item and the clock slew of the lane, a whole `signoff` run recorded at each level, the DRC of both levels, the static IR drop of the top (run top-eco-21) and summed over the levels, the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
 
-Open: the lane's slew at two pins (3.1 ps over Liberty's limit at SS, to be mended by a slew pass in its ECO or a slew margin in its repairs); the top's slack (setup on four lane-to-beam-path paths that carry delay cells of the shift pass, functional hold from the axi_clk registers, shift-mode hold), clock slew (3 pins) and slew (337 pins at SS), all from the routed database of run top-eco-21 before its ECO; the top's timing ECO, whose routing ended with 697 violations among the accumulator RAM columns and two overlapping cells (the overlaps are mended in flow/top_eco.tcl, not yet routed); and the project's flat checks that miss (flat timing, core_clk insertion and skew, and the per-lane capture skew, 173.6 ps at SS with the lane of run lane-eco-20). The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO stages of both levels (flow/eco.tcl, flow/top_eco.tcl) read that arc as sign-off does. The top's registers hang on an equal-arm H-tree built ahead of the tree builder (flow/register_tree.tcl, run top-cts-19), and the core_clk corridor trunk to the lanes and a second trunk to the lanes' scan_clk pins are built by flow/core_trunk.tcl after the tree (runs top-cts-19 and top-grt-20). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
+Open: the lane's slew at two pins (3.1 ps over Liberty's limit at SS, to be mended by a slew pass in its ECO or a slew margin in its repairs); the top's slack (setup on four lane-to-beam-path paths that carry delay cells of the shift pass, functional hold from the axi_clk registers, shift-mode hold), clock slew (3 pins) and slew (337 pins at SS), all from the routed database of run top-eco-21 before its ECO; the top's timing ECO, whose routing ended with 0 violations in run top-eco-22 but whose database was lost before sign-off read it; and the project's flat checks that miss (flat timing, core_clk insertion and skew, and the per-lane capture skew, 173.6 ps at SS with the lane of run lane-eco-20). The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO stages of both levels (flow/eco.tcl, flow/top_eco.tcl) read that arc as sign-off does. The top's registers hang on an equal-arm H-tree built ahead of the tree builder (flow/register_tree.tcl, run top-cts-19), and the core_clk corridor trunk to the lanes and a second trunk to the lanes' scan_clk pins are built by flow/core_trunk.tcl after the tree (runs top-cts-19 and top-grt-20). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
 
 ## Layout of the repository
 
