@@ -28,6 +28,7 @@ FIGURES = {
     "scan_out_flop": "ports",
     "scan_out_tied": "ports",
     "scan_out_other": "ports",
+    "scan_out_mid_chain": "ports",
 }
 TOP_FIGURES = {
     "lane_scan_enable_zero": "pins",
@@ -35,7 +36,7 @@ TOP_FIGURES = {
     "scan_in_lane_loads": "pins",
     "scan_out_lane": "ports",
 }
-DETAIL = re.compile(r"^(scan_en at|enable not at 0|offending load|scan_in|scan_out\[)")
+DETAIL = re.compile(r"^(scan_en at|enable not at 0|offending load|scan_in|scan_out\[|scan_out not at)")
 DETAIL_LINES = 60
 
 
@@ -124,9 +125,6 @@ def main():
         for name, unit in expected.items():
             check.figure(f"{name}_{level}", values[name], unit)
 
-        # Tied outputs belong to chains not yet stitched, and are given but not judged
-        if values["scan_out_tied"] > 0:
-            print(f"{values['scan_out_tied']:g} scan_out ports tied off, not judged")
 
         check.limit(values["scan_enable_not_zero"] == 0,
                     f"{level} SE at 0 on {values['scan_enable_zero']:g} of {flops:g} scan flops, all required")
@@ -140,6 +138,12 @@ def main():
         check.limit(values["scan_out_other"] == 0,
                     f"{level} {values['scan_out_other']:g} scan_out ports driven by other than a scan "
                     f"flop, a lane or a tie, at most 0")
+        # A routed netlist is stitched, so a tied scan_out is a chain that is missing
+        check.limit(values["scan_out_tied"] == 0,
+                    f"{level} {values['scan_out_tied']:g} scan_out ports tied off, at most 0")
+        check.limit(values["scan_out_mid_chain"] == 0,
+                    f"{level} {values['scan_out_mid_chain']:g} scan_out ports driven by a flop that "
+                    f"feeds another scan input, at most 0")
 
     common.run_check("scan_select", body)
 

@@ -216,7 +216,7 @@ proc source_of {net depth} {
   set cell [$driver instance]
   set name [$driver port_name]
   if {[is_scan_flop $cell] && $name in {Q QN}} {
-    return [list flop [pin_text $driver]]
+    return [list flop [pin_text $driver] $driver]
   }
   if {[is_lane $cell] && [regexp {^scan_out\[\d+\]$} $name]} {
     return [list lane [get_full_name $driver]]
@@ -226,18 +226,50 @@ proc source_of {net depth} {
   }
   set inputs [cell_pins $cell input]
   if {[is_repeater $cell] && [llength $inputs] == 1} {
-    lassign [source_of [pin_net [lindex $inputs 0]] [expr {$depth + 1}]] kind text
-    return [list $kind "$text, [get_property $cell ref_name]"]
+    lassign [source_of [pin_net [lindex $inputs 0]] [expr {$depth + 1}]] kind text flop_pin
+    return [list $kind "$text, [get_property $cell ref_name]" $flop_pin]
   }
   return [list other [pin_text $driver]]
 }
 
+# Scan inputs reached from a flop's output through buffers and inverters: a
+# scan_out port's flop ends its chain only if it feeds none
+proc chain_loads {net depth} {
+  set found {}
+  if {$net eq "" || $depth > 100} {
+    return $found
+  }
+  foreach pin [net_pins $net load] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [$pin instance]
+    set name [$pin port_name]
+    if {([is_scan_flop $cell] && $name eq "SI") || ([is_lane $cell] && [regexp {^scan_in\[\d+\]$} $name])} {
+      lappend found [get_full_name $pin]
+    } elseif {[is_repeater $cell]} {
+      foreach output [cell_pins $cell output] {
+        lappend found {*}[chain_loads [pin_net $output] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 set out_ports [get_ports -quiet {scan_out[*]}]
 set sources [dict create flop 0 lane 0 tied 0 other 0 undriven 0]
+set mid_chain 0
 foreach port $out_ports {
-  lassign [source_of [port_net $port] 0] kind text
+  lassign [source_of [port_net $port] 0] kind text flop_pin
   dict incr sources $kind
   puts "[get_full_name $port] from $kind: $text"
+  if {$kind eq "flop"} {
+    set loads [chain_loads [pin_net $flop_pin] 0]
+    if {[llength $loads] > 0} {
+      puts "scan_out not at a chain end: [get_full_name $port] from [pin_text $flop_pin], which feeds [join [lrange $loads 0 3] {, }]"
+      incr mid_chain
+    }
+  }
 }
 puts "FIGURE scan_out_ports [llength $out_ports] ports"
 puts "FIGURE scan_out_flop [dict get $sources flop] ports"
@@ -246,3 +278,4 @@ if {!$lane_level} {
 }
 puts "FIGURE scan_out_tied [dict get $sources tied] ports"
 puts "FIGURE scan_out_other [expr {[dict get $sources other] + [dict get $sources undriven]}] ports"
+puts "FIGURE scan_out_mid_chain $mid_chain ports"
