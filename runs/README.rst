@@ -53,6 +53,7 @@ top-grt-20        top    global route   -37.6     -270        +18.4       0     
 top-eco-21        top    GDS            -10.9     -29         -58.7       0              0     7,156          top-eco-21.rst
 lane-cts-22       lane   global route   +5.3      0           +15.0       0              n/a   not recorded   lane-cts-22.rst
 top-eco-22        top    ECO, GDS       +7.4      0           -47.1       not read       n/a   not recorded   top-eco-22.rst
+lane-eco-23       lane   ECO, GDS       +8.0      0           +7.0        0              0     5,957          lane-eco-23.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
