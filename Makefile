@@ -68,7 +68,7 @@ LANE_CTS       := $(call hash,$(CTS_SCRIPTS) constraints/bf_lane.shift.sdc,$(LAN
 LANE_ROUTE     := $(call hash,flow/pre_global_route.tcl flow/shift_hold.tcl,$(LANE_CTS) $(call settings,$(LANE_CONFIG),$(ROUTE_VARS)))
 LANE_FINAL     := $(call hash,flow/pre_final.tcl,$(LANE_ROUTE) $(call settings,$(LANE_CONFIG),$(FINAL_VARS)))
 ECO_MARGINS    := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10
-LANE_ECO       := $(call hash,flow/eco.tcl flow/eco_gds.mk,$(LANE_FINAL) $(ECO_MARGINS))
+LANE_ECO       := $(call hash,flow/eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_lane.shift.sdc,$(LANE_FINAL) $(ECO_MARGINS))
 LANE_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(LANE_ECO))
 LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
 

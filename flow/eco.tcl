@@ -39,6 +39,18 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # the next repair with EST-0104
 if {$step eq "repair"} {
   remove_fillers
+
+  # Drivers of slow routed nets, as the budget step listed them
+  source $::env(ECO_BUDGET)
+  foreach entry $slow_drivers {
+    lassign $entry cell_name next
+    set cell [get_cells -quiet $cell_name]
+    if {[llength $cell] != 1} {
+      error "eco: no single cell $cell_name to resize"
+    }
+    replace_cell $cell [lindex [get_lib_cells $next] 0]
+    puts "eco: $cell_name resized to $next"
+  }
 }
 source $::env(SET_RC_TCL)
 
@@ -106,6 +118,83 @@ if {$step eq "budget"} {
       }
     }
   }
+  # Drivers of slow routed nets
+  # The slew repair of the repair step reads placement estimates, which run short
+  # of the routed nets: run lane-eco-23 left the SE pins of u_capture.rise_frame
+  # and fall_frame at 329.5 ps at SS (Liberty's limit is 320 ps), where the
+  # placement estimate of their net (a BUFx5 with 65 scan enable loads, 84 fF
+  # routed) read 265.6 ps at 4_cts, inside the 10% margin, and a second repair with
+  # the estimate's wire RC tripled found nothing either (a trial of this run). Each
+  # net whose routed slew, on the extracted parasitics read here, exceeds the limit
+  # less the margin at any load has its buffer or inverter driver listed with the
+  # smallest larger drive strength that meets the target on the same wires (or the
+  # largest tried), which the repair step puts in before its estimator is set up (a
+  # later change to the netlist stops its repair with EST-0104).
+  set slew_limit 320.0
+  set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set drive_steps {
+    BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24
+    INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+  }
+  set slow_nets [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_target} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $slow_nets $name] || [lindex [dict get $slow_nets $name] 0] < $slew} {
+      dict set slow_nets $name [list $slew $net]
+    }
+  }
+  set slow_drivers {}
+  dict for {name entry} $slow_nets {
+    lassign $entry worst net
+    set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver_pin] != 1} {
+      puts [format "eco: %s at %.1f ps has no single cell driver, left as it is" $name $worst]
+      continue
+    }
+    set cell [get_cells -of_objects $driver_pin]
+    set master [get_property $cell ref_name]
+    set cell_name [get_full_name $cell]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    # The next drive strengths in turn, up to the first whose loads meet the target
+    set next ""
+    set reached $worst
+    if {[regexp {^((?:BUF|INV)x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+      set family [string range $size 0 2]
+      set index [lsearch -exact $drive_steps $size]
+      while {$index >= 0 && $index + 1 < [llength $drive_steps] && $reached > $slew_target} {
+        incr index
+        set step_size [lindex $drive_steps $index]
+        if {![string match ${family}* $step_size]
+            || [[ord::get_db] findMaster $step_size$suffix] eq "NULL"} {
+          break
+        }
+        set next $step_size$suffix
+        replace_cell $cell [lindex [get_lib_cells $next] 0]
+        set reached 0.0
+        foreach load $loads {
+          set reached [expr {max($reached, [get_property $load slew_max])}]
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells $master] 0]
+    }
+    if {$next eq ""} {
+      puts [format "eco: %s at %.1f ps, driver %s (%s) left as it is" $name $worst $cell_name $master]
+      continue
+    }
+    puts [format "eco: %s at %.1f ps, driver %s to go from %s to %s (%.1f ps on the routed wires)" \
+      $name $worst $cell_name $master $next $reached]
+    lappend slow_drivers [list $cell_name $next]
+  }
+  puts $budget [list set slow_drivers $slow_drivers]
+
   puts $budget [list set removed_buffers $removed]
   close $budget
   exit
@@ -133,6 +222,10 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [$inst getLocation]
 }
+# A resized driver counts as new, so it is legalized and its nets are routed again
+foreach entry $slow_drivers {
+  dict unset cells_before [lindex $entry 0]
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -144,6 +237,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # margin; the new nets are estimated from placement.
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
 
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 
