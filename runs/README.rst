@@ -54,6 +54,8 @@ top-eco-21        top    GDS            -10.9     -29         -58.7       0     
 lane-cts-22       lane   global route   +5.3      0           +15.0       0              n/a   not recorded   lane-cts-22.rst
 top-eco-22        top    ECO, GDS       +7.4      0           -47.1       not read       n/a   not recorded   top-eco-22.rst
 lane-eco-23       lane   ECO, GDS       +8.0      0           +7.0        0              0     5,957          lane-eco-23.rst
+lane-eco-24       lane   ECO, GDS       +6.0      0           +6.3        0              0     5,957          lane-eco-24.rst
+top-cts-24        top    clock tree     -109.4    -1,344      -75.1       n/a            n/a   not recorded   lane-eco-24.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -63,6 +65,10 @@ own session (lane-cts-9, lane-cts-10, top-cts-9, top-cts-11) or with one
 corner loaded (lane-grt-11 and top-cts-12, by flow/report_timing.tcl); the
 hold column of top-cts-12 is shift mode at FF (functional hold -48.1 ps), and
 that of top-eco-21 is shift mode at FF (functional hold -17.5 ps at FF).
+The figures of top-cts-24 are the flow's own at the end of the top's clock
+tree stage (4_1_cts.log, after its repair_timing, with both corners loaded):
+the top built on the views of lane-eco-24, which was still running (global
+routing) when its row was written.
 The figures of top-route-13 are the sign-off command's, read in groups with
 ``--only``: setup in functional mode at SS and hold in shift mode at SS.
 The figures of top-route-14 are the flow's after the tree, with both corners

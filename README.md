@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the cell density of the routed top (run top-eco-21, before its ECO): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. Both levels have been routed to GDS on the lane's goal outline: the lane in run lane-eco-20 and the top on that lane's views in run top-eco-21. The lane's whole `signoff` run reads SIGNOFF OPEN with 25 checks passed: every slack item of both modes at SS, TT and FF and the clock slew limit are met, and one item is left, Liberty's slew limit, exceeded by 3.1 ps at SS on two loads of one flop's net (runs/lane-eco-20.rst). The lane rebuilt from a clean folder with its capture path beside the link pins (run lane-eco-23) reads the same verdict: every slack item met, and Liberty's slew limit exceeded by 9.5 ps at SS on the SE pins of its two frame capture flops (runs/lane-eco-23.rst); no top has yet been built on it. The top was routed with a new clock tree (an H-tree over its registers, a trunk for the lanes' scan clocks, clock nets routed from M5) and 0 routing violations. Before its timing ECO it reads setup -10.9 ps at SS on 4 endpoints (from -214.8 ps in run top-route-15), functional hold -17.5 ps at FF, shift hold -58.7 ps at FF, 337 pins over Liberty's slew limit at SS, and static IR drop of 0.90% on VDD and 1.08% on VSS, within the top's 1.5% share. Its whole `signoff` run on that database reads SIGNOFF OPEN with 25 checks passed, DRC and LVS among them, and is open on slack, clock slew, slew and the levels check. Its ECO repaired slew and most of the hold by its own estimate, but its routing ended with 697 violations among the accumulator RAM columns and two overlapping cells (runs/top-eco-21.rst). Run again with a setup pass and every net routed anew (run top-eco-22), the ECO's routing ended with 0 violations and its results were written, but the build cache that held them was lost with the machine before `signoff` read them, so the top's sign-off figures are those of the routed database before the ECO (runs/top-eco-22.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
+The design as a whole is not signed off. The lane is: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps; the ECO now upsizes the drivers of nets whose routed slew is over its margin, which mended the SE net of the frame capture flops (329.5 ps in run lane-eco-23). Its ECO router's own report still ends at 1,310 violations that the sign-off routing check, the DRC deck and LVS do not find, a difference not traced (runs/lane-eco-24.rst). The top was routed to GDS on the views of run lane-eco-20 in run top-eco-21; a top on the views of lane-eco-24 was in global routing when this was written (top-cts-24), so the top's figures below are still those of top-eco-21. The top was routed with a new clock tree (an H-tree over its registers, a trunk for the lanes' scan clocks, clock nets routed from M5) and 0 routing violations. Before its timing ECO it reads setup -10.9 ps at SS on 4 endpoints (from -214.8 ps in run top-route-15), functional hold -17.5 ps at FF, shift hold -58.7 ps at FF, 337 pins over Liberty's slew limit at SS, and static IR drop of 0.90% on VDD and 1.08% on VSS, within the top's 1.5% share. Its whole `signoff` run on that database reads SIGNOFF OPEN with 25 checks passed, DRC and LVS among them, and is open on slack, clock slew, slew and the levels check. Its ECO repaired slew and most of the hold by its own estimate, but its routing ended with 697 violations among the accumulator RAM columns and two overlapping cells (runs/top-eco-21.rst). Run again with a setup pass and every net routed anew (run top-eco-22), the ECO's routing ended with 0 violations and its results were written, but the build cache that held them was lost with the machine before `signoff` read them, so the top's sign-off figures are those of the routed database before the ECO (runs/top-eco-22.rst). Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -18,14 +18,14 @@ The table below gives each target with its limit, the measured result and the ru
 | Top own cells at synthesis | about 18,000 | 29,833, over the plan | top-place-9 | dc2dde1 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
 | Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
-| Lane setup, routed, func, SS (signoff) | slack at least 0 | +8.0 ps (u_correct.shadow); +9.8 ps in lane-eco-20 | lane-eco-23 | c0b462f |
-| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +11.4 ps (FF) | lane-eco-23 | c0b462f |
-| Lane hold, routed, shift, SS and FF (signoff) | slack at least 0 | register hold +57.0 ps (SS), +7.0 ps (FF); output hold +126.2 ps (SS), +59.5 ps (FF) | lane-eco-23 | c0b462f |
-| Lane routing violations (signoff checker) and DRC | 0 | 0 and 0; the ECO router's own log ends at 313 violations, a difference not traced | lane-eco-23 | c0b462f |
+| Lane setup, routed, func, SS (signoff) | slack at least 0 | +6.0 ps (u_correct.shadow[110]); +8.0 ps in lane-eco-23 | lane-eco-24 | c839307 |
+| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +12.2 ps (FF, u_buffer.assembly[192]) | lane-eco-24 | c839307 |
+| Lane hold, routed, shift, SS and FF (signoff) | slack at least 0 | +56.4 ps (SS), +6.3 ps (FF, u_output.g_even[0].bin_word[23]) | lane-eco-24 | c839307 |
+| Lane routing violations (signoff checker) and DRC | 0 | pass and pass; the ECO router's own report ends at 1,310 violations (313 in lane-eco-23), a difference not traced | lane-eco-24 | c839307 |
 | Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-eco-20 | 1a741e6 |
 | Lane static IR drop | 1.0% (the lane's share) | 0.26% VDD (1.8 mV), 0.21% VSS | lane-eco-20 | 1a741e6 |
 | Lane clock slew, TT (signoff) | 60 ps | 33.8 ps | lane-eco-23 | c0b462f |
-| Lane slew, SS (signoff) | Liberty's 320 ps | 329.5 ps on 2 pins (SE of the frame capture flops beside the rx_frame pin), open | lane-eco-23 | c0b462f |
+| Lane slew, SS (signoff) | Liberty's 320 ps | 276.5 ps (place2648/A); 329.5 ps on 2 pins in lane-eco-23 | lane-eco-24 | c839307 |
 | Lane power, workload | none | 6.7 mW | lane-eco-20 | 1a741e6 |
 | Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 173.6 ps at SS, 71.6 ps at FF, worst lane, open (11.3 ps at SS with lane-eco-14 under top-route-15) | top-eco-21 (6_final) with lane-eco-20 | 3ed7e8e |
 | Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 254.7 ps, open; skew inside the lane 33.2 ps | lane-eco-20 under top-eco-21 | 3ed7e8e |
@@ -44,7 +44,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Top slew and capacitance (signoff) | Liberty's limits | 337 pins over the slew limit at SS (worst 459.8 ps), 1 over the capacitance limit at FF, open | top-eco-21 (6_final) | 3ed7e8e |
 | Top static IR drop (signoff) | 1.5% (the top's share) | 0.90% VDD, 1.08% VSS, on M8 straps at 10.8 um (1.79% and 1.43% in top-route-15) | top-eco-21 (6_final) | 3ed7e8e |
 | Top DRC (signoff, 402 of 2,006 windows) | 0 beyond a stock block's classes | 0 (763 in top-route-13) | top-eco-21 (6_final) | 3ed7e8e |
-| Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open: electrical (2 pins); every slack item of both modes at SS, TT and FF met, routing and DRC 0 (10.5 min at -j 10) | lane-eco-23 | c0b462f |
+| Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; every slack item of both modes at SS, TT and FF met, routing and DRC pass (25 min at -j 8, beside the top's global routing) | lane-eco-24 | c839307 |
 | Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical, levels (the routed database before its ECO, 86 min at -j 10) | top-eco-21 (6_final) | 3ed7e8e |
 | Top detailed-routing violations | 0 | 0 (78.5 min at 14 threads, 26.5 GB) | top-eco-21 | 3ed7e8e |
 | Top timing ECO (flow/top_eco.tcl) | routed, 0 violations | stopped: 697 routing violations among the accumulator RAM columns and two overlapping cells; results not written | top-eco-21 | 3ed7e8e |
