@@ -130,4 +130,4 @@ The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.l
 make ci
 ```
 
-It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit c711434 with an empty HOME gave `14 passed, 0 failed` in 8.9 minutes on this machine (15 cores). `.ci/run` installs what is missing and runs it.
+It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit e24a882 with an empty HOME gave `14 passed, 0 failed` in 18.2 minutes on this machine (15 cores), beside a detailed routing of the top at 14 threads (8.9 minutes for commit c711434 on an idle machine). `.ci/run` installs what is missing and runs it.
