@@ -36,6 +36,9 @@ LANE_RESULTS := $(BUILD)/bf_lane/results/asap7/bf_lane/base
 LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
 TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
+# The top's final layout: its ECO (7_eco) after the hold repair at the launching
+# registers (8_eco); sign-off reads the same (signoff/bf_top.toml, layout)
+TOP_LAYOUT   ?= 8_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -83,6 +86,8 @@ TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(call settings,$(
 TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=5 \
                    ECO_CLOCK_LEAF_SPAN=50
 TOP_ECO        := $(call hash,flow/top_eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_top.shift.sdc,$(TOP_FINAL) $(TOP_ECO_MARGINS))
+TOP_LAUNCH_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=5
+TOP_LAUNCH     := $(call hash,flow/top_eco_launch.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/launch_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_LAUNCH_MARGINS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -92,12 +97,12 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: all lane top clean-stamps
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-check
 
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-check
+top: top-final top-eco top-eco-launch top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -116,6 +121,7 @@ top-cts:        $(STAMPS)/top-cts.$(TOP_CTS)
 top-route:      $(STAMPS)/top-route.$(TOP_ROUTE)
 top-final:      $(STAMPS)/top-final.$(TOP_FINAL)
 top-eco:        $(STAMPS)/top-eco.$(TOP_ECO)
+top-eco-launch: $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
 # Stamp: drop the stage's older stamps, then record the hash
@@ -256,6 +262,23 @@ $(STAMPS)/top-eco.$(TOP_ECO): | $(STAMPS)/top-final.$(TOP_FINAL)
 	$(TOP_ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=7_4_eco_route
 	$(TOP_ORFS) -f $(ROOT)/flow/eco_gds.mk eco-gds
 	$(call stamp,top-eco,$(TOP_ECO))
+
+# Hold repair at the launching registers on the routed and extracted 7_eco: the
+# registers that launch a hold path below the margin, in shift mode at SS and FF and
+# in the functional mode at FF, get a delay cell at their output within the setup
+# slack through it at SS; the new nets are routed and the results written as 8_eco.*,
+# which sign-off, the checks and the scan simulation read
+TOP_LAUNCH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
+$(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
+	$(TOP_LAUNCH_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
+	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/8_launch_shift.tcl RUN_LOG_NAME_STEM=8_1_launch_shift
+	$(TOP_LAUNCH_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(TOP_SDC) CORNERS=fast \
+	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/8_launch_func.tcl RUN_LOG_NAME_STEM=8_1_launch_func
+	$(TOP_LAUNCH_RUN) ECO_STEP=insert CORNERS=slow RUN_LOG_NAME_STEM=8_2_launch_insert \
+	  ECO_LAUNCH_LISTS="$(TOP_RESULTS)/8_launch_shift.tcl $(TOP_RESULTS)/8_launch_func.tcl"
+	$(TOP_LAUNCH_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=8_3_launch_route
+	$(TOP_ORFS) -f $(ROOT)/flow/launch_gds.mk launch-gds
+	$(call stamp,top-eco-launch,$(TOP_LAUNCH))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
 	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
@@ -423,8 +446,8 @@ signoff-runs:
 	exit $$status
 
 checks:
-	$(PYTHON) checks/run_checks.py --build $(BUILD) --stage 7_eco \
-	  --top-netlist $(TOP_RESULTS)/7_eco.v --top-spef $(TOP_RESULTS)/7_eco.spef \
+	$(PYTHON) checks/run_checks.py --build $(BUILD) --stage $(TOP_LAYOUT) \
+	  --top-netlist $(TOP_RESULTS)/$(TOP_LAYOUT).v --top-spef $(TOP_RESULTS)/$(TOP_LAYOUT).spef \
 	  --lane-netlist $(LANE_RESULTS)/7_eco.v --lane-spef $(LANE_RESULTS)/7_eco.spef \
 	  --lane-odb $(LANE_RESULTS)/7_eco.odb
 
@@ -433,7 +456,7 @@ checks:
 scan-sim:
 	$(PYTHON) tests/scan/scan_shift.py --level bf_lane --netlist $(LANE_RESULTS)/7_eco.v \
 	  --work $(BUILD)/scan/sim_bf_lane
-	$(PYTHON) tests/scan/scan_shift.py --level bf_top --netlist $(TOP_RESULTS)/7_eco.v \
+	$(PYTHON) tests/scan/scan_shift.py --level bf_top --netlist $(TOP_RESULTS)/$(TOP_LAYOUT).v \
 	  --block bf_lane=$(LANE_RESULTS)/7_eco.v,$(LANE_REPORTS)/scan_chains.txt \
 	  --work $(BUILD)/scan/sim_bf_top
 
@@ -442,7 +465,7 @@ scan-sim:
 scan-select:
 	$(PYTHON) checks/scan_select.py --level bf_lane --netlist $(LANE_RESULTS)/7_eco.v \
 	  --work $(BUILD)/scan/select_bf_lane
-	$(PYTHON) checks/scan_select.py --level bf_top --netlist $(TOP_RESULTS)/7_eco.v \
+	$(PYTHON) checks/scan_select.py --level bf_top --netlist $(TOP_RESULTS)/$(TOP_LAYOUT).v \
 	  --lane-lib $(LANE_RESULTS)/bf_lane_slow.lib --work $(BUILD)/scan/select_bf_top
 
 # Four-state simulation of the RTL from reset

@@ -1,0 +1,336 @@
+# ============================================================================
+# top_eco_launch.tcl
+# Slew, setup and hold repaired on the routed and extracted top after its ECO
+# ============================================================================
+
+# The ECO's delay cells (flow/top_eco.tcl) stand at an endpoint's data pin, where
+# they delay every path into it. At u_link_out.u_lag.u_formatter.shifted that pin
+# also ends the history path, whose setup at SS leaves no room for them, while
+# the hold paths into it start at the axi_clk registers u_axi_slave.out_shift,
+# whose clock reaches them about 100 ps ahead of the formatter's gated pipeline
+# clock at FF (runs/top-eco-21.rst). The ECO of run top-eco-24 left 29 of these
+# endpoints at -40.3 ps in shift mode by its own estimate. Here each hold path
+# still below the margin gets its delay cell at the input pin along the path with
+# the most functional setup slack at SS through it (on the shift amount's decoder,
+# ahead of the point where the history path joins), so that only the paths through
+# that pin are delayed.
+#
+# Steps (ECO_STEP), each one session on the routed and extracted 7_eco:
+#   list   every hold path below ECO_HOLD_MARGIN in the mode of ECO_LAUNCH_SDC, at the
+#          corners loaded: its slack and its cells' input pins (ECO_LAUNCH_LIST)
+#   insert functional mode at SS: slew and setup repaired on the extracted parasitics,
+#          then for each listed path, worst first, delay cells at its pins
+#          of most setup slack, for two and a half times its shortfall, each keeping
+#          the setup slack through its pin at ECO_SETUP_MARGIN or more; legalized and
+#          globally routed (8_1_eco.odb)
+#   route  detailed routing of the new nets, fill, and the results as 8_eco.*
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+set flow_dir [file dirname [info script]]
+source $flow_dir/read_constraints.tcl
+source $flow_dir/eco_procs.tcl
+source $flow_dir/gate_liberty.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set step         $::env(ECO_STEP)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set spef         $::env(RESULTS_DIR)/7_eco.spef
+
+set sources {list 7_eco insert 7_eco route 8_1_eco}
+if {![dict exists $sources $step]} {
+  error "top_eco_launch: unknown ECO_STEP '$step'"
+}
+read_db $::env(RESULTS_DIR)/[dict get $sources $step].odb
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  puts [format "launch: %-24s setup %8s tns %10s hold %8s hold fails %5d slew %4d cap %3d" $label \
+    [sta::format_time [sta::worst_slack_cmd max] 1] \
+    [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    [sta::format_time [sta::worst_slack_cmd min] 1] \
+    [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Constraints of a mode on the extracted parasitics of 7_eco (read_mode of
+# eco_procs.tcl reads those of 6_final)
+proc read_launch_mode {sdc} {
+  global spef
+  set ::clock_tree_built 1
+  read_sdc_signal_ports $sdc
+  set_propagated_clock [all_clocks]
+  puts "launch: [read_parasitics $spef] nets estimated"
+}
+
+# Input pins of the cells on a path's data part, in order: the endpoint's data pin
+# last, the launching register's clock pin and the ports left out
+proc path_loads {path} {
+  set loads {}
+  set first 1
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$first} {
+      set first 0
+      continue
+    }
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+      lappend loads [get_full_name $pin]
+    }
+  }
+  return $loads
+}
+
+# Worst setup slack through a pin, 1e9 where no constrained path passes
+proc setup_through {pin} {
+  set paths [find_timing_paths -through $pin -path_delay max]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# ----------------------------------------------------------------------------
+# list: the failing hold paths and their cells' input pins
+# ----------------------------------------------------------------------------
+
+if {$step eq "list"} {
+  read_launch_mode $::env(ECO_LAUNCH_SDC)
+  report_state "7_eco $::env(CORNERS)"
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $hold_margin] {
+    lappend ends [get_full_name [get_property $end endpoint]]
+  }
+  set ends [lsort -unique $ends]
+  set out [open $::env(ECO_LAUNCH_LIST) w]
+  puts $out "# Hold paths below $hold_margin ps: slack (ps) and their cells' input pins,"
+  puts $out "# $::env(ECO_LAUNCH_SDC), corners $::env(CORNERS) (flow/top_eco_launch.tcl)"
+  set paths 0
+  foreach name $ends {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $name]
+    }
+    set found 0
+    foreach path [find_timing_paths -to $endpoint -path_delay min -group_path_count 20 \
+                    -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $hold_margin] {
+      set loads [path_loads $path]
+      if {![llength $loads]} {
+        continue
+      }
+      puts $out [list lappend hold_paths [list [get_property $path slack] $loads]]
+      incr found
+    }
+    puts [format "launch: %-70s %7.1f %3d paths" $name [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] slack] $found]
+    incr paths $found
+  }
+  close $out
+  puts "launch: [llength $ends] endpoints, $paths paths below $hold_margin ps"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# insert: delay cells on the failing paths where setup has room, functional mode at SS
+# ----------------------------------------------------------------------------
+
+# The hold slacks are read at FF and SS, the setup here at SS. The kit's delay cells
+# are 1.9 to 2.4 times slower at SS than at FF over the loads met here
+# (flow/top_eco.tcl), so a hold shortfall is asked for two and a half times at SS.
+set delay_cells {
+  BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+}
+set cost_scale 2.5
+
+# One delay cell in front of load (a pin name), the smallest that gives need (ps at
+# SS) with the setup slack through the pin at or above the margin, or else the
+# longest that keeps it there. Returns the delay added at SS, 0 where none fits.
+proc delay_at {load need} {
+  global delay_cells setup_margin added
+  set pin [get_pins $load]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set before [setup_through $pin]
+  if {$before < $setup_margin} {
+    return 0
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -buffer_name eco_launch_hold_$added -load_pins $pin
+  incr added
+  # The new cell is found as the driver of the load's new net, since the name given
+  # is not kept as it is
+  set output_net [$iterm getNet]
+  set name ""
+  foreach other [$output_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set name [[$other getInst] getName]
+    }
+  }
+  # remove_buffers with an empty argument strips every buffer, the clock tree too
+  if {$name eq "" || [[[$::block findInst $name] getMaster] getName] ne [lindex $delay_cells 0]} {
+    error "launch: no new delay cell in front of $load"
+  }
+  set best {}
+  foreach master $delay_cells {
+    try_delay_cell [get_cells $name] $master $net $output_net
+    set after [setup_through $pin]
+    set delay [expr {min($before, 1e6) - min($after, 1e6)}]
+    if {$after >= $setup_margin && (![llength $best] || $delay > [lindex $best 1])} {
+      set best [list $master $delay $after]
+    }
+    if {$after >= $setup_margin && $delay >= $need} {
+      break
+    }
+  }
+  if {![llength $best]} {
+    remove_buffers $name
+    estimate_net [$iterm getNet]
+    return 0
+  }
+  lassign $best master delay after
+  try_delay_cell [get_cells $name] $master $net $output_net
+  puts [format "launch: %s %s, %.1f ps at SS of %.1f asked, setup %.1f to %.1f" \
+    $load $master $delay $need $before $after]
+  return $delay
+}
+
+# A path's shortfall at SS, less the delay already put on its pins; the pin of most
+# setup room takes a cell, up to four cells a path
+proc repair_path {slack loads} {
+  global cost_scale hold_margin setup_margin inserted
+  for {set cells 0} {$cells < 4} {incr cells} {
+    set need [expr {$cost_scale * ($hold_margin - $slack)}]
+    foreach load $loads {
+      if {[info exists inserted($load)]} {
+        set need [expr {$need - $inserted($load)}]
+      }
+    }
+    if {$need <= 0} {
+      return
+    }
+    set best ""
+    set room $setup_margin
+    foreach load $loads {
+      set through [setup_through [get_pins $load]]
+      if {$through > $room} {
+        set best $load
+        set room $through
+      }
+    }
+    if {$best eq ""} {
+      puts [format "launch: no room on the path to %s, %.1f ps at SS short" [lindex $loads end] $need]
+      return
+    }
+    set delay [delay_at $best $need]
+    if {$delay <= 0} {
+      puts [format "launch: no delay cell fits at %s, %.1f ps at SS short" $best $need]
+      return
+    }
+    set inserted($best) [expr {([info exists inserted($best)] ? $inserted($best) : 0) + $delay}]
+  }
+}
+
+if {$step eq "insert"} {
+  # Fill goes before the estimator is set up (EST-0104)
+  remove_fillers
+  set pins_before  [net_pin_table]
+  set cells_before [cell_table]
+  read_launch_mode $::env(BF_SDC)
+  report_state "7_eco func slow"
+  set setup_before [setup_slacks]
+
+  # Slew and setup on the routed wires
+  # The ECO's steps time changed nets on placement estimates, and the ECO routes every
+  # net again. Routed and extracted, run top-eco-24's 7_eco read 117 pins over
+  # Liberty's slew limit at SS (up to 449.8 ps, mostly on the accumulator RAMs'
+  # read_data flops and the OAI22x1 behind them) and setup -23.2 ps on 5 endpoints
+  # (u_accumulators.g_slice[3].slice_value), where the ECO's own estimate had read no
+  # slew miss and +7.3 ps. Both are repaired here on 7_eco's extracted parasitics,
+  # the new nets estimated from placement, as the ECO's design step does on 6_final.
+  est::set_parasitics_src placement
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  puts "launch: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
+  report_state "slew repair"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_REPAIR_MARGIN) -skip_buffering -skip_gate_cloning
+  puts "launch: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
+  report_state "setup repair"
+  report_check_types -max_slew -max_capacitance -violators
+
+  # Hold, from the lists of the routed 7_eco. The setup repair's swaps can take some
+  # hold from those paths, which the lists do not see.
+  set hold_paths {}
+  foreach list $::env(ECO_LAUNCH_LISTS) {
+    source $list
+  }
+  puts "launch: [llength $hold_paths] hold paths"
+
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  set added 0
+  foreach entry [lsort -real -index 0 $hold_paths] {
+    repair_path {*}$entry
+  }
+  puts "launch: $added delay cells"
+  puts "launch: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
+  report_state "delay cells"
+  set moved [legalize_changed_cells $cells_before]
+  puts "launch: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
+  report_state "legalized, $moved moved"
+
+  # Setup given up anywhere beyond the margin
+  set lost 0
+  dict for {name slack} [setup_slacks] {
+    if {[dict exists $setup_before $name]} {
+      set before [dict get $setup_before $name]
+      if {$slack < min($before, $setup_margin) - 0.5} {
+        puts [format "launch: setup at %s %.1f, %.1f before" $name $slack $before]
+        incr lost
+      }
+    }
+  }
+  puts "launch: $lost endpoints below the setup margin and their slack before"
+  report_check_types -max_slew -max_capacitance -violators
+
+  global_route_eco $::env(REPORTS_DIR)/congestion_launch.rpt
+  orfs_write_db $::env(RESULTS_DIR)/8_1_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# route: the new nets routed, fill, results as 8_eco.*
+# ----------------------------------------------------------------------------
+
+if {$step eq "route"} {
+  # The router's report (7_eco_drc.rpt, named by detailed_route_eco) is kept as
+  # 8_eco_drc.rpt, and that of 7_eco put back
+  set report $::env(REPORTS_DIR)/7_eco_drc.rpt
+  if {[file exists $report]} {
+    file rename -force $report $report.kept
+  }
+  detailed_route_eco [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {[file exists $report]} {
+    file rename -force $report $::env(REPORTS_DIR)/8_eco_drc.rpt
+  }
+  if {[file exists $report.kept]} {
+    file rename -force $report.kept $report
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  set results $::env(RESULTS_DIR)
+  orfs_write_db $results/8_eco.odb
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $results/8_eco.def
+  write_verilog $results/8_eco.v -remove_cells [find_physical_only_masters]
+  file copy -force $results/6_final.sdc $results/8_eco.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/8_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+  exit
+}

@@ -111,8 +111,9 @@ One command rebuilds each stage from the committed files, and a stage reruns whe
 make lane                # lane to GDS, its timing ECO, its routed timing views and the floorplan check
 make lane-eco            # the lane's timing ECO on its routed database (7_eco)
 make lane-routed-views   # the LEF and Liberty of the lane after its ECO, one session a corner
-make top                 # top to GDS on the lane's routed views, then its timing ECO (7_eco)
-make top-eco             # the top's timing ECO on its routed database
+make top                 # top to GDS on the lane's routed views, its timing ECO (7_eco) and the repair on its routed wires (8_eco)
+make top-eco             # the top's timing ECO on its routed database (7_eco)
+make top-eco-launch      # slew, setup and hold repaired on the routed and extracted 7_eco (8_eco)
 make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
 make scan-sim scan-select reset-x   # scan shift simulation, scan enables and ports, four-state reset simulation
 make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
