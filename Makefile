@@ -36,9 +36,11 @@ LANE_RESULTS := $(BUILD)/bf_lane/results/asap7/bf_lane/base
 LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
 TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
-# The top's final layout: its ECO (7_eco) after the hold repair at the launching
-# registers (8_eco); sign-off reads the same (signoff/bf_top.toml, layout)
-TOP_LAYOUT   ?= 8_eco
+# The top's layout that sign-off, the checks and the scan simulations read: its ECO
+# (7_eco). The repair on its routed wires (make top-eco-launch, 8_eco) has not yet
+# routed clean (runs/top-eco-24.rst); TOP_LAYOUT=8_eco, with -D layout=8_eco for
+# sign-off, reads it once it has.
+TOP_LAYOUT   ?= 7_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -102,7 +104,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-eco-launch top-check
+top: top-final top-eco top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -263,11 +265,11 @@ $(STAMPS)/top-eco.$(TOP_ECO): | $(STAMPS)/top-final.$(TOP_FINAL)
 	$(TOP_ORFS) -f $(ROOT)/flow/eco_gds.mk eco-gds
 	$(call stamp,top-eco,$(TOP_ECO))
 
-# Hold repair at the launching registers on the routed and extracted 7_eco: the
-# registers that launch a hold path below the margin, in shift mode at SS and FF and
-# in the functional mode at FF, get a delay cell at their output within the setup
-# slack through it at SS; the new nets are routed and the results written as 8_eco.*,
-# which sign-off, the checks and the scan simulation read
+# Repair on the routed and extracted 7_eco: slew and setup at SS, then every hold path
+# below the margin, in shift mode at SS and FF and in the functional mode at FF, gets
+# delay cells at the pin along it of most setup slack at SS; the changed nets are
+# routed and the results written as 8_eco.*. Not part of 'make top' until its
+# routing converges: in run top-eco-24 it ended its first pass at 5,004 violations.
 TOP_LAUNCH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
 $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
