@@ -163,8 +163,9 @@ beside the repair stage's routing for its first 6 minutes, then beside
 
 Functional hold passes at every corner (+6.1 ps at FF, at the formatter),
 shift hold at SS (+29.2 ps) and TT (+4.9 ps), and every clock item: clock
-slew 56.9 ps at TT against 60 ps (66.8 ps in top-eco-21, mended by the ECO's
-two long-leaf buffers) and the port registers' skew. Static IR drop is 0.90%
+slew 56.9 ps at TT against 60 ps (66.8 ps in top-eco-21; this ECO buffered
+two long clock leaves, and which of the tree's changes gave the difference was
+not separated) and the port registers' skew. Static IR drop is 0.90%
 on VDD and 1.08% on VSS. The two failed checks fail only on their pending
 rows, whose items now pass: the run read the pending list as it stood when it
 started, with the rows bf_top:clocks and bf_top:levels, which were removed

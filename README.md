@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the cell density of the routed top after its timing ECO (run top-eco-24, 7_eco): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design as a whole is not signed off. The lane is: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps. The top was built again on that lane's views, from synthesis to its timing ECO, in run top-eco-24: detailed routing and the ECO's routing both ended with 0 violations, and the whole `signoff` run on the ECO's database (7_eco) passes LVS, the routing check, static IR drop, the clock checks (the clock slew of the earlier runs is mended by the ECO's long clock leaf buffers) and the functional hold at every corner, but misses functional setup by 23.2 ps at SS on 5 endpoints, shift-mode hold by 35.2 ps at FF on 31 endpoints (the output formatter, whose shift amount is launched about 100 ps ahead of its gated clock) and output hold by 15.8 ps at s_axi_arready, and has 117 pins over Liberty's slew limit at SS (runs/top-eco-24.rst). The ECO had read setup and slew as met on its placement estimates before it routed every net again. A new stage repairs slew, setup and that hold on the routed and extracted ECO database (flow/top_eco_launch.tcl, `make top-eco-launch`) and met all three by its own estimate, but the routing of its changed nets among the kept wires ended its first pass at 5,004 violations and was stopped for lack of time, so that database was not written and the stage is not yet part of `make top`. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
+The design as a whole is not signed off. The lane is: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps. The top was built again on that lane's views, from synthesis to its timing ECO, in run top-eco-24: detailed routing and the ECO's routing both ended with 0 violations, and the whole `signoff` run on the ECO's database (7_eco) passes LVS, the routing check, static IR drop, the clock checks (the clock slew that missed in the earlier runs now passes, 56.9 ps at TT, with the ECO's two long clock leaf buffers in), DRC and the functional hold at every corner, but misses functional setup by 23.2 ps at SS on 5 endpoints, shift-mode hold by 35.2 ps at FF on 31 endpoints (the output formatter, whose shift amount is launched about 100 ps ahead of its gated clock) and output hold by 15.8 ps at s_axi_arready, and has 117 pins over Liberty's slew limit at SS (runs/top-eco-24.rst). The ECO had read setup and slew as met on its placement estimates before it routed every net again. A new stage repairs slew, setup and that hold on the routed and extracted ECO database (flow/top_eco_launch.tcl, `make top-eco-launch`) and met all three by its own estimate, but the routing of its changed nets among the kept wires ended its first pass at 5,004 violations and was stopped for lack of time, so that database was not written and the stage is not yet part of `make top`. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -131,4 +131,4 @@ The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.l
 make ci
 ```
 
-It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit e24a882 with an empty HOME gave `14 passed, 0 failed` in 18.2 minutes on this machine (15 cores), beside a detailed routing of the top at 14 threads (8.9 minutes for commit c711434 on an idle machine). `.ci/run` installs what is missing and runs it.
+It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit fb8f627 with an empty HOME gave `14 passed, 0 failed` in 10.5 minutes on this machine (15 cores), beside the project's checks and scan simulations (15.3 minutes for commit a88cd0d beside a detailed routing of the top at 14 threads). `.ci/run` installs what is missing and runs it.
