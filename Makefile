@@ -88,7 +88,9 @@ TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(call settings,$(
 TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=5 \
                    ECO_CLOCK_LEAF_SPAN=50
 TOP_ECO        := $(call hash,flow/top_eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_top.shift.sdc,$(TOP_FINAL) $(TOP_ECO_MARGINS))
-TOP_LAUNCH_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=5
+# The repair stage routes every net again, so its hold and setup targets keep room
+# over the routed figures that its estimate does not see (8 ps of hold, 10 ps of setup)
+TOP_LAUNCH_MARGINS := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=10
 TOP_LAUNCH     := $(call hash,flow/top_eco_launch.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/launch_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_LAUNCH_MARGINS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 

@@ -22,8 +22,8 @@
 #          then for each listed path, worst first, delay cells at its pins
 #          of most setup slack, for two and a half times its shortfall, each keeping
 #          the setup slack through its pin at ECO_SETUP_MARGIN or more; legalized and
-#          globally routed (8_1_eco.odb)
-#   route  detailed routing of the new nets, fill, and the results as 8_eco.*
+#          every net globally routed again (8_1_eco.odb)
+#   route  detailed routing of every net, fill, and the results as 8_eco.*
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -233,6 +233,72 @@ proc repair_path {slack loads} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Driver upsizing for input pins still over Liberty's slew limit
+# ----------------------------------------------------------------------------
+
+# repair_design sizes and buffers on its placement estimate. Three input pins on
+# the accumulator RAM's write_data[135] and [139] nets (driven by INVx4) stayed
+# over the limit after it on 7_eco's extracted wires (up to 391.8 ps at SS). Each
+# pin's driver is stepped up through the larger cells of its family and Vt, kept
+# at the first size that lowers the count of slew violations, else put back.
+
+# Input pins that report_check_types lists over the slew limit
+proc slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+# Family, drive size, f suffix and Vt of a cell name; empty where not of that form
+proc drive_size {name} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_([A-Z]+)$} $name -> family whole frac fast vt]} {
+    return ""
+  }
+  set size $whole
+  if {$frac ne ""} { set size "$whole.[string range $frac 1 end]" }
+  return [list $family $size $fast $vt]
+}
+# Drivers of the violating pins upsized; returns the number kept larger
+proc upsize_slew_drivers {} {
+  set fixed 0
+  foreach pin_name [slew_violators] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { puts "launch: slew at $pin_name, no single driver"; continue }
+    set inst [get_cells -of_objects $driver]
+    set ref [get_property $inst ref_name]
+    set parsed [drive_size $ref]
+    if {$parsed eq ""} { puts "launch: slew at $pin_name, driver $ref not sized"; continue }
+    lassign $parsed family size fast vt
+    set options {}
+    foreach lc [get_lib_cells "*/${family}x*_ASAP7_75t_${vt}"] {
+      set lname [get_name $lc]
+      set p [drive_size $lname]
+      if {$p eq "" || [lindex $p 0] ne $family || [lindex $p 1] <= $size} continue
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $lname]} { set banned 1 } }
+      if {!$banned} { lappend options [list $lname [lindex $p 1]] }
+    }
+    set before [sta::max_slew_violation_count]
+    set best ""
+    foreach option [lsort -real -index 1 $options] {
+      replace_cell $inst [lindex $option 0]
+      set slew [get_property $pin slew_max]
+      set count [sta::max_slew_violation_count]
+      puts "launch:   $pin_name $ref -> [lindex $option 0] slew $slew violations $count"
+      if {$count < $before} { set best [lindex $option 0]; break }
+    }
+    if {$best eq ""} { replace_cell $inst $ref; puts "launch: slew at $pin_name, no size of $ref mends it" } else { incr fixed; puts "launch: slew at $pin_name, [get_full_name $inst] $ref to $best" }
+  }
+  return $fixed
+}
+
 if {$step eq "insert"} {
   # Fill goes before the estimator is set up (EST-0104)
   remove_fillers
@@ -258,6 +324,9 @@ if {$step eq "insert"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_REPAIR_MARGIN) -skip_buffering -skip_gate_cloning
   puts "launch: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
   report_state "setup repair"
+  puts "launch: [upsize_slew_drivers] drivers upsized"
+  puts "launch: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
+  report_state "driver upsizing"
   report_check_types -max_slew -max_capacitance -violators
 
   # Hold, from the lists of the routed 7_eco. The setup repair's swaps can take some
@@ -295,13 +364,29 @@ if {$step eq "insert"} {
   puts "launch: $lost endpoints below the setup margin and their slack before"
   report_check_types -max_slew -max_capacitance -violators
 
+  # Global routing of every net
+  # The first form of this stage kept the routed wires of every net it left unchanged
+  # and routed only the others: the detailed router read 5,004 violations after its
+  # first pass (shorts 855 on M3, 782 on M5, 230 on M7) and was stopped. The ECO's
+  # placement routed whole from its global routing had come down to 0 (run
+  # top-eco-24, 77.8 min), so every net is routed again here, as there.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "launch: $unrouted nets to route"
   global_route_eco $::env(REPORTS_DIR)/congestion_launch.rpt
   orfs_write_db $::env(RESULTS_DIR)/8_1_eco.odb
   exit
 }
 
 # ----------------------------------------------------------------------------
-# route: the new nets routed, fill, results as 8_eco.*
+# route: every net routed, fill, results as 8_eco.*
 # ----------------------------------------------------------------------------
 
 if {$step eq "route"} {
