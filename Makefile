@@ -92,6 +92,10 @@ TOP_ECO        := $(call hash,flow/top_eco.tcl flow/eco_procs.tcl flow/gate_libe
 # over the routed figures that its estimate does not see (8 ps of hold, 10 ps of setup)
 TOP_LAUNCH_MARGINS := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=10
 TOP_LAUNCH     := $(call hash,flow/top_eco_launch.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/launch_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_LAUNCH_MARGINS))
+# Threshold swaps: 3 ps of setup and hold asked where the cells allow, and a faster
+# cell kept only where 25 ps of hold at SS is left through it
+TOP_SWAP_MARGINS := ECO_SETUP_MARGIN=30 ECO_SWAP_SETUP_MARGIN=3 ECO_SWAP_HOLD_MARGIN=3 ECO_SWAP_SS_HOLD=25
+TOP_SWAP       := $(call hash,flow/top_eco_swap.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_LAUNCH) $(TOP_SWAP_MARGINS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -101,7 +105,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: all lane top clean-stamps
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-check
 
 all: lane-final top-final
 
@@ -126,6 +130,7 @@ top-route:      $(STAMPS)/top-route.$(TOP_ROUTE)
 top-final:      $(STAMPS)/top-final.$(TOP_FINAL)
 top-eco:        $(STAMPS)/top-eco.$(TOP_ECO)
 top-eco-launch: $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
+top-eco-swap:   $(STAMPS)/top-eco-swap.$(TOP_SWAP)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
 # Stamp: drop the stage's older stamps, then record the hash
@@ -269,9 +274,9 @@ $(STAMPS)/top-eco.$(TOP_ECO): | $(STAMPS)/top-final.$(TOP_FINAL)
 
 # Repair on the routed and extracted 7_eco: slew and setup at SS, then every hold path
 # below the margin, in shift mode at SS and FF and in the functional mode at FF, gets
-# delay cells at the pin along it of most setup slack at SS; the changed nets are
-# routed and the results written as 8_eco.*. Not part of 'make top' until its
-# routing converges: in run top-eco-24 it ended its first pass at 5,004 violations.
+# delay cells at the pin along it of most setup slack at SS; every net is routed again
+# from a fresh global routing and the results written as 8_eco.*. Not part of
+# 'make top' until a run of it is signed off.
 TOP_LAUNCH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
 $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
@@ -283,6 +288,23 @@ $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=8_3_launch_route
 	$(TOP_ORFS) -f $(ROOT)/flow/launch_gds.mk launch-gds
 	$(call stamp,top-eco-launch,$(TOP_LAUNCH))
+
+# Threshold swaps on the routed and extracted 8_eco (R, L and SL cells share their
+# abstract, so no wire changes): the cells on the hold paths below the margin are
+# listed in shift mode at SS and FF and in the functional mode at FF, then setup and
+# slew are mended one threshold lower off those paths and the listed cells go one
+# threshold higher within the setup margin, in the functional mode at SS; the results
+# are written and extracted as 9_eco.*
+TOP_SWAP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_swap.tcl $(TOP_SWAP_MARGINS)
+$(STAMPS)/top-eco-swap.$(TOP_SWAP): | $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
+	$(TOP_SWAP_RUN) ECO_STEP=list ECO_SWAP_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
+	  ECO_SWAP_LIST=$(TOP_RESULTS)/9_swap_shift.tcl RUN_LOG_NAME_STEM=9_1_swap_shift
+	$(TOP_SWAP_RUN) ECO_STEP=list ECO_SWAP_SDC=$(TOP_SDC) CORNERS=fast \
+	  ECO_SWAP_LIST=$(TOP_RESULTS)/9_swap_func.tcl RUN_LOG_NAME_STEM=9_1_swap_func
+	$(TOP_SWAP_RUN) ECO_STEP=swap CORNERS=slow RUN_LOG_NAME_STEM=9_2_swap \
+	  ECO_SWAP_LISTS="$(TOP_RESULTS)/9_swap_shift.tcl $(TOP_RESULTS)/9_swap_func.tcl"
+	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=9_eco
+	$(call stamp,top-eco-swap,$(TOP_SWAP))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
 	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
