@@ -96,6 +96,8 @@ TOP_LAUNCH     := $(call hash,flow/top_eco_launch.tcl flow/eco_procs.tcl flow/ga
 # cell kept only where 25 ps of hold at SS is left through it
 TOP_SWAP_MARGINS := ECO_SETUP_MARGIN=30 ECO_SWAP_SETUP_MARGIN=3 ECO_SWAP_HOLD_MARGIN=3 ECO_SWAP_SS_HOLD=25
 TOP_SWAP       := $(call hash,flow/top_eco_swap.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_LAUNCH) $(TOP_SWAP_MARGINS))
+TOP_FIX_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
+TOP_FIX        := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_SWAP) $(TOP_FIX_MARGINS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -105,7 +107,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: all lane top clean-stamps
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-check
 
 all: lane-final top-final
 
@@ -131,6 +133,7 @@ top-final:      $(STAMPS)/top-final.$(TOP_FINAL)
 top-eco:        $(STAMPS)/top-eco.$(TOP_ECO)
 top-eco-launch: $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 top-eco-swap:   $(STAMPS)/top-eco-swap.$(TOP_SWAP)
+top-eco-fix:    $(STAMPS)/top-eco-fix.$(TOP_FIX)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
 # Stamp: drop the stage's older stamps, then record the hash
@@ -305,6 +308,22 @@ $(STAMPS)/top-eco-swap.$(TOP_SWAP): | $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 	  ECO_SWAP_LISTS="$(TOP_RESULTS)/9_swap_shift.tcl $(TOP_RESULTS)/9_swap_func.tcl"
 	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=9_eco
 	$(call stamp,top-eco-swap,$(TOP_SWAP))
+
+# Last repair on the routed and swapped 9_eco with its wires kept: hold paths below
+# the margin listed in shift mode at SS and FF and in the functional mode at FF, then
+# slew repaired and delay cells put in, the changed nets routed among the kept
+# wires, and the results written as 10_eco.*
+TOP_FIX_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX_MARGINS)
+$(STAMPS)/top-eco-fix.$(TOP_FIX): | $(STAMPS)/top-eco-swap.$(TOP_SWAP)
+	$(TOP_FIX_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
+	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/10_fix_shift.tcl RUN_LOG_NAME_STEM=10_1_fix_shift
+	$(TOP_FIX_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(TOP_SDC) CORNERS=fast \
+	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/10_fix_func.tcl RUN_LOG_NAME_STEM=10_1_fix_func
+	$(TOP_FIX_RUN) ECO_STEP=insert CORNERS=slow RUN_LOG_NAME_STEM=10_2_fix_insert \
+	  ECO_LAUNCH_LISTS="$(TOP_RESULTS)/10_fix_shift.tcl $(TOP_RESULTS)/10_fix_func.tcl"
+	$(TOP_FIX_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=10_3_fix_route
+	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=10_eco
+	$(call stamp,top-eco-fix,$(TOP_FIX))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
 	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
