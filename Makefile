@@ -36,11 +36,10 @@ LANE_RESULTS := $(BUILD)/bf_lane/results/asap7/bf_lane/base
 LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
 TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
-# The top's layout that sign-off, the checks and the scan simulations read: its ECO
-# (7_eco). The repair on its routed wires (make top-eco-launch, 8_eco) has not yet
-# routed clean (runs/top-eco-24.rst); TOP_LAYOUT=8_eco, with -D layout=8_eco for
-# sign-off, reads it once it has.
-TOP_LAYOUT   ?= 7_eco
+# The top's layout that sign-off, the checks and the scan simulations read: the
+# threshold swaps on the repair stage's routing (9_eco, runs/top-launch-25.rst).
+# The checks and scan simulations of record read 7_eco (TOP_LAYOUT=7_eco).
+TOP_LAYOUT   ?= 9_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -112,7 +111,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-check
+top: top-final top-eco top-eco-launch top-eco-swap top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -278,8 +277,7 @@ $(STAMPS)/top-eco.$(TOP_ECO): | $(STAMPS)/top-final.$(TOP_FINAL)
 # Repair on the routed and extracted 7_eco: slew and setup at SS, then every hold path
 # below the margin, in shift mode at SS and FF and in the functional mode at FF, gets
 # delay cells at the pin along it of most setup slack at SS; every net is routed again
-# from a fresh global routing and the results written as 8_eco.*. Not part of
-# 'make top' until a run of it is signed off.
+# from a fresh global routing and the results written as 8_eco.*.
 TOP_LAUNCH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
 $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \

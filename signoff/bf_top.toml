@@ -18,12 +18,13 @@ related_clocks = [["axi_clk", "core_clk"]]
 
 # A run of an earlier layout can be judged from a copy of its results folders, the
 # routed top before its ECO with -D layout=6_final, and the repair on the ECO's
-# routed wires (flow/top_eco_launch.tcl) with -D layout=8_eco
+# routed wires (flow/top_eco_launch.tcl) with -D layout=8_eco, the ECO with
+# -D layout=7_eco
 [vars]
 top_results  = "build/bf_top/results/asap7/bf_top/base"
 lane_results = "build/bf_lane/results/asap7/bf_lane/base"
 lane_layout  = "7_eco"
-layout       = "7_eco"
+layout       = "9_eco"
 
 [files]
 synth = "$top_results/1_2_yosys.v"

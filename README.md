@@ -2,11 +2,11 @@
 
 Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, taken from SystemVerilog RTL to GDS in the ASAP7 kit at 1.0625 GHz. Eight hardened lane partitions (`bf_lane`) each capture one digitizer's DDR link, correct the gain and phase of eight subarrays and run an 8-point row FFT. The top (`bf_top`) corner-turns the rows in SRAM, runs the column FFT, rotates and gates 64 beams, forms lag products over an integration and sends gates and lag dumps on one 4-pin DDR output link. The top holds 21 SRAMs.
 
-![Routed top, cell density](runs/figures/top-eco-24.png)
+![Routed top, cell density](runs/figures/top-launch-25.png)
 
 The picture shows the cell density of the routed top after its timing ECO (run top-eco-24, 7_eco): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design as a whole is not signed off. The lane is: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps. The top was built again on that lane's views, from synthesis to its timing ECO, in run top-eco-24: detailed routing and the ECO's routing both ended with 0 violations, and the whole `signoff` run on the ECO's database (7_eco) passes LVS, the routing check, static IR drop, the clock checks (the clock slew that missed in the earlier runs now passes, 56.9 ps at TT, with the ECO's two long clock leaf buffers in), DRC and the functional hold at every corner, but misses functional setup by 23.2 ps at SS on 5 endpoints, shift-mode hold by 35.2 ps at FF on 31 endpoints (the output formatter, whose shift amount is launched about 100 ps ahead of its gated clock) and output hold by 15.8 ps at s_axi_arready, and has 117 pins over Liberty's slew limit at SS (runs/top-eco-24.rst). The ECO had read setup and slew as met on its placement estimates before it routed every net again. A new stage repairs slew, setup and that hold on the routed and extracted ECO database (flow/top_eco_launch.tcl, `make top-eco-launch`) and met all three by its own estimate, but the routing of its changed nets among the kept wires ended its first pass at 5,004 violations and was stopped for lack of time, so that database was not written and the stage is not yet part of `make top`. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
+The design as a whole is not signed off. The lane is: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps. The top was built again on that lane's views, from synthesis to its timing ECO, in run top-eco-24: detailed routing and the ECO's routing both ended with 0 violations, and the whole `signoff` run on the ECO's database (7_eco) passes LVS, the routing check, static IR drop, the clock checks (the clock slew that missed in the earlier runs now passes, 56.9 ps at TT, with the ECO's two long clock leaf buffers in), DRC and the functional hold at every corner, but misses functional setup by 23.2 ps at SS on 5 endpoints, shift-mode hold by 35.2 ps at FF on 31 endpoints (the output formatter, whose shift amount is launched about 100 ps ahead of its gated clock) and output hold by 15.8 ps at s_axi_arready, and has 117 pins over Liberty's slew limit at SS (runs/top-eco-24.rst). The ECO had read setup and slew as met on its placement estimates before it routed every net again. A new stage repairs slew, setup and that hold on the routed and extracted ECO database (flow/top_eco_launch.tcl, `make top-eco-launch`) and met all three by its own estimate, but the routing of its changed nets among the kept wires ended its first pass at 5,004 violations and was stopped for lack of time, so that database was not written and the stage is not yet part of `make top`. In run top-launch-25 that stage routed every net again (0 violations, 86.5 min) and threshold swaps on its routed wires (flow/top_eco_swap.tcl, 9_eco) met functional setup (+5.2 ps at SS) and output hold; the whole `signoff` run on 9_eco reads SIGNOFF OPEN, 27 passed, open only on shift hold (-33.8 ps at FF on 24 endpoints, -10.6 ps at TT on 4) and 41 slew pins at SS (runs/top-launch-25.rst). A last repair with the wires kept (flow/top_eco_fix.tcl) was not routed. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -113,7 +113,9 @@ make lane-eco            # the lane's timing ECO on its routed database (7_eco)
 make lane-routed-views   # the LEF and Liberty of the lane after its ECO, one session a corner
 make top                 # top to GDS on the lane's routed views, then its timing ECO (7_eco)
 make top-eco             # the top's timing ECO on its routed database (7_eco)
-make top-eco-launch      # slew, setup and hold repaired on the routed and extracted 7_eco (8_eco; its routing does not yet converge)
+make top-eco-launch      # slew, setup and hold repaired on the routed and extracted 7_eco, every net routed again (8_eco)
+make top-eco-swap        # threshold swaps on the routed 8_eco, no wire changed (9_eco, the layout signed off)
+make top-eco-fix         # slew and hold repaired on 9_eco with its wires kept (10_eco; not yet routed in a run)
 make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
 make scan-sim scan-select reset-x   # scan shift simulation, scan enables and ports, four-state reset simulation
 make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
