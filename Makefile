@@ -97,6 +97,8 @@ TOP_SWAP_MARGINS := ECO_SETUP_MARGIN=30 ECO_SWAP_SETUP_MARGIN=3 ECO_SWAP_HOLD_MA
 TOP_SWAP       := $(call hash,flow/top_eco_swap.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_LAUNCH) $(TOP_SWAP_MARGINS))
 TOP_FIX_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_FIX        := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_SWAP) $(TOP_FIX_MARGINS))
+TOP_FIX2_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
+TOP_FIX2       := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_FIX) $(TOP_FIX2_MARGINS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -106,7 +108,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: all lane top clean-stamps
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-check
 
 all: lane-final top-final
 
@@ -133,6 +135,7 @@ top-eco:        $(STAMPS)/top-eco.$(TOP_ECO)
 top-eco-launch: $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 top-eco-swap:   $(STAMPS)/top-eco-swap.$(TOP_SWAP)
 top-eco-fix:    $(STAMPS)/top-eco-fix.$(TOP_FIX)
+top-eco-fix2:   $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
 # Stamp: drop the stage's older stamps, then record the hash
@@ -307,21 +310,38 @@ $(STAMPS)/top-eco-swap.$(TOP_SWAP): | $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=9_eco
 	$(call stamp,top-eco-swap,$(TOP_SWAP))
 
+# The steps of the last repair (flow/top_eco_fix.tcl) with its session command
+# (1) and the number of the database written (2): lists, insert, routing, GDS
+define fix_steps
+	$(1) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
+	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/$(2)_fix_shift.tcl RUN_LOG_NAME_STEM=$(2)_1_fix_shift
+	$(1) ECO_STEP=list ECO_LAUNCH_SDC=$(TOP_SDC) CORNERS=fast \
+	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/$(2)_fix_func.tcl RUN_LOG_NAME_STEM=$(2)_1_fix_func
+	$(1) ECO_STEP=insert CORNERS=slow RUN_LOG_NAME_STEM=$(2)_2_fix_insert \
+	  ECO_LAUNCH_LISTS="$(TOP_RESULTS)/$(2)_fix_shift.tcl $(TOP_RESULTS)/$(2)_fix_func.tcl"
+	$(1) ECO_STEP=route RUN_LOG_NAME_STEM=$(2)_3_fix_route
+	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=$(2)_eco
+endef
+
 # Last repair on the routed and swapped 9_eco with its wires kept: hold paths below
 # the margin listed in shift mode at SS and FF and in the functional mode at FF, then
 # slew repaired and delay cells put in, the changed nets routed among the kept
 # wires, and the results written as 10_eco.*
 TOP_FIX_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX_MARGINS)
 $(STAMPS)/top-eco-fix.$(TOP_FIX): | $(STAMPS)/top-eco-swap.$(TOP_SWAP)
-	$(TOP_FIX_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
-	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/10_fix_shift.tcl RUN_LOG_NAME_STEM=10_1_fix_shift
-	$(TOP_FIX_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(TOP_SDC) CORNERS=fast \
-	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/10_fix_func.tcl RUN_LOG_NAME_STEM=10_1_fix_func
-	$(TOP_FIX_RUN) ECO_STEP=insert CORNERS=slow RUN_LOG_NAME_STEM=10_2_fix_insert \
-	  ECO_LAUNCH_LISTS="$(TOP_RESULTS)/10_fix_shift.tcl $(TOP_RESULTS)/10_fix_func.tcl"
-	$(TOP_FIX_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=10_3_fix_route
-	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=10_eco
+	$(call fix_steps,$(TOP_FIX_RUN),10)
 	$(call stamp,top-eco-fix,$(TOP_FIX))
+
+# The last repair once more, on its own routed and extracted result (10_eco to
+# 11_eco): hold paths below a wider margin, since the routing of the changed nets
+# among the kept wires moved hold at FF by up to about 8 ps from the insert step's
+# estimate (run top-fix-26); repair_design runs only where the extracted wires of
+# 10_eco have slew or capacitance violations
+TOP_FIX2_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX2_MARGINS) \
+  ECO_FIX_FROM=10_eco ECO_FIX_TO=11_eco
+$(STAMPS)/top-eco-fix2.$(TOP_FIX2): | $(STAMPS)/top-eco-fix.$(TOP_FIX)
+	$(call fix_steps,$(TOP_FIX2_RUN),11)
+	$(call stamp,top-eco-fix2,$(TOP_FIX2))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
 	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)

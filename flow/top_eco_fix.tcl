@@ -26,6 +26,10 @@
 #          wires of changed nets removed, global routing (10_1_eco.odb)
 #   route  detailed routing of the changed nets among the kept wires, fill, and the
 #          results as 10_eco.*
+#
+# ECO_FIX_FROM and ECO_FIX_TO name the database read and the one written (by
+# default 9_eco and 10_eco; the global routing in between is ECO_FIX_TO with _1
+# before _eco), so that the stage can run again on its own result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -38,9 +42,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set step         $::env(ECO_STEP)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set spef         $::env(RESULTS_DIR)/9_eco.spef
+set from_db [expr {[info exists ::env(ECO_FIX_FROM)] ? $::env(ECO_FIX_FROM) : "9_eco"}]
+set to_db   [expr {[info exists ::env(ECO_FIX_TO)] ? $::env(ECO_FIX_TO) : "10_eco"}]
+set routed_db [regsub {_eco$} $to_db {_1_eco}]
+set spef         $::env(RESULTS_DIR)/$from_db.spef
 
-set sources {list 9_eco insert 9_eco route 10_1_eco}
+set sources [list list $from_db insert $from_db route $routed_db]
 if {![dict exists $sources $step]} {
   error "top_eco_fix: unknown ECO_STEP '$step'"
 }
@@ -100,7 +107,7 @@ proc setup_through {pin} {
 
 if {$step eq "list"} {
   read_launch_mode $::env(ECO_LAUNCH_SDC)
-  report_state "9_eco $::env(CORNERS)"
+  report_state "$from_db $::env(CORNERS)"
   set ends {}
   foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $hold_margin] {
     lappend ends [get_full_name [get_property $end endpoint]]
@@ -173,7 +180,7 @@ proc delay_at {load need} {
   }
   # remove_buffers with an empty argument strips every buffer, the clock tree too
   if {$name eq "" || [[[$::block findInst $name] getMaster] getName] ne [lindex $delay_cells 0]} {
-    error "launch: no new delay cell in front of $load"
+    error "fix: no new delay cell in front of $load"
   }
   set best {}
   foreach master $delay_cells {
@@ -308,16 +315,24 @@ if {$step eq "insert"} {
   set pins_before  [net_pin_table]
   set cells_before [cell_table]
   read_launch_mode $::env(BF_SDC)
-  report_state "9_eco func slow"
+  report_state "$from_db func slow"
   set setup_before [setup_slacks]
 
-  # Slew on the routed wires, on 9_eco's extracted parasitics, the new nets estimated
+  # Slew on the routed wires, on the extracted parasitics of the database read, the new nets estimated
   # from placement. No setup repair: the swaps met setup without new cells, and a
   # faster path here would take hold from the shift mode, which this session does
   # not time.
+  # repair_design judges on placement estimates and changes nets that meet their
+  # limits on the routed wires, each a hold path the lists have not seen (run
+  # top-fix-26), so it runs only where the extracted wires have violations
+  set routed_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   est::set_parasitics_src placement
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  if {$routed_violations > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  } else {
+    puts "fix: no slew or capacitance violation on the extracted wires, no repair_design"
+  }
   puts "fix: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
   report_state "slew repair"
   puts "fix: [upsize_slew_drivers] drivers upsized"
@@ -363,7 +378,7 @@ if {$step eq "insert"} {
   # Only the changed nets lose their wires (above); the others keep them
   puts "fix: [clear_changed_wires $pins_before $cells_before] wires removed"
   global_route_eco $::env(REPORTS_DIR)/congestion_fix.rpt
-  orfs_write_db $::env(RESULTS_DIR)/10_1_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/$routed_db.odb
   exit
 }
 
@@ -380,7 +395,7 @@ if {$step eq "route"} {
   }
   detailed_route_eco [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
   if {[file exists $report]} {
-    file rename -force $report $::env(REPORTS_DIR)/10_eco_drc.rpt
+    file rename -force $report $::env(REPORTS_DIR)/${to_db}_drc.rpt
   }
   if {[file exists $report.kept]} {
     file rename -force $report.kept $report
@@ -389,15 +404,15 @@ if {$step eq "route"} {
   check_placement
   global_connect
   set results $::env(RESULTS_DIR)
-  orfs_write_db $results/10_eco.odb
+  orfs_write_db $results/$to_db.odb
   source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
   deleteRoutingObstructions
-  write_def $results/10_eco.def
-  write_verilog $results/10_eco.v -remove_cells [find_physical_only_masters]
-  file copy -force $results/6_final.sdc $results/10_eco.sdc
+  write_def $results/$to_db.def
+  write_verilog $results/$to_db.v -remove_cells [find_physical_only_masters]
+  file copy -force $results/6_final.sdc $results/$to_db.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/10_eco.spef
+  write_spef $results/$to_db.spef
   file delete $::env(DESIGN_NAME).totCap
   exit
 }
