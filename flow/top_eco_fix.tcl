@@ -322,9 +322,10 @@ if {$step eq "insert"} {
   # from placement. No setup repair: the swaps met setup without new cells, and a
   # faster path here would take hold from the shift mode, which this session does
   # not time.
-  # repair_design judges on placement estimates and changes nets that meet their
-  # limits on the routed wires, each a hold path the lists have not seen (run
-  # top-fix-26), so it runs only where the extracted wires have violations
+  # repair_design judges on placement estimates and can change nets that meet
+  # their limits on the routed wires; such a change can speed a hold path that the
+  # lists, read before it, do not hold. It runs only where the extracted wires have
+  # violations
   set routed_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   est::set_parasitics_src placement
   set_dont_use $::env(DONT_USE_CELLS)
