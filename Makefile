@@ -37,9 +37,8 @@ LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
 TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
 # The top's layout that sign-off, the checks and the scan simulations read: the
-# threshold swaps on the repair stage's routing (9_eco, runs/top-launch-25.rst).
-# The checks and scan simulations of record read 7_eco (TOP_LAYOUT=7_eco).
-TOP_LAYOUT   ?= 9_eco
+# second pass of the last repair (11_eco, runs/top-fix-26.rst).
+TOP_LAYOUT   ?= 11_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -113,7 +112,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-eco-launch top-eco-swap top-check
+top: top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
