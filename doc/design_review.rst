@@ -109,7 +109,9 @@ sat 45 um from rx_fclk as an AO21x1 (capture clock 180.6 ps at SS), the frame
 flops 75 um from their pin, and the shift repair padded the link inputs
 unequally. With the flops and the multiplexer beside the pins, that run's
 clock tree reads a capture clock of 84.3 ps and 2.2 ps of spread over a
-lane's flops; it is not yet routed. R7 is run with a short profile, so
+lane's flops. Routed (lane-eco-24, under the top of run top-fix-26), the
+per-lane capture skew reads 110.9 to 112.7 ps at SS, still open; what is left
+of the spread was not traced. R7 is run with a short profile, so
 the last gate slot tested is that profile's last slot and not slot 31, because
 a 32-gate profile and its dump take about a million core cycles, far more
 than the bench's time budget allows.

@@ -58,6 +58,7 @@ lane-eco-24       lane   ECO, GDS       +6.0      0           +6.3        0     
 top-cts-24        top    clock tree     -109.4    -1,344      -75.1       n/a            n/a   not recorded   lane-eco-24.rst
 top-eco-24        top    ECO, GDS       -23.2     -74         -35.2       0              0     7,410          top-eco-24.rst
 top-launch-25     top    repair, GDS    +5.2      0           -33.8       0              0     7,450          top-launch-25.rst
+top-fix-26        top    repair, GDS    +5.6      0           +2.8        0              0     7,476          top-fix-26.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -113,6 +114,8 @@ Those of lane-cts-22 are the flow's own after its clock tree and shift pass
 (both corners loaded, placement parasitics): setup in functional mode, hold
 in shift mode; the overflow is its global routing's. Its detailed routing was
 stopped.
+The figures of top-fix-26 are the sign-off command's whole run on 11_eco
+(SIGNOFF PASS), read as those of top-eco-24.
 The figures of top-launch-25 are the sign-off command's whole run on 9_eco,
 read as those of top-eco-24.
 The figures of top-eco-24 are the sign-off command's whole run on the routed

@@ -2,11 +2,11 @@
 
 Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, taken from SystemVerilog RTL to GDS in the ASAP7 kit at 1.0625 GHz. Eight hardened lane partitions (`bf_lane`) each capture one digitizer's DDR link, correct the gain and phase of eight subarrays and run an 8-point row FFT. The top (`bf_top`) corner-turns the rows in SRAM, runs the column FFT, rotates and gates 64 beams, forms lag products over an integration and sends gates and lag dumps on one 4-pin DDR output link. The top holds 21 SRAMs.
 
-![Routed top, cell density](runs/figures/top-launch-25.png)
+![Routed top, cell density](runs/figures/top-fix-26.png)
 
-The picture shows the cell density of the routed top after its timing ECO (run top-eco-24, 7_eco): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
+The picture shows the cell density of the routed top after its last repair (run top-fix-26, 11_eco): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design as a whole is not signed off. The lane is: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps. The top was built again on that lane's views, from synthesis to its timing ECO, in run top-eco-24: detailed routing and the ECO's routing both ended with 0 violations, and the whole `signoff` run on the ECO's database (7_eco) passes LVS, the routing check, static IR drop, the clock checks (the clock slew that missed in the earlier runs now passes, 56.9 ps at TT, with the ECO's two long clock leaf buffers in), DRC and the functional hold at every corner, but misses functional setup by 23.2 ps at SS on 5 endpoints, shift-mode hold by 35.2 ps at FF on 31 endpoints (the output formatter, whose shift amount is launched about 100 ps ahead of its gated clock) and output hold by 15.8 ps at s_axi_arready, and has 117 pins over Liberty's slew limit at SS (runs/top-eco-24.rst). The ECO had read setup and slew as met on its placement estimates before it routed every net again. A new stage repairs slew, setup and that hold on the routed and extracted ECO database (flow/top_eco_launch.tcl, `make top-eco-launch`) and met all three by its own estimate, but the routing of its changed nets among the kept wires ended its first pass at 5,004 violations and was stopped for lack of time, so that database was not written and the stage is not yet part of `make top`. In run top-launch-25 that stage routed every net again (0 violations, 86.5 min) and threshold swaps on its routed wires (flow/top_eco_swap.tcl, 9_eco) met functional setup (+5.2 ps at SS) and output hold; the whole `signoff` run on 9_eco reads SIGNOFF OPEN, 27 passed, open only on shift hold (-33.8 ps at FF on 24 endpoints, -10.6 ps at TT on 4) and 41 slew pins at SS (runs/top-launch-25.rst). A last repair with the wires kept (flow/top_eco_fix.tcl) was not routed. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (section Status).
+Both levels are signed off by the `signoff` command. The lane: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps. The top, built on that lane's views: its whole `signoff` run on the database of run top-fix-26 (11_eco) reads SIGNOFF PASS, 29 checks passed, with every slack item of both modes at SS, TT and FF met (functional setup +5.6 ps at SS, functional hold +18.8 ps at FF, shift hold +2.8 ps at FF) and the worst slew at SS 299.3 ps against Liberty's 320 ps. 11_eco is the end of a chain of scripted stages on the routed database: the timing ECO (flow/top_eco.tcl, 7_eco, run top-eco-24), a repair that routed every net again (flow/top_eco_launch.tcl, 8_eco) and threshold swaps that change no wire (flow/top_eco_swap.tcl, 9_eco, run top-launch-25), then two passes of a repair that puts in delay cells and routes only the changed nets among the kept wires (flow/top_eco_fix.tcl, 10_eco and 11_eco, run top-fix-26, each routed to 0 violations). The project's own checks of targets that `signoff` does not measure still miss on four items, each in `signoff/pending` with its figure and cause: the flat shift-mode hold at FF at the lanes' capture flops from the rx_data ports, the flat core_clk insertion and skew, the lane's core_clk insertion share, and the per-lane capture skew. The RTL is frozen (section Status).
 
 ## Targets and results
 
@@ -27,31 +27,32 @@ The table below gives each target with its limit, the measured result and the ru
 | Lane clock slew, TT (signoff) | 60 ps | 33.8 ps | lane-eco-23 | c0b462f |
 | Lane slew, SS (signoff) | Liberty's 320 ps | 276.5 ps (place2648/A); 329.5 ps on 2 pins in lane-eco-23 | lane-eco-24 | c839307 |
 | Lane power, workload | none | 6.7 mW | lane-eco-20 | 1a741e6 |
-| Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 112.7 ps at SS, 51.0 ps at FF, worst lane (lane 2), open; 173.6 ps at SS with lane-eco-20 under top-eco-21 | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 254.2 ps, open (254.7 ps with lane-eco-20) | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 604.4 ps and 308.3 ps, open; the spread was not broken down by sink in this run (614.1 ps and 311.9 ps with top-eco-21 and lane-eco-20, where the earliest sink was the tx_fclk divider on its early tap at 302.2 ps) | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 437.3 ps | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Output pin-to-pin skew (checks/) | 60 ps at most | 49.5 ps at SS, 20.9 ps at FF | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Flat timing, both routed netlists (checks/) | slack at least 0 | func setup -23.15 ps (SS), func hold +6.06 ps (FF), shift hold +18.68 ps (SS) and -38.29 ps (FF), open (func setup -9.38 ps, func hold -17.46 ps, shift hold -34.34 ps at SS and -58.73 ps at FF with top-eco-21 6_final and lane-eco-20) | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.06% VDD, 1.27% VSS | lane-eco-24, top-eco-24 (7_eco) | c839307 |
+| Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 112.7 ps at SS, 51.0 ps at FF, worst lane (lane 2), open; the same to 0.01 ps on 7_eco in top-eco-24 | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 254.2 ps, open (254.7 ps with lane-eco-20) | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 606.6 ps and 295.6 ps, open; the spread was not broken down by sink in this run (604.4 ps and 308.3 ps on 7_eco in top-eco-24; 614.1 ps and 311.9 ps with top-eco-21 and lane-eco-20, where the earliest sink was the tx_fclk divider on its early tap at 302.2 ps) | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 453.3 ps | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Output pin-to-pin skew (checks/) | 60 ps at most | 46.9 ps at SS, 19.8 ps at FF | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +5.63 ps (SS), func hold +12.14 ps (FF), shift hold +28.87 ps (SS) and -23.42 ps (FF, 3 endpoints: the rx_data ports, timed against scan_clk, to the lanes' u_capture.rise_data flops), open (func setup -23.15 ps and shift hold -38.29 ps at FF on 7_eco in top-eco-24) | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.07% VDD, 1.27% VSS | lane-eco-24, top-fix-26 (11_eco) | f8c0617 |
 | Scan shift simulation, lane netlist after its ECO (make scan-sim) | every chain flushes | pass, 5 chains, 75 s | lane-eco-24 | c839307 |
-| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,980 of 6,980 scan flops, top 6,388 of 6,388 (the top's 7_eco netlist) | lane-eco-24, top-eco-24 | c839307 |
-| SLVT share (checks/) | 28% at most | 6.69% overall (lane 6.33%, top 8.83%), routed | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-eco-24 (7_eco) with lane-eco-24 | c839307 |
-| Top setup, routed, func, SS (signoff) | slack at least 0 | -23.2 ps (5 endpoints, TNS -73.9 ps, u_accumulators.capture_select[3] to g_slice[3].slice_value[10]), open; the ECO had estimated +7.3 ps; -10.9 ps before the ECO in top-eco-21 | top-eco-24 (7_eco) | c839307 |
-| Top hold, routed, func, FF (signoff) | slack at least 0 | +6.1 ps (u_axi_slave.out_shift[4] to u_formatter.shifted); +71.2 ps at SS, +39.5 ps at TT; -17.5 ps in top-eco-21 | top-eco-24 (7_eco) | c839307 |
-| Top hold, routed, shift, SS and FF (signoff) | slack at least 0 | +29.2 ps at SS, +4.9 ps at TT, -35.2 ps on 31 endpoints at FF (u_axi_slave.out_shift[4] to u_formatter.shifted[5]); output hold -15.8 ps at FF (s_axi_arready), open | top-eco-24 (7_eco) | c839307 |
-| Top slew and capacitance (signoff) | Liberty's limits | 117 pins over the slew limit at SS (worst 449.8 ps at _29507_/D), 12 at TT, 6 at FF; capacitance met; open | top-eco-24 (7_eco) | c839307 |
-| Top static IR drop (signoff) | 1.5% (the top's share) | 0.90% VDD, 1.08% VSS, on M8 straps at 10.8 um | top-eco-24 (7_eco) | c839307 |
-| Top DRC (signoff, 402 of 2,006 windows) | 0 beyond a stock block's classes | 0 (763 in top-route-13) | top-eco-24 (7_eco) | c839307 |
+| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,980 of 6,980 scan flops, top 6,388 of 6,388 (the top's 11_eco netlist) | lane-eco-24, top-fix-26 | f8c0617 |
+| SLVT share (checks/) | 28% at most | 6.67% overall (lane 6.33%, top 8.69%), routed | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
+| Top setup, routed, func, SS (signoff) | slack at least 0 | +5.6 ps (u_column_fft.stage_1_imag[0] to stage_2_imag[21]); +103.6 ps at TT, +115.2 ps at FF; +5.2 ps on 9_eco in top-launch-25, -23.2 ps on 7_eco in top-eco-24 | top-fix-26 (11_eco) | f8c0617 |
+| Top hold, routed, func, FF (signoff) | slack at least 0 | +18.8 ps at FF; +76.1 ps at SS, +40.0 ps at TT; +8.2 ps at FF on 9_eco in top-launch-25 | top-fix-26 (11_eco) | f8c0617 |
+| Top hold, routed, shift, SS and FF (signoff) | slack at least 0 | +56.1 ps at SS, +27.9 ps at TT, +2.8 ps at FF (u_axi_slave.lag_in_shift[3] to u_formatter.shifted[4]); output hold met; -17.8 ps at FF on 10_eco and -33.8 ps on 9_eco | top-fix-26 (11_eco) | f8c0617 |
+| Top slew and capacitance (signoff) | Liberty's limits | met at every corner, worst 299.3 ps at SS (_48246_/Y); 41 pins over at SS on 9_eco in top-launch-25, 117 on 7_eco in top-eco-24 | top-fix-26 (11_eco) | f8c0617 |
+| Top static IR drop (signoff) | 1.5% (the top's share) | 0.90% VDD, 1.08% VSS, on M8 straps at 10.8 um | top-fix-26 (11_eco) | f8c0617 |
+| Top DRC (signoff, 402 of 2,006 windows) | 0 beyond a stock block's classes | 0 (763 in top-route-13) | top-fix-26 (11_eco) | f8c0617 |
 | Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; every slack item of both modes at SS, TT and FF met, routing and DRC pass (25 min at -j 8, beside the top's global routing) | lane-eco-24 | c839307 |
-| Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; open: slack, electrical; failed: clocks and levels, each only on its pending row, which had been mended (clock slew 56.9 ps at TT, port skew met; the levels item passed), and which is now removed; 79 min at -j 10, beside the repair stage's routing for its first 6 min | top-eco-24 (7_eco) | c839307 |
+| Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 75 min at -j 10, beside the project's checks, the scan simulations and a CI run | top-fix-26 (11_eco) | f8c0617 |
 | Top detailed-routing violations | 0 | 0 (95 min at 14 threads, 25.6 GB) | top-eco-24 | c839307 |
 | Top timing ECO (flow/top_eco.tcl) | routed, 0 violations | 0 violations (77.8 min, 25.4 GB); routed and extracted it reads setup -23.2 ps and 117 slew pins at SS where its estimate read +7.3 ps and none | top-eco-24 (7_eco) | c839307 |
-| Top repair on the routed ECO database (flow/top_eco_launch.tcl, 8_eco) | routed, 0 violations | by its estimate setup +8.4 ps, 3 slew pins, 89 delay cells for 228 hold paths; its routing among the kept wires ended its first pass at 5,004 violations and was stopped; not written | top-eco-24 | a88cd0d |
+| Top repair on the routed ECO database (flow/top_eco_launch.tcl, 8_eco) | routed, 0 violations | every net routed again: 0 violations (86.5 min, 25.3 GB); routed and extracted it reads setup -52.7 ps and 77 slew pins at SS where its estimate read +10.1 ps and none; the threshold swaps (9_eco) then met setup with 5 cells (an earlier try with the kept wires, in top-eco-24, ended its first pass at 5,004 violations and was stopped) | top-launch-25 | 652cb35 |
+| Top last repair with the wires kept, two passes (flow/top_eco_fix.tcl, 10_eco, 11_eco) | routed, 0 violations | 0 violations each: 55 delay cells, 60.6 min, 25.8 GB (10_eco); 129 delay cells, 55.6 min, 25.6 GB (11_eco) | top-fix-26 | f8c0617 |
 | Top global routing with the new grid | no overflow | 0 after 5 extra iterations (28 with a 20% slew margin in top-route-14) | top-route-15 | ae1fa51 |
-| Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-eco-24 (7_eco) | c839307 |
-| Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 385 s (the top's 7_eco netlist) | top-eco-24 with lane-eco-24 | c839307 |
+| Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-fix-26 (11_eco) | f8c0617 |
+| Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 357 s (the top's 11_eco netlist) | top-fix-26 with lane-eco-24 | f8c0617 |
 | Lane global routing overflow | 0 | 0 (M2 49.8% used) | lane-grt-11 | b3b4f96 |
 | Top global routing overflow | 0 | 0 (8.06% of the tracks) | top-eco-24 | c839307 |
 | Top on lane-eco-20, after global routing (flow/report_timing.tcl, one corner, placement parasitics, clock wires on M5) | slack at least 0 | setup -37.6 ps at SS (13 endpoints, TNS -0.27 ns), hold +18.4 ps at FF, shift hold -21.9 ps at FF; 0 overflow with clock nets on M5 to M7; not yet routed | top-grt-20 | 1bc7cdd |
@@ -60,7 +61,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Lanes' scan_clk pins against their core_clk pins in shift mode, SS (scan trunk, flow's estimate) | one arrival, as the lane's sign-off times them | 497.0 against 504.0 ps | top-grt-20 | 1bc7cdd |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
-| Lane utilization (checks/) | 58% | 59.11% after the ECO, on the goal outline (68.6% on the old outline in lane-eco-14) | lane-eco-24 | c839307 |
+| Lane utilization (checks/) | 58% | 59.11% after the ECO, on the goal outline (68.6% on the old outline in lane-eco-14) | lane-eco-24, read in top-fix-26 | f8c0617 |
 | Lane outline | strip, the frozen goal | 157.248 x 66.96 um | lane-eco-20 | 1a741e6 |
 | Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
@@ -72,15 +73,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
 | Bench CPU time | 40 s | 25.6 s (top), 25.8 s (lane), from 55 s | signoff bench, whole runs (bench-15) | 18cf6bd |
 
-The figures marked checks/ come from the project's own scripts (`make checks`), each with one corner loaded at a time. Those of run top-eco-24 read the routed top after its ECO (7_eco, `make checks TOP_LAYOUT=7_eco`) with the lane of run lane-eco-24 after its ECO; the rows still marked with earlier runs were not read again.
+The figures marked checks/ come from the project's own scripts (`make checks`), each with one corner loaded at a time. Those of run top-fix-26 read the routed top after its last repair (11_eco, `make checks`) with the lane of run lane-eco-24 after its ECO; the rows still marked with earlier runs were not read again.
 
 ## Status
 
 RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL change needs a reason from a report, a review or a failing test. The lane's RTL has changed once since, in commit 18cf6bd, for the bench time that the sign-off report gave (55 s against 40 s); the synthesized hardware did not change (runs/bench-15.rst). The die-area goal frozen with it is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (doc/plan.rst, floorplan). The lane's floorplan has been built on that goal since run lane-eco-18 (59.07% after its ECO in runs lane-eco-18 and lane-eco-20), and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels, 25.6 s of bench time at the top), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS (runs lane-eco-24 and top-eco-24), the whole `signoff` run of the lane (SIGNOFF PASS, run lane-eco-24), the clock checks of the top (run top-eco-24), a whole `signoff` run recorded at each level, the DRC of both levels, the static IR drop of the top (run top-eco-21) and summed over the levels, the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
+Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels, 25.6 s of bench time at the top), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS (runs lane-eco-24 and top-fix-26), the whole `signoff` run of each level (SIGNOFF PASS: the lane in run lane-eco-24, the top on 11_eco in run top-fix-26), the DRC of both levels, the static IR drop of each level, the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
 
-Open: the top's slack (functional setup on 5 accumulator endpoints, shift-mode hold at the output formatter, output hold at s_axi_arready) and slew (117 pins at SS), from the routed database of run top-eco-24 after its ECO; the routing of the repair stage on that database (flow/top_eco_launch.tcl), whose first pass ended at 5,004 violations among the kept wires; and the project's flat checks that miss (flat timing, core_clk insertion and skew, the lane's core_clk insertion share, and the per-lane capture skew, 112.7 ps at SS). The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO stages of both levels (flow/eco.tcl, flow/top_eco.tcl) read that arc as sign-off does. The top's registers hang on an equal-arm H-tree built ahead of the tree builder (flow/register_tree.tcl, run top-cts-19), and the core_clk corridor trunk to the lanes and a second trunk to the lanes' scan_clk pins are built by flow/core_trunk.tcl after the tree (runs top-cts-19 and top-grt-20). Every item that the command judges and that is not met stands in `signoff/pending` with its figure and cause, and so does every project figure that misses.
+Open: the project's own flat checks that miss, each in `signoff/pending` with its figure and cause: the flat shift-mode hold at FF (-23.4 ps at the lanes' capture flops from the rx_data ports), the flat core_clk insertion and skew (606.6 ps and 295.6 ps at SS), the lane's core_clk insertion share (254.2 ps against 250 ps), and the per-lane capture skew (112.7 ps at SS against 40 ps). The last three are set by the lane's and the top's clock trees and were not changed in the runs since top-eco-24. The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO and repair stages of both levels (flow/eco.tcl, flow/top_eco*.tcl) read that arc as sign-off does. The top's registers hang on an equal-arm H-tree built ahead of the tree builder (flow/register_tree.tcl, run top-cts-19), and the core_clk corridor trunk to the lanes and a second trunk to the lanes' scan_clk pins are built by flow/core_trunk.tcl after the tree (runs top-cts-19 and top-grt-20). flow/top_eco_fix.tcl began as a copy of flow/top_eco_launch.tcl with three steps changed, and the two still share most of their text; the repair stages list the hold paths before their own setup and slew repair (runs/top-launch-25.rst).
 
 ## Layout of the repository
 
@@ -111,11 +112,12 @@ One command rebuilds each stage from the committed files, and a stage reruns whe
 make lane                # lane to GDS, its timing ECO, its routed timing views and the floorplan check
 make lane-eco            # the lane's timing ECO on its routed database (7_eco)
 make lane-routed-views   # the LEF and Liberty of the lane after its ECO, one session a corner
-make top                 # top to GDS on the lane's routed views, then its timing ECO (7_eco)
+make top                 # top to GDS on the lane's routed views, then its timing ECO and repair stages (7_eco to 11_eco)
 make top-eco             # the top's timing ECO on its routed database (7_eco)
 make top-eco-launch      # slew, setup and hold repaired on the routed and extracted 7_eco, every net routed again (8_eco)
-make top-eco-swap        # threshold swaps on the routed 8_eco, no wire changed (9_eco, the layout signed off)
-make top-eco-fix         # slew and hold repaired on 9_eco with its wires kept (10_eco; not yet routed in a run)
+make top-eco-swap        # threshold swaps on the routed 8_eco, no wire changed (9_eco)
+make top-eco-fix         # slew and hold repaired on 9_eco with its wires kept, the changed nets routed (10_eco)
+make top-eco-fix2        # the same once more on 10_eco, hold below 10 ps (11_eco, the layout signed off)
 make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
 make scan-sim scan-select reset-x   # scan shift simulation, scan enables and ports, four-state reset simulation
 make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
@@ -123,7 +125,7 @@ make top-clock-arrivals  # core_clk arrival at every top register, gate and memo
 make pictures            # doc/figures from the placed databases
 ```
 
-The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `7_eco.*` in the same place under `bf_top`. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
+The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `11_eco.*` (`.odb`, `.def`, `.v`, `.spef`, `.sdc`, `.gds`) in the same place under `bf_top`. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
 
 `build/` holds every result and is not kept in the repository.
 
@@ -133,4 +135,4 @@ The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.l
 make ci
 ```
 
-It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit fb8f627 with an empty HOME gave `14 passed, 0 failed` in 10.5 minutes on this machine (15 cores), beside the project's checks and scan simulations (15.3 minutes for commit a88cd0d beside a detailed routing of the top at 14 threads). `.ci/run` installs what is missing and runs it.
+It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit f8c0617 with an empty HOME gave `14 passed, 0 failed` in 13.1 minutes on this machine (15 cores), beside the top's `signoff` run and the project's checks (10.5 minutes for commit fb8f627 beside the checks and scan simulations alone). `.ci/run` installs what is missing and runs it.
