@@ -98,6 +98,7 @@ TOP_FIX_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_FIX        := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_SWAP) $(TOP_FIX_MARGINS))
 TOP_FIX2_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_FIX2       := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_FIX) $(TOP_FIX2_MARGINS))
+TOP_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(TOP_FIX2) $(TOP_LAYOUT) $(LANE_ROUTED_VIEWS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -108,11 +109,12 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-check
+.PHONY: top-routed-views
 
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-check
+top: top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-routed-views top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -135,6 +137,7 @@ top-eco-launch: $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 top-eco-swap:   $(STAMPS)/top-eco-swap.$(TOP_SWAP)
 top-eco-fix:    $(STAMPS)/top-eco-fix.$(TOP_FIX)
 top-eco-fix2:   $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
+top-routed-views: $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
 # Stamp: drop the stage's older stamps, then record the hash
@@ -342,6 +345,19 @@ $(STAMPS)/top-eco-fix2.$(TOP_FIX2): | $(STAMPS)/top-eco-fix.$(TOP_FIX)
 	$(call fix_steps,$(TOP_FIX2_RUN),11)
 	$(call stamp,top-eco-fix2,$(TOP_FIX2))
 
+# Views of the top's sign-off layout for the chip's integration, as the lane's: an
+# abstract and one Liberty view a corner, the typical one with the memories' and
+# the lane's typical views
+$(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS): | $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_slow \
+	  CORNERS=slow VIEW_SOURCE=$(TOP_LAYOUT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_fast \
+	  CORNERS=fast VIEW_SOURCE=$(TOP_LAYOUT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_typical \
+	  CORNERS=typical VIEW_SOURCE=$(TOP_LAYOUT) \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(LANE_RESULTS)/bf_lane_typical.lib'
+	$(call stamp,top-routed-views,$(TOP_ROUTED_VIEWS))
+
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
 	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
 	$(PYTHON) flow/check_floorplan.py top --odb $(TOP_RESULTS)/3_place.odb \
@@ -491,7 +507,7 @@ ci-lane-check:
 # levels check reads its verdict), then the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed.
 signoff:
-	$(MAKE) --no-print-directory lane top lane-routed-views
+	$(MAKE) --no-print-directory lane top lane-routed-views top-routed-views
 	@status=0; \
 	for step in signoff-runs scan-sim reset-x scan-select checks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \

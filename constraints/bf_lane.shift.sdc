@@ -70,3 +70,17 @@ set_output_delay {*}$scan_reference -min 0             $scan_outputs
 # reference, so the top's own timing of these paths is the binding one.
 set_output_delay -clock scan_clk -max $scan_outside $core_outputs
 set_output_delay -clock scan_clk -min 0             $core_outputs
+
+# ----------------------------------------------------------------------------
+# Scan flop data pins
+# ----------------------------------------------------------------------------
+
+# Every scan flop loads SI in this mode, so its D pin captures nothing. The
+# kit's scan flops keep a hold arc on D that SE does not condition, so hold
+# is not checked there, or repair would pad the functional paths (the link
+# capture paths among them). The synthesized netlist has no scan flops yet.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                      -filter "direction == input && lib_pin_name == D"]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -hold -to $scan_data_pins
+}

@@ -21,6 +21,10 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 create_clock -name axi_clk -period $axi_period -waveform [list 0 $core_period] [get_ports axi_clk]
 set_clock_uncertainty -setup 50 [get_clocks axi_clk]
 set_clock_uncertainty -hold  50 [get_clocks axi_clk]
+# The pair's 50 ps holds in both directions. A path that axi_clk launches into
+# core_clk would otherwise take core_clk's own figures.
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -setup 50
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold  50
 
 # Digitizer link clocks
 for {set lane 0} {$lane < 8} {incr lane} {

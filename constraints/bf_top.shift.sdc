@@ -83,3 +83,26 @@ set reset_inputs [get_ports {core_rst_n axi_rst_n}]
 set_max_delay 941.18 -ignore_clock_latency -from $reset_inputs
 # An asynchronous input has no hold or removal relation to any clock
 set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# Scan flop data pins
+# ----------------------------------------------------------------------------
+
+# Every scan flop loads SI in this mode, so its D pin captures nothing. The
+# kit's scan flops keep a hold arc on D that SE does not condition, so hold
+# is not checked there, or repair would pad functional paths. The synthesized
+# netlist has no scan flops yet.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                      -filter "direction == input && lib_pin_name == D"]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -hold -to $scan_data_pins
+}
+
+# The lanes' functional inputs end only on the D pins of the lanes' scan
+# flops, whose hold arcs the lanes' views carry. Their scan inputs, scan
+# enables, test_mode and clocks stay checked.
+set lane_data_pins [get_pins {u_lane_*/rx_data[*] u_lane_*/rx_frame u_lane_*/core_rst_n
+                              u_lane_*/link_reset u_lane_*/row_release u_lane_*/row_discard
+                              u_lane_*/cfg_valid u_lane_*/cfg_write u_lane_*/cfg_addr[*]
+                              u_lane_*/cfg_wdata[*]}]
+set_false_path -hold -to $lane_data_pins

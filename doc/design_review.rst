@@ -9,9 +9,9 @@ Result
 
 The plan was reviewed before design work against the requirements and the
 plan alone. Each finding below is a case that fails in the
-plan as first written, with its severity, the fix now in doc/plan.rst and the
-test or run that covers it. Bench runs are named as in tb/README.md
-(``+test=NAME``).
+plan as first written, with its severity, the fix now in the plan and the
+test or run that covers it. Bench runs are named as in the testbench's run
+table (Anianiau-BF top-level testbench, section 4) (``+test=NAME``).
 
 Findings of the first review
 ============================
@@ -31,7 +31,7 @@ R2  A release per snapshot resolves a cycle late when    serious  Releases follo
     latencies L to L+2.
 R3  rx_fclk_3 stops for 31 snapshots. Its lock flag      serious  At each release every lane must be ready     bench r3_link_stop
     stays set, the other lanes overwrite unread rows and          with agreeing flags. Lock loss, eb_error or
-    a release goes out 15 snapshots misaligned.                   a pointer stalled 136 cycles ends the
+    a release goes out 15 snapshots misaligned.                   a pointer stalled 102 cycles ends the
                                                                   alignment.
 R4  A lag-0 product of 16-bit operands reaches 2^31      serious  Products are shifted by LAG_OUT_SHIFT and    bench r4_saturation (saturate and
     alone and a word wraps inside the shortest                    added with saturation, with a sticky flag.   long_integration cases)
@@ -72,7 +72,7 @@ A second reading of the plan found the five cases below.
 == ==================================================== ======== ============================================ ========================================
 S1 The slip puts a snapshot's last UI on either edge.   serious  Rising-edge and falling-edge copies of the   bench latency_resets (random slips and
    With the pointer on rising edges only, the time to            pointer; the slip selects the copy that      phases; the link models shift the first
-   the pointer advance is 1 ns or 2 ns, so latency               advances one UI after the last capture.      UI between edges)
+   the pointer advance is 1 ns or 2 ns, so latency               advances 4 UI after the last capture.        UI between edges)
    spans about two cycles across resets.
 S2 Lane 7's link is reset two rows before marker p. The serious  Rows are discarded while any lane is         bench case2_marker_lockup
    other lanes hold p while lane 7 relocks after it,             unlocked. A buffer that fills while seeking

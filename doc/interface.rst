@@ -72,15 +72,28 @@ rx_frame     in     1       west  frame pin
 rx_data      in     4       west  data pins
 core_clk     in     1       east  core clock
 core_rst_n   in     1       east  core reset, active low, synchronous
-link_reset   in     1       east  holds the link domain in reset while high
+link_reset   in     1       east  link domain reset. link_locked falls in the cycle
+                                  after link_reset is first sampled high. A row_release
+                                  sampled in that cycle or up to three cycles later is
+                                  still served with its row. Later ones are ignored, and
+                                  the lane empties its buffer and holds its link domain
+                                  in reset until link_reset has been low for five
+                                  cycles. The top stops releasing when it sees
+                                  link_locked fall, so every row_release that it sends
+                                  is served with a row of every lane.
 row_valid    out    1       east  high for the 8 cycles of a row's bins
 row_data     out    64      east  bin k: {I sign-extended to 32 bits, Q sign-extended to 32 bits}
 row_ready    out    1       east  the buffer holds at least one complete row
 row_first    out    1       east  the head row carries the profile-start flag
-row_release  in     1       east  one-cycle pulse: stream the head row
+row_release  in     1       east  one-cycle pulse: stream the head row. Pulses are at
+                                  least 23 cycles apart, and a pulse sooner after one that
+                                  streamed is ignored.
 row_discard  in     1       east  one-cycle pulse: drop the head row
 link_locked  out    1       east  the aligner is locked and the row pointer is moving
-eb_error     out    1       east  the buffer is full (occupancy EB_DEPTH)
+eb_error     out    1       east  the buffer is full (occupancy EB_DEPTH). A row that
+                                  arrives at a full buffer overwrites the oldest unread
+                                  row, so the core side must take a row first. The top
+                                  never lets a buffer overfill.
 cfg_valid    in     1       east  register access strobe of this lane
 cfg_write    in     1       east  the access is a write
 cfg_addr     in     4       east  register number
@@ -122,15 +135,16 @@ Beats
 ``tx_data`` changes on the core edge one cycle before each ``tx_fclk`` edge
 and carries one 4-bit beat per edge. A 32-bit word W takes 8 beats, most
 significant nibble first, with ``tx_data[3]`` the most significant bit. A word
-takes 16 core cycles. Idle beats are 0. After a core reset ``tx_fclk`` is
-held low until the reset ends.
+takes 16 core cycles. Idle beats are 0. A core reset cuts the packet in
+progress. ``tx_fclk`` can start one more high phase in the first two cycles of
+the reset. It completes that phase and is then held low until the reset ends.
 
 Packets
 -------
 
 A packet starts with a header word whose first nibble is not zero, so a
 receiver finds it among idle beats. A packet may start on any beat. Packets
-never overlap and are never interrupted.
+never overlap, and only a core reset interrupts one.
 
 ================ ======= ==================================================================
 Header field     Bits    Gate packet (type 0xA)
@@ -176,7 +190,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at word-aligned byte addresses. Address bits 1:0
-are ignored. Bits not listed read 0 and ignore writes.
+are ignored. Bits not listed read 0 and ignore writes, except that GATES and
+INTEGRATION compare their writes as stated below the table.
 
 =============== ============== ======== ============ ============================================
 Offset          Name           Access   Reset        Fields
@@ -195,8 +210,8 @@ Offset          Name           Access   Reset        Fields
 other           reserved       RO       0            reads 0, writes ignored, OKAY
 =============== ============== ======== ============ ============================================
 
-A write of 0 to GATES stores 1 and a write above 32 stores 32. A write of 0 to
-INTEGRATION stores 1.
+GATES compares the whole written word: 0 stores 1 and any value above 32
+stores 32. A write to INTEGRATION whose bits 15:0 are 0 stores 1.
 
 The STATUS fields are listed below. Live fields follow the design. Sticky
 fields are set by the event and cleared by writing 1.
@@ -206,7 +221,8 @@ Bit     Field           Kind   Meaning
 ======= =============== ====== ==================================================================
 7:0     LOCKED          live   link_locked of lanes 7 to 0
 8       ALIGNED         live   the release unit is in run
-9       DUMP_ACTIVE     live   a dump is pending or being sent
+9       DUMP_ACTIVE     live   a dump is pending or its words are being read. It clears when
+                               the last word is read, before that word has left the link.
 16      ALIGN_LOST      sticky an alignment ended other than by RUN = 0
 17      LAG_SATURATED   sticky a lag accumulation saturated
 18      EB_ERROR        sticky a lane raised eb_error
@@ -231,7 +247,8 @@ ID, CONTROL, GATES, INTEGRATION and SHIFTS are in the ``axi_clk`` domain and
 are reset by ``axi_rst_n``. STATUS, GATE_COUNT, DUMP_COUNT, PHASE and the lane
 registers are core-side registers. While the core domain is in reset, an
 access to a core-side register completes with SLVERR, returns 0 and has no
-effect.
+effect. An access that the core side has served before its reset completes with
+OKAY.
 
 Collisions and ordering
 -----------------------
@@ -252,6 +269,16 @@ PHASE write while beams are rotated                 The write waits for one of t
 PHASE read                                          Waits for an idle beam cycle likewise.
 COEF write while the lane streams a row             The row in flight keeps the old set. The new
                                                     value applies from the next row_release.
+SHIFTS write while gates are formatted              SHIFTS is taken once per gate, when beam 0 of
+                                                    the gate leaves the output queue for
+                                                    formatting. All 64 beam words of that gate's
+                                                    packet (OUT_SHIFT) and every lag product
+                                                    formed for that gate (LAG_IN_SHIFT of its
+                                                    operands and LAG_OUT_SHIFT) use the values
+                                                    taken then, so a write applies from the first
+                                                    gate whose beam 0 leaves the queue after the
+                                                    write reaches the core. This holds also when
+                                                    an AXI reset clears SHIFTS.
 STATUS write of 1 in the cycle a sticky event       The event wins: the bit stays set.
 occurs
 CONTROL.RUN cleared while aligned                   The alignment ends at once. ALIGN_LOST is not set.
@@ -263,6 +290,8 @@ Lane configuration port
 -----------------------
 
 A write takes place when ``cfg_valid`` and ``cfg_write`` are high in a cycle.
+A COEF write in the cycle of a ``row_release`` applies from the release after
+it.
 ``cfg_rdata`` shows the register selected by ``cfg_addr`` two cycles earlier,
 including the effect of a write in that cycle. The top holds ``cfg_addr`` for
 at least three cycles before it samples ``cfg_rdata``, and five in this design. A core reset returns

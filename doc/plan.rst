@@ -80,7 +80,9 @@ scan_clk            port scan_clk                                10 ns      100 
 The link clocks are locked to the core clock's reference, so 32 link cycles
 last exactly 68 core cycles, but their phase is unknown. They are timed as
 asynchronous to ``core_clk`` and to each other. ``axi_clk`` and ``core_clk``
-are one synchronous pair.
+are one synchronous pair, and paths between them take the pair's 50 ps in both
+directions, set from clock to clock where ``axi_clk`` launches into
+``core_clk``.
 
 Modes
 -----
@@ -106,16 +108,17 @@ Each lane receives one source-synchronous link: four data pins and a frame
 pin, with a 500 MHz forwarded clock. Each pin carries one bit per unit
 interval (UI) of 1 ns, on both edges of ``rx_fclk``. Each data pin and the
 frame pin are captured by a rising-edge and a falling-edge flop placed at the
-pin. The link format is given in doc/interface.rst, section 3.
+pin. The link format is given in the interface specification, section 3 (Digitizer link).
 
 The aligner finds the rising edge of the frame pin. The first UI of a
 snapshot can fall on either edge of ``rx_fclk``, so the aligner slips the
 pairing by one UI where needed. It assembles 32-bit samples (16-bit I, 16-bit
 Q) and writes them into the elastic buffer. Lock is declared after four
 consecutive snapshots whose frame rising edge lies exactly 64 UI after the
-previous one, with a frame width of 8 or 16 UI. Lock is dropped on a rising
-edge anywhere else, on a missing rising edge, or on any other width. A width
-of 16 UI marks the first snapshot of a profile.
+previous one, with a frame width of 8 or 16 UI. Lock is declared at the fifth
+of these frame edges, and the snapshot that it starts is the first row written.
+Lock is dropped on a rising edge anywhere else, on a missing rising edge, or
+on any other width. A width of 16 UI marks the first snapshot of a profile.
 
 Elastic buffer
 --------------
@@ -136,15 +139,31 @@ The time from the capture of a snapshot's last UI to the pointer advance must
 not depend on the slip. After a slip of zero the last UI is captured on a
 falling edge, and after a slip of one on a rising edge. The writer keeps a
 rising-edge and a falling-edge copy of the pointer and the slip selects the
-copy that advances exactly one UI after the last capture. The selected copy is
+copy that advances 4 UI after the last capture. The selected copy is
 synchronized into ``core_clk`` by two flops.
 
 The core side sees the occupancy (synchronized write pointer minus read
 pointer). A row is ready when the occupancy is at least one. ``eb_error`` is
 raised while the occupancy equals ``EB_DEPTH``. A watchdog drops the lane's
-``link_locked`` when the synchronized write pointer has not moved for 136
-core cycles (two snapshots) while the lane is locked, so a stopped link clock
-is seen in the core domain.
+``link_locked`` when the synchronized write pointer has not moved for 102
+core cycles (one and a half snapshot periods of 68 cycles) while the lane is
+locked, so a link clock that stops for one snapshot period or longer is seen
+in the core domain.
+
+A link clock that stops inside a snapshot and resumes pauses the lane's
+capture and row assembly, which continue where they stopped. The row in
+progress then holds samples from before the gap and from after it, and
+carries the profile-start flag of the snapshot that started it. A gap of a
+whole number of snapshot periods leaves the frame edges in place, so the
+aligner keeps its lock. ``link_locked`` then falls once the write pointer has
+not moved for 102 cycles and returns once the pointer moves again, when the
+mixed row is written. The release unit ends the alignment when
+``link_locked`` falls (ALIGN_LOST in run) and seeks the next marker, so the
+mixed row joins no gate. Where the mixed row carries the profile-start flag,
+the lane holds it at the head of its buffer until the buffer fills. EB_ERROR
+is then set and the alignment returns at the next marker. A gap of any other
+length moves the frame edges, and the aligner drops lock as for any other
+misplaced or missing frame edge.
 
 Correction and row FFT
 ----------------------
@@ -210,6 +229,17 @@ A lane can miss a marker that the others hold, for example after its link
 reset. While seeking, the other buffers then fill up. If any lane raises
 ``eb_error`` while seeking, every buffer is emptied and the unit waits for the
 next marker, so a missing marker never locks the alignment up.
+
+RUN can be set, or the last lane can lock, while a marker row has reached some
+lanes and not yet others. The lanes that receive it after seeking begins hold
+it alone, fill and raise ``eb_error``, so EB_ERROR is set and the alignment
+takes the next marker.
+
+Markers less than ``EB_DEPTH`` snapshots apart are a link fault. A seek that
+starts among them can pair the lanes up to ``EB_DEPTH`` - 1 snapshots apart.
+No gate closes from such a pairing. It ends with ALIGN_LOST at the first
+marker that the lanes disagree on, EB_ERROR can follow, and the profile that
+follows can be lost.
 
 Corner turn and column FFT
 --------------------------
@@ -314,14 +344,15 @@ Integration and dump
 --------------------
 
 An integration lasts INTEGRATION profiles, at least one. Integrations are
-numbered from 0 after a core reset. It starts at a
-profile boundary (a released marker) when no dump is pending. Every profile
-that starts counts, including one that an alignment loss cuts short. The
-integration ends when its last profile ends, at the next marker or at an
-alignment loss. The dump starts once every gate already closed in the
-integration has passed the lag unit. Accumulation pauses until the dump has
-read its last word and resumes at the next profile boundary with the next
-integration. Gate packets keep flowing throughout.
+numbered from 0 after a core reset. It starts at a profile boundary (a
+released marker) when no dump is pending. INTEGRATION is read when the
+integration starts. Every profile that starts counts, including one that an
+alignment loss cuts short. The integration ends when its last profile ends, at
+the next marker or when the alignment ends, also by RUN = 0. The dump starts
+once every gate already closed in the integration has passed the lag unit.
+Accumulation pauses until the dump has read its last word and resumes at the
+next profile boundary with the next integration. Gate packets keep flowing
+throughout.
 
 The dump sends 8 words for each of the 64 x GATES accumulator words, 512 x
 GATES words in all. The link has 71 free word slots in each gate period, and
@@ -389,7 +420,7 @@ two low. The divider and the serializer feed one plain output flop for each of
 clock and the data leave the block through matched flops and wires. One 4-bit beat is sent on each edge of ``tx_fclk``, which is one beat
 every two core cycles. Data changes on the core edge one cycle before each
 ``tx_fclk`` edge, so ``tx_fclk`` is centred in the data eye. Packet formats
-are given in doc/interface.rst, section 4.
+are given in the interface specification, section 4 (Output link).
 
 A gate packet starts on the first beat after its first beam is ready. The
 scheduler starts no dump word that could still be on the link when the next
@@ -415,7 +446,7 @@ lane number and drives that lane's own ``cfg_valid``. The other ``cfg_*``
 inputs are shared, and each lane returns the addressed register on its own
 ``cfg_rdata``, so a read returns the value that the datapath uses. The phase
 table is single-ported, so a register access waits for one of the four idle
-beam cycles of a snapshot. The register map is in doc/interface.rst, section 5.
+beam cycles of a snapshot. The register map is in the interface specification, section 5 (Registers).
 
 Memories
 ========
@@ -496,18 +527,26 @@ Reset               Effect
 =================== ==========================================================
 core_rst_n          Lanes return to unity coefficients and lose lock, buffers
                     empty, alignment restarts, STATUS, GATE_COUNT and
-                    DUMP_COUNT clear, written flags clear, the output link
-                    goes idle with tx_fclk held low after its current high
-                    phase. CONTROL, GATES, INTEGRATION, SHIFTS and the phase
-                    table keep their values. Core-side registers answer
-                    SLVERR while the reset is asserted.
+                    DUMP_COUNT clear, written flags clear, the packet in
+                    progress is cut and the output link goes idle. tx_fclk
+                    can start one more high phase in the first two cycles
+                    of the reset, completes it and is then held low until
+                    the reset ends. CONTROL, GATES, INTEGRATION, SHIFTS and
+                    the phase table keep their values. Core-side registers
+                    answer SLVERR while the reset is asserted.
 axi_rst_n           The AXI slave and CONTROL, GATES, INTEGRATION and SHIFTS
                     return to their reset values. RUN = 0 ends the alignment
                     without setting ALIGN_LOST. Responses in flight are
                     dropped. No handshake is accepted during the reset.
-LINK_RESET[n]       Lane n's link domain resets and its lock drops, which ends
-                    the alignment. Other lanes and the core keep running.
+LINK_RESET[n]       Lane n's link domain resets, the lane's buffer empties and
+                    its lock drops, which ends the alignment. Other lanes and
+                    the core keep running.
 =================== ==========================================================
+
+A lane's ``link_locked`` is 0 from the cycle after the lane samples
+``core_rst_n`` low or ``link_reset`` high until the lane has locked again after
+the reset. The lock that the lane held before the reset is never shown after
+it.
 
 DFT and clock gating
 ====================
@@ -519,7 +558,12 @@ chain ends on the first stage of a synchronizer. Each lane has five chains
 the top adds eight of its own, so the top has 48 chains.
 
 Every scan hop carries the 50 ps hold uncertainty of ``scan_clk``, against a
-clock-to-output of about 25 ps at FF, so each hop takes one delay cell. The
+clock-to-output of about 25 ps at FF, so each hop takes one delay cell. In
+shift mode every scan flop loads SI and its D pin captures nothing, so hold
+is not checked at the D pins of scan flops in that mode, nor at the lanes'
+functional inputs in the top, which end only on such pins. The kit's scan
+flops keep an unconditioned hold arc on D, which would otherwise pad the
+functional paths. The
 lane's core area allows one HB4xp67 (0.102 um2) for each flop.
 Clock gates are ICGx1 cells behind the ``bf_clock_gate`` wrapper, with their
 test enable tied to ``scan_en``.
@@ -628,8 +672,8 @@ capture flops and their input buffers sit beside the link pins at the west
 edge, and the root multiplexer (``rx_fclk`` or, in shift, ``scan_clk``) beside
 the ``rx_fclk`` pin, driving the early buffer and one buffer towards the tree;
 the ``scan_clk`` leg to it crosses the lane on repeaters (flow/pre_cts.tcl,
-flow/post_cts.tcl). Every link input then takes the same path to its flop and
-the same hold padding in shift mode. The ``tx_fclk`` divider and output flops sit
+flow/post_cts.tcl). Every link input then takes the same path to its flop,
+with no delay cell on it. The ``tx_fclk`` divider and output flops sit
 beside the east pins on a tap up to about 80 ps earlier than the mean, because
 the divider at the full insertion delay plus its clock-to-output and port
 driver would exceed the 714 ps limit at the ``tx_fclk`` pin. The output pins

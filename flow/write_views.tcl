@@ -26,12 +26,12 @@ read_sdc $view_sdc
 # Parasitics and clocks
 # A routed block is read with its extracted parasitics, earlier ones with estimates.
 source $::env(SET_RC_TCL)
-if {[regexp {^(6_final|7_eco)$} $::env(VIEW_SOURCE)]} {
+if {[regexp {^(6_final|[0-9]+_eco)$} $::env(VIEW_SOURCE)]} {
   read_spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 } else {
   estimate_parasitics -placement
 }
-if {[regexp {^[4-7]_} $::env(VIEW_SOURCE)]} {
+if {[regexp {^([4-9]|[1-9][0-9])_} $::env(VIEW_SOURCE)]} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]

@@ -76,15 +76,24 @@ module bf_lane #(
   // Core-domain resets
   // --------------------------------------------------------------------------
 
-  logic core_reset_n;
-  logic link_reset_q;
-  logic link_reset_request_n;
+  logic       core_reset_n;
+  logic       link_reset_q;
+  logic [4:0] link_reset_delay;
+  logic       link_reset_late;
+  logic       link_reset_request_n;
 
+  // link_locked falls in the cycle after link_reset, and the top can still
+  // send a row_release up to three cycles later. The buffer and the link
+  // domain are therefore reset four cycles late, so that such a release is
+  // served with its row.
   always_ff @(posedge core_clk) begin
     core_reset_n         <= core_rst_n;
-    link_reset_q         <= link_reset;
-    link_reset_request_n <= core_reset_n && !link_reset_q;
+    link_reset_delay     <= {link_reset_delay[3:0], link_reset};
+    link_reset_request_n <= core_reset_n && !link_reset_late;
   end
+
+  assign link_reset_q    = link_reset_delay[0];
+  assign link_reset_late = link_reset_delay[4];
 
   // --------------------------------------------------------------------------
   // Link clock and reset
@@ -196,7 +205,7 @@ module bf_lane #(
   bf_lane_reader #(.EB_DEPTH(EB_DEPTH)) u_reader (
     .core_clock      (core_clk),
     .core_reset_n    (core_reset_n),
-    .link_reset_q    (link_reset_q),
+    .link_reset_late (link_reset_late),
     .write_gray_rise (write_gray_rise),
     .write_gray_fall (write_gray_fall),
     .link_running    (link_running),
@@ -221,7 +230,10 @@ module bf_lane #(
 
   bf_lane_watchdog #(.POINTER_BITS(POINTER_BITS)) u_watchdog (
     .core_clock    (core_clk),
+    .core_rst_n    (core_rst_n),
     .core_reset_n  (core_reset_n),
+    .link_reset    (link_reset),
+    .link_reset_q  (link_reset_q),
     .write_pointer (write_pointer),
     .locked_sync   (locked_sync),
     .link_locked   (link_locked)

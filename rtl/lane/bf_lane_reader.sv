@@ -8,7 +8,7 @@ module bf_lane_reader #(
 ) (
   input  logic                        core_clock,
   input  logic                        core_reset_n,
-  input  logic                        link_reset_q,
+  input  logic                        link_reset_late,
 
   // Link-domain state
   input  logic [$clog2(EB_DEPTH):0]   write_gray_rise,
@@ -103,7 +103,7 @@ module bf_lane_reader #(
   end
 
   // The read pointer tracks the writer while the link domain is in reset
-  assign follow    = !core_reset_n || link_reset_q || !running_sync;
+  assign follow    = !core_reset_n || link_reset_late || !running_sync;
   assign available = write_pointer != read_pointer;
   assign accept    = release_q && available && !busy && !follow;
   assign take      = accept || (discard_q && !release_q && available && !follow);

@@ -83,6 +83,9 @@ module bf_lag_unit (
   logic [1:0]         gate_depth;
   logic               gate_first_pass;
   logic               gate_accumulating;
+  logic [4:0]         gate_out_shift;
+  logic [4:0]         gate_lag_in_shift;
+  logic [3:0]         gate_lag_out_shift;
 
   // --------------------------------------------------------------------------
   // Steps
@@ -151,6 +154,20 @@ module bf_lag_unit (
 
   assign written_set = beam_start && beam_first && gate_accumulate;
 
+  // SHIFTS is taken once a gate, at the pop of its beam 0, so that one write
+  // never splits a beam word, a lag operand or one gate's lag products
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      gate_out_shift     <= 5'd0;
+      gate_lag_in_shift  <= 5'd0;
+      gate_lag_out_shift <= 4'd0;
+    end else if (beam_start && beam_first) begin
+      gate_out_shift     <= out_shift;
+      gate_lag_in_shift  <= lag_in_shift;
+      gate_lag_out_shift <= lag_out_shift;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Lag history
   // --------------------------------------------------------------------------
@@ -200,7 +217,7 @@ module bf_lag_unit (
                         ({32{step[9]}}            & history_2[31:0])      |
                         ({32{step[12]}}           & history_3[63:32])     |
                         ({32{step[13]}}           & history_3[31:0]);
-  assign format_shift = step[5] || step[6] ? out_shift : lag_in_shift;
+  assign format_shift = step[5] || step[6] ? gate_out_shift : gate_lag_in_shift;
 
   bf_output_formatter u_formatter (
     .clock  (pipeline_clock),
@@ -269,7 +286,7 @@ module bf_lag_unit (
     pair_low  <= 25'(held_low) + 25'(product_low);
     pair_high <= 25'(held_high) + 25'(product_high);
     pair      <= {25'($signed(pair_low[24:8])) + pair_high, pair_low[7:0]};
-    shifted   <= pair >>> lag_out_shift;
+    shifted   <= pair >>> gate_lag_out_shift;
   end
 
   // --------------------------------------------------------------------------
