@@ -23,6 +23,7 @@ CHECK_LIST = [
     ("lane_utilization", "lane_utilization.py", []),
     ("lane_channels", "lane_channels.py", []),
     ("ir_drop", "ir_drop.py", []),
+    ("scan_data_pins", "scan_data_pins.py", []),
 ]
 FLAT_SCRIPT = "flat_check.py"
 LAYOUT_SCRIPTS = ("slvt_share.py", "lane_utilization.py", "lane_channels.py")

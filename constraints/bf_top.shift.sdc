@@ -92,6 +92,8 @@ set_false_path -hold -from $reset_inputs
 # kit's scan flops keep a hold arc on D that SE does not condition, so hold
 # is not checked there, or repair would pad functional paths. The synthesized
 # netlist has no scan flops yet.
+# checks/scan_data_pins.py shows that the kit's scan flops ignore D with SE
+# at 1, and that the lane's functional inputs end only on scan flop D pins.
 set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
                       -filter "direction == input && lib_pin_name == D"]
 if {[llength $scan_data_pins] > 0} {
