@@ -60,8 +60,10 @@ set_propagated_clock [all_clocks]
 # lane's link clock. A lane port in -from or -to becomes -through the lane's pin
 # of that name (the scan ports' four-period bound). The lane's exception on its
 # scan flops' D pins is the top's own in the flat netlist, where the top's SDC
-# finds every scan flop of both levels. Any other kind of lane exception stops
-# the session, so that none is dropped unseen.
+# finds every scan flop of both levels, and its shift-mode bound on its
+# functional inputs is left out, because the top drives those pins and its SDC
+# times them. Any other kind of lane exception stops the session, so that none
+# is dropped unseen.
 if {$::env(CHECK_DESIGN) eq "flat"} {
   set file [open $::env(CHECK_LANE_SDC)]
   set text [string map [list "\\\n" " "] [read $file]]
@@ -73,7 +75,7 @@ if {$::env(CHECK_DESIGN) eq "flat"} {
     set line [string trim $line]
     if {[regexp {^set\s+(\w+)\s+([-0-9.eE]+)$} $line -> name value]} {
       set ::lane_sdc::$name $value
-    } elseif {$line eq {set_false_path -hold -to $scan_data_pins}} {
+    } elseif {$line eq {set_false_path -hold -to $scan_data_pins} || [regexp {\$data_inputs$} $line]} {
       puts "lane exception left to the top's SDC: $line"
     } elseif {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path|set_clock_groups)\M} $line]} {
       set rest [regsub -all -- $port_option $line ""]

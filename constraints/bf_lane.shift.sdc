@@ -50,7 +50,8 @@ set_timing_derate -late  -net_delay  1.05
 source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
 set scan_outside   2000
-set scan_inputs    [get_ports {core_rst_n link_reset row_release row_discard cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rx_frame rx_data[*] scan_in[*]}]
+set scan_inputs    [get_ports {scan_in[*]}]
+set data_inputs    [get_ports {core_rst_n link_reset row_release row_discard cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] rx_frame rx_data[*]}]
 set scan_outputs   [get_ports {scan_out[2] scan_out[3] scan_out[4]}]
 set core_outputs   [get_ports {row_valid row_data[*] row_ready row_first link_locked eb_error cfg_rdata[*] scan_out[0] scan_out[1]}]
 
@@ -58,6 +59,12 @@ set_input_delay  {*}$scan_reference -max $scan_outside $scan_inputs
 set_input_delay  {*}$scan_reference -min 0             $scan_inputs
 set_output_delay {*}$scan_reference -max $scan_outside $scan_outputs
 set_output_delay {*}$scan_reference -min 0             $scan_outputs
+
+# The functional inputs reach only the D pins of scan flops, which capture
+# nothing in this mode, so they are bounded as asynchronous inputs within the
+# tester's window, with no hold check
+set_max_delay $scan_outside -ignore_clock_latency -from $data_inputs
+set_false_path -hold -from $data_inputs
 
 # The core-side outputs and the two chains of the core_clk tree (scan_out 0
 # and 1) leave flops on the core_clk tree, and the top takes them into flops,

@@ -58,13 +58,20 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_256x
 source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
 set scan_outside   2000
-set scan_inputs    [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready rx_frame_* rx_data_* scan_in[*]}]
+set scan_inputs    [get_ports {scan_in[*]}]
+set data_inputs    [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready rx_frame_* rx_data_*}]
 set scan_outputs   [all_outputs]
 
 set_input_delay  {*}$scan_reference -max $scan_outside $scan_inputs
 set_input_delay  {*}$scan_reference -min 0             $scan_inputs
 set_output_delay {*}$scan_reference -max $scan_outside $scan_outputs
 set_output_delay {*}$scan_reference -min 0             $scan_outputs
+
+# The functional inputs reach only the D pins of scan flops, the lanes' among
+# them, which capture nothing in this mode, so they are bounded as asynchronous
+# inputs within the tester's window, with no hold check
+set_max_delay $scan_outside -ignore_clock_latency -from $data_inputs
+set_false_path -hold -from $data_inputs
 
 # The output link flops sit on a tap about 250 ps ahead of the tree in every mode,
 # so their pins change that much before the mean arrival. No receiver of the link

@@ -56,9 +56,11 @@ modes     = ["func"]
 input_ns  = [0.0, 0.565]
 output_ns = [0.0, 0.565]
 
-# Shift: a fifth of the scan period outside
+# Shift: a fifth of the scan period outside. The functional inputs reach only
+# scan flop D pins in this mode and are bounded as asynchronous inputs
+# (constraints/bf_lane.shift.sdc, port budgets)
 [[timing.port]]
-name      = ["rx_frame", "rx_data*", "core_rst_n", "link_reset", "row_release", "row_discard", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*", "scan_in*"]
+name      = ["scan_in*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 

@@ -54,11 +54,17 @@ modes     = ["func"]
 input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
-# Shift: a fifth of the scan period outside
+# Shift: a fifth of the scan period outside. The functional inputs reach only
+# scan flop D pins in this mode and are bounded as asynchronous inputs
+# (constraints/bf_top.shift.sdc, port budgets)
 [[timing.port]]
-name      = ["s_axi_*", "rx_frame_*", "rx_data_*", "scan_in*", "scan_out*"]
+name      = ["scan_in*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["s_axi_awready", "s_axi_wready", "s_axi_arready", "s_axi_bresp*", "s_axi_bvalid", "s_axi_rdata*", "s_axi_rresp*", "s_axi_rvalid", "scan_out*"]
+modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
 # The output link flops sit on an early tap in every mode, so their pins change
