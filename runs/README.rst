@@ -59,6 +59,8 @@ top-cts-24        top    clock tree     -109.4    -1,344      -75.1       n/a   
 top-eco-24        top    ECO, GDS       -23.2     -74         -35.2       0              0     7,410          top-eco-24.rst
 top-launch-25     top    repair, GDS    +5.2      0           -33.8       0              0     7,450          top-launch-25.rst
 top-fix-26        top    repair, GDS    +5.6      0           +2.8        0              0     7,476          top-fix-26.rst
+lane-eco-30       lane   ECO, GDS       +14.2     0           +10.1       0              0     5,853          lane-eco-30.rst
+top-grt-30        top    global route   -130.9    -598        -12.5       0              n/a   not recorded   top-grt-30.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -68,6 +70,9 @@ own session (lane-cts-9, lane-cts-10, top-cts-9, top-cts-11) or with one
 corner loaded (lane-grt-11 and top-cts-12, by flow/report_timing.tcl); the
 hold column of top-cts-12 is shift mode at FF (functional hold -48.1 ps), and
 that of top-eco-21 is shift mode at FF (functional hold -17.5 ps at FF).
+Runs lane-eco-30 and top-grt-30 are of the RTL and constraints of commit
+3f267ce. The hold column of top-grt-30 is shift mode at FF, read by
+flow/report_timing.tcl after global routing (functional hold +7.7 ps at FF).
 The figures of top-cts-24 are the flow's own at the end of the top's clock
 tree stage (4_1_cts.log, after its repair_timing, with both corners loaded):
 the top built on the views of lane-eco-24, which was still running (global

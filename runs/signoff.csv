@@ -2,19 +2,19 @@ name,figure,value
 bf_lane,bench_cycles,23229
 bf_lane,bench_latency_cycles,44
 bf_lane,bench_snapshot_cycles,68
-bf_lane,cell_area_um2,5956.63
+bf_lane,cell_area_um2,5853.45
 bf_lane,core_area_um2,10077.7
 bf_lane,die_area_um2,10529.3
-bf_lane,excepted_endpoints,114
-bf_lane,exceptions,10
-bf_lane,hold_slack_ns,0.006253
-bf_lane,max_delays_ns,4.7059
+bf_lane,excepted_endpoints,7203
+bf_lane,exceptions,13
+bf_lane,hold_slack_ns,0.010084
+bf_lane,max_delays_ns,6.7059
 bf_lane,period_ns,0.94118
-bf_lane,power_mw,6.7252
-bf_lane,setup_slack_ns,0.005989
-bf_lane,synth_cells,22709
-bf_lane,timed_endpoints,28194
-bf_lane,wire_length_um,170938
+bf_lane,power_mw,6.69119
+bf_lane,setup_slack_ns,0.014233
+bf_lane,synth_cells,22928
+bf_lane,timed_endpoints,28214
+bf_lane,wire_length_um,170762
 bf_top,bench_cycles,23229
 bf_top,bench_latency_cycles,44
 bf_top,bench_snapshot_cycles,68

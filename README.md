@@ -2,31 +2,31 @@
 
 Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, taken from SystemVerilog RTL to GDS in the ASAP7 kit at 1.0625 GHz. Eight hardened lane partitions (`bf_lane`) each capture one digitizer's DDR link, correct the gain and phase of eight subarrays and run an 8-point row FFT. The top (`bf_top`) corner-turns the rows in SRAM, runs the column FFT, rotates and gates 64 beams, forms lag products over an integration and sends gates and lag dumps on one 4-pin DDR output link. The top holds 21 SRAMs.
 
-![Routed top, cell density](runs/figures/top-fix-26.png)
+![Top after global routing, cell density](runs/figures/top-grt-30.png)
 
-The picture shows the cell density of the routed top after its last repair (run top-fix-26, 11_eco): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
+The picture shows the cell density of the top of this revision after global routing (run top-grt-30): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-Both levels are signed off by the `signoff` command. The lane: its whole `signoff` run on the database of run lane-eco-24 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (setup +6.0 ps at SS, functional hold +12.2 ps and shift hold +6.3 ps at FF) and the worst slew at SS 276.5 ps against Liberty's 320 ps. The top, built on that lane's views: its whole `signoff` run on the database of run top-fix-26 (11_eco) reads SIGNOFF PASS, 29 checks passed, with every slack item of both modes at SS, TT and FF met (functional setup +5.6 ps at SS, functional hold +18.8 ps at FF, shift hold +2.8 ps at FF) and the worst slew at SS 299.3 ps against Liberty's 320 ps. 11_eco is the end of a chain of scripted stages on the routed database: the timing ECO (flow/top_eco.tcl, 7_eco, run top-eco-24), a repair that routed every net again (flow/top_eco_launch.tcl, 8_eco) and threshold swaps that change no wire (flow/top_eco_swap.tcl, 9_eco, run top-launch-25), then two passes of a repair that puts in delay cells and routes only the changed nets among the kept wires (flow/top_eco_fix.tcl, 10_eco and 11_eco, run top-fix-26, each routed to 0 violations). The project's own checks of targets that `signoff` does not measure still miss on four items, each in `signoff/pending` with its figure and cause: the flat shift-mode hold at FF at the lanes' capture flops from the rx_data ports, the flat core_clk insertion and skew, the lane's core_clk insertion share, and the per-lane capture skew. The RTL is frozen (section Status).
+The design is not signed off. The RTL and constraints of both levels changed in commit 3f267ce, and only the lane has been laid out and signed off since: its whole `signoff` run on the database of run lane-eco-30 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (functional setup +14.2 ps at SS, functional hold +13.6 ps and shift hold +10.1 ps at FF), and no delay cell on its link inputs. The top has not been routed on this RTL; its last layout (run top-fix-26, 11_eco, at commit f8c0617) read SIGNOFF PASS on the RTL before the change, and the project's own checks missed on four items there (section Status). The targets table below gives each figure with the run and commit that measured it.
 
 ## Targets and results
 
-The table below gives each target with its limit, the measured result and the run in `runs/` that measured it. Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with one corner loaded at a time (flow/report_timing.tcl), scan flops, clock gates, 5% OCV derates and clock uncertainty in. After the clock tree the clocks are propagated and parasitics are estimated from placement.
+The table below gives each target with its limit, the measured result and the run in `runs/` that measured it. The rows of the top and of the flat checks name runs on the RTL and constraints before commit 3f267ce (top-fix-26 and earlier), because the top has not been routed on those of this revision. Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with one corner loaded at a time (flow/report_timing.tcl), scan flops, clock gates, 5% OCV derates and clock uncertainty in. After the clock tree the clocks are propagated and parasitics are estimated from placement.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Lane cells at synthesis | about 23,000 | 22,709 (EB_DEPTH 16) | lane-place-8 | b66644b |
+| Lane cells at synthesis | about 23,000 | 22,928 (EB_DEPTH 16) | lane-eco-30 | 3f2e0b5 |
 | Top own cells at synthesis | about 18,000 | 29,833, over the plan | top-place-9 | dc2dde1 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
 | Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
-| Lane setup, routed, func, SS (signoff) | slack at least 0 | +6.0 ps (u_correct.shadow[110]); +8.0 ps in lane-eco-23 | lane-eco-24 | c839307 |
-| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +12.2 ps (FF, u_buffer.assembly[192]) | lane-eco-24 | c839307 |
-| Lane hold, routed, shift, SS and FF (signoff) | slack at least 0 | +56.4 ps (SS), +6.3 ps (FF, u_output.g_even[0].bin_word[23]) | lane-eco-24 | c839307 |
-| Lane routing violations (signoff checker) and DRC | 0 | pass and pass; the ECO router's own report ends at 1,310 violations (313 in lane-eco-23), a difference not traced | lane-eco-24 | c839307 |
-| Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-eco-20 | 1a741e6 |
-| Lane static IR drop | 1.0% (the lane's share) | 0.26% VDD (1.8 mV), 0.21% VSS | lane-eco-20 | 1a741e6 |
+| Lane setup, routed, func, SS (signoff) | slack at least 0 | +14.2 ps (scan_in[0] to u_fft.u_delay_real[14]/SI); +6.0 ps in lane-eco-24 on the RTL before commit 3f267ce | lane-eco-30 | 3f2e0b5 |
+| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +13.6 ps (FF, u_buffer.g_row[7].row_samples[1]/SI) | lane-eco-30 | 3f2e0b5 |
+| Lane hold, routed, shift, SS and FF (signoff) | slack at least 0 | +65.5 ps (SS), +10.1 ps (FF, u_config.g_coefficient[1].coefficient[11]/SI); hold is not checked at scan flop D pins in shift mode from commit 3f267ce on | lane-eco-30 | 3f2e0b5 |
+| Lane routing violations (signoff checker) and DRC | 0 | pass and pass; the ECO router's own report ends at 651 violations (1,310 in lane-eco-24), a difference not traced | lane-eco-30 | 3f2e0b5 |
+| Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-eco-30 | 3f2e0b5 |
+| Lane static IR drop | 1.0% (the lane's share) | 0.22% VDD (1.55 mV), 0.23% VSS | lane-eco-30 | 3f2e0b5 |
 | Lane clock slew, TT (signoff) | 60 ps | 33.8 ps | lane-eco-23 | c0b462f |
-| Lane slew, SS (signoff) | Liberty's 320 ps | 276.5 ps (place2648/A); 329.5 ps on 2 pins in lane-eco-23 | lane-eco-24 | c839307 |
-| Lane power, workload | none | 6.7 mW | lane-eco-20 | 1a741e6 |
+| Lane slew, SS (signoff) | Liberty's 320 ps | 301.3 ps (u_capture.rise_frame/SE) | lane-eco-30 | 3f2e0b5 |
+| Lane power, workload | none | 6.69 mW | lane-eco-30 | 3f2e0b5 |
 | Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 112.7 ps at SS, 51.0 ps at FF, worst lane (lane 2), open; the same to 0.01 ps on 7_eco in top-eco-24 | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
 | Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 254.2 ps, open (254.7 ps with lane-eco-20) | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
 | Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 606.6 ps and 295.6 ps, open; the spread was not broken down by sink in this run (604.4 ps and 308.3 ps on 7_eco in top-eco-24; 614.1 ps and 311.9 ps with top-eco-21 and lane-eco-20, where the earliest sink was the tx_fclk divider on its early tap at 302.2 ps) | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
@@ -34,8 +34,9 @@ The table below gives each target with its limit, the measured result and the ru
 | Output pin-to-pin skew (checks/) | 60 ps at most | 46.9 ps at SS, 19.8 ps at FF | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
 | Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +5.63 ps (SS), func hold +12.14 ps (FF), shift hold +28.87 ps (SS) and -23.42 ps (FF, 3 endpoints: the rx_data ports, timed against scan_clk, to the lanes' u_capture.rise_data flops), open (func setup -23.15 ps and shift hold -38.29 ps at FF on 7_eco in top-eco-24) | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
 | Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.07% VDD, 1.27% VSS | lane-eco-24, top-fix-26 (11_eco) | f8c0617 |
-| Scan shift simulation, lane netlist after its ECO (make scan-sim) | every chain flushes | pass, 5 chains, 75 s | lane-eco-24 | c839307 |
-| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,980 of 6,980 scan flops, top 6,388 of 6,388 (the top's 11_eco netlist) | lane-eco-24, top-fix-26 | f8c0617 |
+| Scan shift simulation, lane netlist after its ECO (tests/scan/scan_shift.py) | every chain flushes | pass, 5 chains, 55 s | lane-eco-30 | 3f2e0b5 |
+| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,985 of 6,985 scan flops (lane-eco-30), top 6,388 of 6,388 (the top's 11_eco netlist, top-fix-26 at f8c0617) | lane-eco-30, top-fix-26 | 3f2e0b5 |
+| Scan flop D pins unused in shift mode (checks/scan_data_pins.py) | no SDF cell loads D with SE at 1, and the lane's functional inputs end only on scan flop D pins | 0 of 72 cells, 0 other endpoints of 54 | lane-eco-30 | 3f2e0b5 |
 | SLVT share (checks/) | 28% at most | 6.67% overall (lane 6.33%, top 8.69%), routed | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
 | Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-fix-26 (11_eco) with lane-eco-24 | f8c0617 |
 | Top setup, routed, func, SS (signoff) | slack at least 0 | +5.6 ps (u_column_fft.stage_1_imag[0] to stage_2_imag[21]); +103.6 ps at TT, +115.2 ps at FF; +5.2 ps on 9_eco in top-launch-25, -23.2 ps on 7_eco in top-eco-24 | top-fix-26 (11_eco) | f8c0617 |
@@ -44,7 +45,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Top slew and capacitance (signoff) | Liberty's limits | met at every corner, worst 299.3 ps at SS (_48246_/Y); 41 pins over at SS on 9_eco in top-launch-25, 117 on 7_eco in top-eco-24 | top-fix-26 (11_eco) | f8c0617 |
 | Top static IR drop (signoff) | 1.5% (the top's share) | 0.90% VDD, 1.08% VSS, on M8 straps at 10.8 um | top-fix-26 (11_eco) | f8c0617 |
 | Top DRC (signoff, 402 of 2,006 windows) | 0 beyond a stock block's classes | 0 (763 in top-route-13) | top-fix-26 (11_eco) | f8c0617 |
-| Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; every slack item of both modes at SS, TT and FF met, routing and DRC pass (25 min at -j 8, beside the top's global routing) | lane-eco-24 | c839307 |
+| Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; every slack item of both modes at SS, TT and FF met, routing and DRC pass (14 min at -j 8, beside the top's placement) | lane-eco-30 | 3f2e0b5 |
 | Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 75 min at -j 10, beside the project's checks, the scan simulations and a CI run | top-fix-26 (11_eco) | f8c0617 |
 | Top detailed-routing violations | 0 | 0 (95 min at 14 threads, 25.6 GB) | top-eco-24 | c839307 |
 | Top timing ECO (flow/top_eco.tcl) | routed, 0 violations | 0 violations (77.8 min, 25.4 GB); routed and extracted it reads setup -23.2 ps and 117 slew pins at SS where its estimate read +7.3 ps and none | top-eco-24 (7_eco) | c839307 |
@@ -61,7 +62,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Lanes' scan_clk pins against their core_clk pins in shift mode, SS (scan trunk, flow's estimate) | one arrival, as the lane's sign-off times them | 497.0 against 504.0 ps | top-grt-20 | 1bc7cdd |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
-| Lane utilization (checks/) | 58% | 59.11% after the ECO, on the goal outline (68.6% on the old outline in lane-eco-14) | lane-eco-24, read in top-fix-26 | f8c0617 |
+| Lane utilization (checks/) | 58% | 58.08% after the ECO, on the goal outline | lane-eco-30 | 3f2e0b5 |
 | Lane outline | strip, the frozen goal | 157.248 x 66.96 um | lane-eco-20 | 1a741e6 |
 | Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
@@ -77,11 +78,11 @@ The figures marked checks/ come from the project's own scripts (`make checks`), 
 
 ## Status
 
-RTL freeze: the RTL of both levels is frozen at this commit. From here on an RTL change needs a reason from a report, a review or a failing test. The lane's RTL has changed once since, in commit 18cf6bd, for the bench time that the sign-off report gave (55 s against 40 s); the synthesized hardware did not change (runs/bench-15.rst). The die-area goal frozen with it is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (doc/plan.rst, floorplan). The lane's floorplan has been built on that goal since run lane-eco-18 (59.07% after its ECO in runs lane-eco-18 and lane-eco-20), and the top's floorplan generator derives the goal's top outline from it.
+RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed twice since, each time for a reason from a report or a failing test. The lane's RTL changed in commit 18cf6bd for the bench time that the sign-off report gave (55 s against 40 s), with no change to the synthesized hardware (runs/bench-15.rst). Both levels changed in commit 3f267ce for faults that directed simulations found at the ports: a SHIFTS write could split a beam word between two OUT_SHIFT values, a `row_release` that met `link_reset` streamed nothing and the gate was sent with that lane's stale row, `link_locked` showed the old lock for one or two cycles after a short core reset, and a link clock that stopped for one snapshot went unseen. The bench runs that show each fault are listed in tb/README.md. The die-area goal frozen with the RTL is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (plan, section Floorplan). The lane's floorplan has been built on that goal since run lane-eco-18, and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the review table, the reference model, the RTL of both levels, the testbench (all twelve runs pass, coverage above 90% at both levels, 25.6 s of bench time at the top), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels through routing, fill and GDS (runs lane-eco-24 and top-fix-26), the whole `signoff` run of each level (SIGNOFF PASS: the lane in run lane-eco-24, the top on 11_eco in run top-fix-26), the DRC of both levels, the static IR drop of each level, the scan shift simulation of every chain of both routed netlists, and the top's LVS, equivalence, gate-level bench, structure and crossings checks.
+Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench, constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and the lane on the RTL of commit 3f267ce through routing, its ECO and GDS with its whole `signoff` run (run lane-eco-30).
 
-Open: the project's own flat checks that miss, each in `signoff/pending` with its figure and cause: the flat shift-mode hold at FF (-23.4 ps at the lanes' capture flops from the rx_data ports), the flat core_clk insertion and skew (606.6 ps and 295.6 ps at SS), the lane's core_clk insertion share (254.2 ps against 250 ps), and the per-lane capture skew (112.7 ps at SS against 40 ps). The last three are set by the lane's and the top's clock trees and were not changed in the runs since top-eco-24. The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO and repair stages of both levels (flow/eco.tcl, flow/top_eco*.tcl) read that arc as sign-off does. The top's registers hang on an equal-arm H-tree built ahead of the tree builder (flow/register_tree.tcl, run top-cts-19), and the core_clk corridor trunk to the lanes and a second trunk to the lanes' scan_clk pins are built by flow/core_trunk.tcl after the tree (runs top-cts-19 and top-grt-20). flow/top_eco_fix.tcl began as a copy of flow/top_eco_launch.tcl with three steps changed, and the two still share most of their text; the repair stages list the hold paths before their own setup and slew repair (runs/top-launch-25.rst).
+Open: the top has not been laid out on the RTL and constraints of commit 3f267ce. Its last layout, 11_eco of run top-fix-26 at commit f8c0617, read SIGNOFF PASS on the RTL before that commit and is not the design of this revision; a build of the new top was stopped at global routing (run top-grt-30, setup -130.9 ps at SS after global routing). Until the new top is routed and signed off, the design is not signed off, and the project's own flat checks have not been run on it. Their last figures, of top-fix-26 with lane-eco-24, stand in `signoff/pending`: the flat shift-mode hold at FF at the lanes' capture flops (-23.4 ps, a check on scan flop D pins that the constraints of commit 3f267ce no longer make), the flat core_clk insertion and skew (606.6 ps and 295.6 ps at SS), the lane's core_clk insertion share (254.2 ps against 250 ps) and the per-lane capture skew (112.7 ps at SS against 40 ps, with two delay cells on every link input that the lane of run lane-eco-30 no longer has). The top's repair stages after its timing ECO (flow/top_eco_launch.tcl, flow/top_eco_swap.tcl, flow/top_eco_fix.tcl, `make top-eco-launch` to `make top-eco-fix2`) ran at commit f8c0617; `make top` still runs them, and whether the new top needs them is decided on its routed and extracted 7_eco. The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO and repair stages of both levels read that arc as sign-off does. flow/top_eco_fix.tcl began as a copy of flow/top_eco_launch.tcl with three steps changed, and the two still share most of their text.
 
 ## Layout of the repository
 
@@ -89,7 +90,7 @@ The folders are listed below.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`), figures |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes (`integration.rst`), review table (`design_review.rst`), figures |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the partition, `top/` the top, `models/` behavioural SRAM models for simulation |
 | `model/` | bit-exact Python reference model and the generator of the bench cases |
 | `tb/` | self-checking top-level testbench |
@@ -117,7 +118,8 @@ make top-eco             # the top's timing ECO on its routed database (7_eco)
 make top-eco-launch      # slew, setup and hold repaired on the routed and extracted 7_eco, every net routed again (8_eco)
 make top-eco-swap        # threshold swaps on the routed 8_eco, no wire changed (9_eco)
 make top-eco-fix         # slew and hold repaired on 9_eco with its wires kept, the changed nets routed (10_eco)
-make top-eco-fix2        # the same once more on 10_eco, hold below 10 ps (11_eco, the layout signed off)
+make top-eco-fix2        # the same once more on 10_eco, hold below 10 ps (11_eco, the layout signed off at commit f8c0617)
+make top-routed-views    # the LEF and Liberty of the top's sign-off layout (TOP_LAYOUT), one session a corner
 make signoff             # both levels to GDS, signoff at each, scan and reset simulations, checks/
 make scan-sim scan-select reset-x   # scan shift simulation, scan enables and ports, four-state reset simulation
 make lane-place-timing top-place-timing   # slack per mode and corner of the placed levels
@@ -125,7 +127,7 @@ make top-clock-arrivals  # core_clk arrival at every top register, gate and memo
 make pictures            # doc/figures from the placed databases
 ```
 
-The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `11_eco.*` (`.odb`, `.def`, `.v`, `.spef`, `.sdc`, `.gds`) in the same place under `bf_top`. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
+The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `bf_top.lef`, `bf_top_{slow,fast,typical}.lib` (`make top-routed-views`) and `11_eco.*` (`.odb`, `.def`, `.v`, `.spef`, `.sdc`, `.gds`) in the same place under `bf_top`. The integration notes (doc/integration.rst) list them with the constraints of each mode. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
 
 `build/` holds every result and is not kept in the repository.
 
