@@ -62,7 +62,11 @@ g_slice[5].slice_value (-130.9 and -124.5 ps), and the path to
 slice_value[17] holds ten hold buffers after its OR5 (two HB4xp67 and eight
 BUFx2, about 450 ps at SS), which the functional hold repairs of the tree and
 global routing stages put on the D pin that this path shares with a short
-one. That short path was not traced in this run. The worst shift hold path
+one. On the same database at FF, with the tree propagated, the shortest
+path into that pin (from g_ram[5].u_ram.read_data[177] through the same ten
+buffers) holds with +171.5 ps to spare, so the repairs of the tree or global
+routing stage saw a hold violation there that this report does not show.
+Which session timed it so, and why, was not traced. The worst shift hold path
 is a scan hop (u_lag.update_select[2] to u_accumulators.base[16]/SI), which
 the kind of path that the top's ECO stage repairs. The shift report read the exception of commit 3f267ce
 on the scan flops' D pins, and its two worst paths end on SI pins.
