@@ -159,9 +159,12 @@ aligner keeps its lock. ``link_locked`` then falls once the write pointer has
 not moved for 102 cycles and returns once the pointer moves again, when the
 mixed row is written. The release unit ends the alignment when
 ``link_locked`` falls (ALIGN_LOST in run) and seeks the next marker, so the
-mixed row joins no gate. Where the mixed row carries the profile-start flag,
-the lane holds it at the head of its buffer until the buffer fills. EB_ERROR
-is then set and the alignment returns at the next marker. A gap of any other
+mixed row joins no gate. ``link_locked`` returns in the cycle after the
+mixed row is ready, while the release unit is still off and discards every
+ready row, so the mixed row is normally dropped there. A mixed row that is
+still held when seeking begins, and carries the profile-start flag, stays at
+the head of the lane's buffer until the buffer fills and EB_ERROR is set.
+Either way the alignment returns at the next marker. A gap of any other
 length moves the frame edges, and the aligner drops lock as for any other
 misplaced or missing frame edge.
 

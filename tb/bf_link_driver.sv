@@ -16,6 +16,9 @@ module bf_link_driver (
   input  longint      offset_fs,
   input  longint      jitter_fs,
   input  logic        stopped,
+  input  longint      gap_snapshot,
+  input  int          gap_ui,
+  input  int          gap_length,
   input  longint      wide_snapshot,
   input  int          wide_ui,
   output logic        first_ui_rising,
@@ -89,7 +92,9 @@ module bf_link_driver (
   // has at least 0.26 UI of data on either side. Changing on a core edge adds
   // no time step of its own to the simulation, where a change halfway between
   // link edges would add one per UI and lane. A stopped clock keeps its level
-  // while the stream runs on, so it resumes on the global timeline.
+  // while the stream runs on, so it resumes on the global timeline. A gap
+  // drops the edges of gap_length UI from UI gap_ui of one snapshot, and an
+  // even length leaves the clock on its old grid afterwards.
   initial begin
     longint      k;
     longint      k_base;
@@ -106,6 +111,7 @@ module bf_link_driver (
     int          ui_in_snapshot;
     logic [31:0] word;
     logic        level;
+    logic        in_gap;
 
     rx_fclk          = 1'b0;
     first_ui_rising  = 1'b0;
@@ -163,8 +169,10 @@ module bf_link_driver (
       if (jitter_fs > 0)
         edge_fs += longint'($urandom_range(0, 32'(2 * jitter_fs))) - jitter_fs;
       wait_until(edge_fs);
-      level = (k % 2 == 0);
-      if (!stopped && rx_fclk != level) begin
+      level  = (k % 2 == 0);
+      in_gap = gap_snapshot >= 0 && ui >= gap_snapshot * 64 + gap_ui
+               && ui < gap_snapshot * 64 + gap_ui + gap_length;
+      if (!stopped && !in_gap && rx_fclk != level) begin
         rx_fclk      = level;
         last_edge_fs = edge_fs;
         if (ui >= 0 && ui % 64 == 63) begin

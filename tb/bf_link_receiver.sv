@@ -41,10 +41,15 @@ module bf_link_receiver (
   int          profile_variants   = 1;
   int          dump_variants      = 0;
   int          lag_out_shift      = 0;
+  int          case_out_shift     = 0;
   int          integration_length = 1;
 
-  // Set by the bench
+  // Set by the bench. A run that writes SHIFTS in traffic lists the
+  // OUT_SHIFT values that a gate packet may be formatted at, each with the
+  // LAG_OUT_SHIFT written with it.
   bit          disturbed = 1'b0;
+  int          shift_choices [$];
+  int          choice_lag_out [$];
 
   // Packet being received
   logic [31:0] packet_words [71];
@@ -62,6 +67,7 @@ module bf_link_receiver (
   int     gates_received    = 0;
   int     gate_headers_seen = 0;
   int     dumps_checked     = 0;
+  int     file_dumps        = 0;
   int     dump_words_seen   = 0;
   int     packets_cut       = 0;
   int     latency_min       = 1 << 30;
@@ -75,6 +81,12 @@ module bf_link_receiver (
   longint throughput_first_fs       = 0;
   longint throughput_last_snapshot  = -1;
   longint throughput_last_fs        = 0;
+  int     shifted_packets [32];
+
+  initial begin
+    for (int shift = 0; shift < 32; shift++)
+      shifted_packets[shift] = 0;
+  end
 
   // --------------------------------------------------------------------------
   // Common functions
@@ -136,6 +148,7 @@ module bf_link_receiver (
     gates_per_profile  = int'(case_words[1]);
     case_integration   = int'(case_words[2]);
     lag_out_shift      = int'(case_words[3][19:16]);
+    case_out_shift     = int'(case_words[3][4:0]);
     profile_variants   = int'(case_words[5]);
     dump_variants      = int'(case_words[6]);
     integration_length = case_integration;
@@ -159,6 +172,13 @@ module bf_link_receiver (
   longint     ring_fs       [RING];
   logic [7:0] ring_mask     [RING];
   longint     latest_close_snapshot = -1;
+
+  // Link times of the gate whose header is being received
+  longint     header_close_snapshot = -1;
+  longint     header_close_fs       = -1;
+  longint     header_first_fs       = -1;
+  longint     header_marker_fs      = -1;
+  bit         header_current        = 1'b0;
 
   initial begin
     for (int i = 0; i < RING; i++) begin
@@ -185,7 +205,8 @@ module bf_link_receiver (
       latest_close_snapshot = snapshot;
   endfunction
 
-  // The link models moved to a new timeline
+  // The link models moved to a new timeline. A gate packet already begun
+  // keeps the times noted at its header but is left out of the new log.
   function automatic void forget_captures();
     for (int i = 0; i < RING; i++) begin
       ring_snapshot[i] = -1;
@@ -193,6 +214,7 @@ module bf_link_receiver (
     end
     latest_close_snapshot = -1;
     gate_close_log.delete();
+    header_current = 1'b0;
   endfunction
 
   function automatic longint snapshot_fs(input longint snapshot);
@@ -203,6 +225,16 @@ module bf_link_receiver (
     if (ring_snapshot[index] != snapshot || ring_mask[index] != 8'hFF)
       return -1;
     return ring_fs[index];
+  endfunction
+
+  function automatic void note_gate_timeline();
+    longint gate_in_profile;
+    header_close_snapshot = latest_close_snapshot;
+    header_close_fs       = snapshot_fs(header_close_snapshot);
+    header_first_fs       = snapshot_fs(header_close_snapshot - 31);
+    gate_in_profile       = (header_close_snapshot / 32) % gates_per_profile;
+    header_marker_fs      = snapshot_fs(header_close_snapshot - 32 * gate_in_profile - 31);
+    header_current        = 1'b1;
   endfunction
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_capture
@@ -216,7 +248,9 @@ module bf_link_receiver (
 
   // A gate whose first beat comes before change_begin_fs uses the old rule,
   // one whose first snapshot was captured after change_end_fs the new one,
-  // and a gate in between may mix both, so its beam is not compared.
+  // and a gate in between may mix both, so its beam is not compared. Where
+  // both rules agree the rule holds, also for a gate whose first snapshot
+  // was not captured on every lane (a link clock that stopped or lost UIs).
   int     rule_before     [64];
   int     rule_after      [64];
   longint change_begin_fs [64];
@@ -243,6 +277,8 @@ module bf_link_receiver (
   endfunction
 
   function automatic int beam_rule(input int beam, input longint first_snapshot_fs, input longint header_fs);
+    if (rule_before[beam] == rule_after[beam])
+      return rule_after[beam];
     if (header_fs < change_begin_fs[beam])
       return rule_before[beam];
     if (first_snapshot_fs > change_end_fs[beam])
@@ -266,6 +302,127 @@ module bf_link_receiver (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Beam words at other shifts
+  // --------------------------------------------------------------------------
+
+  // A 16-bit result bounds the gate sum to a range, open at a saturated end.
+  // A result at another OUT_SHIFT fits the case file's word where the two
+  // ranges meet, and at the case file's own shift only the same word fits.
+  localparam longint SUM_BOUND = 64'sd1 << 40;
+
+  function automatic void sum_range(input int value, input int shift, output longint low,
+                                    output longint high);
+    longint unit;
+    unit = longint'(1) << shift;
+    low  = longint'(value) * unit - unit / 2;
+    high = low + unit - 1;
+    if (value == 32767)
+      high = SUM_BOUND;
+    if (value == -32768)
+      low = -SUM_BOUND;
+  endfunction
+
+  function automatic bit component_fits(input int got, input int shift, input int expected);
+    longint got_low;
+    longint got_high;
+    longint expected_low;
+    longint expected_high;
+    sum_range(got, shift, got_low, got_high);
+    sum_range(expected, case_out_shift, expected_low, expected_high);
+    return got_low <= expected_high && expected_low <= got_high;
+  endfunction
+
+  function automatic bit word_fits(input logic [31:0] got, input int shift, input logic [31:0] expected);
+    return component_fits(signed16(got[31:16]), shift, signed16(expected[31:16]))
+        && component_fits(signed16(got[15:0]), shift, signed16(expected[15:0]));
+  endfunction
+
+  // The first of shift_choices at which all 64 beams fit, or -1
+  function automatic int formatted_shift(input int q, input int g);
+    bit fits;
+    foreach (shift_choices[i]) begin
+      fits = 1'b1;
+      for (int b = 0; b < 64 && fits; b++)
+        fits = word_fits(packet_words[1 + b], shift_choices[i], expected_gate_word(q, g, b));
+      if (fits)
+        return shift_choices[i];
+    end
+    return -1;
+  endfunction
+
+  function automatic void add_shift_choice(input int out_shift, input int lag_shift);
+    shift_choices.push_back(out_shift);
+    choice_lag_out.push_back(lag_shift);
+  endfunction
+
+  function automatic void clear_shift_choices();
+    shift_choices.delete();
+    choice_lag_out.delete();
+  endfunction
+
+  function automatic int shifted_candidates(input int g);
+    int mask;
+    mask = 0;
+    for (int q = 0; q < profile_variants && q < 31; q++)
+      if (formatted_shift(q, g) >= 0)
+        mask |= 1 << q;
+    return mask;
+  endfunction
+
+  // The shift of each beam of a packet that fits none, with runs of beams at
+  // one shift joined. A beam whose I and Q fit different shifts names both.
+  function automatic string shift_text(input int q, input int g);
+    string       text;
+    string       label;
+    string       run_label;
+    int          run_start;
+    int          i_shift;
+    int          q_shift;
+    int          both_shift;
+    logic [31:0] got;
+    logic [31:0] expected;
+    text      = "";
+    run_label = "";
+    run_start = 0;
+    for (int b = 0; b <= 64; b++) begin
+      label = "end";
+      if (b < 64) begin
+        got        = packet_words[1 + b];
+        expected   = expected_gate_word(q, g, b);
+        i_shift    = -1;
+        q_shift    = -1;
+        both_shift = -1;
+        foreach (shift_choices[i]) begin
+          if (i_shift < 0 && component_fits(signed16(got[31:16]), shift_choices[i], signed16(expected[31:16])))
+            i_shift = shift_choices[i];
+          if (q_shift < 0 && component_fits(signed16(got[15:0]), shift_choices[i], signed16(expected[15:0])))
+            q_shift = shift_choices[i];
+          if (both_shift < 0 && word_fits(got, shift_choices[i], expected))
+            both_shift = shift_choices[i];
+        end
+        if (both_shift >= 0) begin
+          label = $sformatf("at %0d", both_shift);
+        end else if (i_shift >= 0 && q_shift >= 0) begin
+          label = $sformatf("0x%08h with I at %0d and Q at %0d", got, i_shift, q_shift);
+        end else begin
+          label = $sformatf("0x%08h at none", got);
+        end
+      end
+      if (b > 0 && label != run_label) begin
+        if (text != "")
+          text = {text, ", "};
+        if (b - 1 == run_start)
+          text = {text, $sformatf("beam %0d %s", run_start, run_label)};
+        else
+          text = {text, $sformatf("beams %0d to %0d %s", run_start, b - 1, run_label)};
+        run_start = b;
+      end
+      run_label = label;
+    end
+    return text;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Gate records
   // --------------------------------------------------------------------------
 
@@ -274,6 +431,7 @@ module bf_link_receiver (
   int          record_count = 0;
   longint      record_profile [RECORDS];
   int          record_gate    [RECORDS];
+  int          record_lag_out [RECORDS];
   logic [31:0] record_beam    [RECORDS * 64];
 
   longint      profile_marker_fs [longint];
@@ -324,6 +482,8 @@ module bf_link_receiver (
     int          latency;
     int          mismatches;
     int          rule;
+    int          shift;
+    int          lag_shift;
     longint      close_snapshot;
     longint      close_fs;
     longint      first_fs;
@@ -344,13 +504,13 @@ module bf_link_receiver (
       report($sformatf("gate header 0x%08h names gate %0d of %0d", header, g, gates_per_profile));
 
     // gate on the link timeline
-    close_snapshot = latest_close_snapshot;
-    close_fs       = snapshot_fs(close_snapshot);
+    close_snapshot = header_close_snapshot;
+    close_fs       = header_close_fs;
     if (close_snapshot < 0 || close_fs < 0) begin
       report($sformatf("gate packet 0x%08h before any gate was complete on the links", header));
       return;
     end
-    first_fs      = snapshot_fs(close_snapshot - 31);
+    first_fs      = header_first_fs;
     profile_index = close_snapshot / (32 * gates_per_profile);
     q_time        = int'(profile_index % profile_variants);
     g_time        = int'((close_snapshot / 32) % gates_per_profile);
@@ -361,13 +521,15 @@ module bf_link_receiver (
     if (latency > latency_max) latency_max = latency;
     if (latency < reset_latency_min) reset_latency_min = latency;
     if (latency > reset_latency_max) reset_latency_max = latency;
-    gate_close_log.push_back(close_snapshot);
-    if (throughput_first_snapshot < 0) begin
-      throughput_first_snapshot = close_snapshot;
-      throughput_first_fs       = header_fs;
+    if (header_current) begin
+      gate_close_log.push_back(close_snapshot);
+      if (throughput_first_snapshot < 0) begin
+        throughput_first_snapshot = close_snapshot;
+        throughput_first_fs       = header_fs;
+      end
+      throughput_last_snapshot = close_snapshot;
+      throughput_last_fs       = header_fs;
     end
-    throughput_last_snapshot = close_snapshot;
-    throughput_last_fs       = header_fs;
 
     if (g != g_time)
       report($sformatf("gate packet 0x%08h names gate %0d, the links closed gate %0d (snapshot %0d)",
@@ -401,7 +563,10 @@ module bf_link_receiver (
     end
 
     // profile index by matching, then following the sequence
-    mask = candidates(g, 1, first_fs, header_fs);
+    if (shift_choices.size() > 0)
+      mask = shifted_candidates(g);
+    else
+      mask = candidates(g, 1, first_fs, header_fs);
     if (sequence_valid && profile == last_profile) begin
       q_identified = last_q;
     end else if (sequence_valid && !disturbed) begin
@@ -425,7 +590,24 @@ module bf_link_receiver (
     mismatches = 0;
     exact      = 1'b1;
     detail     = "";
-    for (int b = 0; b < 64; b++) begin
+    shift      = case_out_shift;
+    lag_shift  = lag_out_shift;
+    if (shift_choices.size() > 0) begin
+      shift = formatted_shift(q_time, g_time);
+      if (shift >= 0) begin
+        shifted_packets[shift]++;
+        exact = shift == case_out_shift;
+        foreach (shift_choices[i])
+          if (shift_choices[i] == shift)
+            lag_shift = choice_lag_out[i];
+      end else begin
+        exact = 1'b0;
+        detail = shift_text(q_time, g_time);
+        report($sformatf("gate %0d of profile %0d (q %0d) fits no single OUT_SHIFT: %s", g, profile_raw,
+                         q_time, detail));
+      end
+    end
+    for (int b = 0; b < 64 && shift_choices.size() == 0; b++) begin
       rule = beam_rule(b, first_fs, header_fs);
       if (rule != RULE_EXACT)
         exact = 1'b0;
@@ -447,7 +629,7 @@ module bf_link_receiver (
       profile_gate_mask[profile] = 0;
       profile_exact[profile]     = 1'b1;
       profile_q[profile]         = q_time;
-      profile_marker_fs[profile] = snapshot_fs(close_snapshot - 32 * g_time - 31);
+      profile_marker_fs[profile] = header_marker_fs;
     end
     profile_gate_mask[profile] |= 1 << g;
     if (!exact || profile_q[profile] != q_time)
@@ -455,6 +637,7 @@ module bf_link_receiver (
     if (record_count < RECORDS) begin
       record_profile[record_count] = profile;
       record_gate[record_count]    = g;
+      record_lag_out[record_count] = lag_shift;
       for (int b = 0; b < 64; b++)
         record_beam[record_count * 64 + b] = packet_words[1 + b];
       record_count++;
@@ -464,8 +647,9 @@ module bf_link_receiver (
 
     if (gate_messages < 400) begin
       gate_messages++;
-      $display("gate      profile %4d gate %2d  q %0d  snapshot %6d  latency %2d cycles", profile_raw,
-               g, q_time, close_snapshot, latency);
+      $display("gate      profile %4d gate %2d  q %0d  snapshot %6d  latency %2d cycles%s", profile_raw,
+               g, q_time, close_snapshot, latency,
+               shift_choices.size() == 0 ? "" : shift < 0 ? "  OUT_SHIFT none" : $sformatf("  OUT_SHIFT %0d", shift));
     end
 
     sequence_valid   = 1'b1;
@@ -520,8 +704,8 @@ module bf_link_receiver (
             other      = record_beam[(r - k) * 64 + b];
             b_re       = longint'(signed16(other[31:16]));
             b_im       = longint'(signed16(other[15:0]));
-            product_re = (a_re * b_re + a_im * b_im) >>> lag_out_shift;
-            product_im = (a_im * b_re - a_re * b_im) >>> lag_out_shift;
+            product_re = (a_re * b_re + a_im * b_im) >>> record_lag_out[r];
+            product_im = (a_im * b_re - a_re * b_im) >>> record_lag_out[r];
             sum_re     = product_re;
             sum_im     = product_im;
             if (written[g]) begin
@@ -718,6 +902,7 @@ module bf_link_receiver (
       if (clean && q0 >= dump_variants)
         clean = 1'b0;
       if (clean) begin
+        file_dumps++;
         difference = first_difference(1'b1, q0);
         if (difference >= 0) begin
           clean = 1'b0;
@@ -811,6 +996,7 @@ module bf_link_receiver (
       packet_fs     = time_fs;
       if (nibble == 4'hA) begin
         gate_headers_seen++;
+        note_gate_timeline();
       end
     end
     packet_shift = {packet_shift[27:0], nibble};
@@ -886,7 +1072,11 @@ module bf_link_receiver (
     last_edge_fs = time_fs;
     if (!core_reset)
       edges_after_reset++;
-    if (monitor && !core_reset)
+
+    // core_rst_n is synchronized inside the design, so a packet that a reset
+    // of a cycle or less cuts can still send a few beats after the pin has
+    // risen again. Beats in the first 8 cycles of a core reset are dropped.
+    if (monitor && !core_reset && time_fs - reset_begin_fs > 8 * core_period_fs)
       take_beat(tx_data, time_fs);
   end
 

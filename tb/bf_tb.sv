@@ -195,6 +195,9 @@ module bf_tb;
   logic        lane_stop          [8];
   longint      lane_wide_snapshot [8];
   int          lane_wide_ui       [8];
+  longint      lane_gap_snapshot  [8];
+  int          lane_gap_ui        [8];
+  int          lane_gap_length    [8];
   logic        lane_rising        [8];
   longint      capture_count    [8];
   longint      capture_snapshot [8];
@@ -209,6 +212,9 @@ module bf_tb;
       lane_stop[lane]          = 1'b0;
       lane_wide_snapshot[lane] = -1;
       lane_wide_ui[lane]       = 0;
+      lane_gap_snapshot[lane]  = -1;
+      lane_gap_ui[lane]        = 0;
+      lane_gap_length[lane]    = 0;
     end
   end
 
@@ -227,6 +233,9 @@ module bf_tb;
       .stopped          (lane_stop[lane]),
       .wide_snapshot    (lane_wide_snapshot[lane]),
       .wide_ui          (lane_wide_ui[lane]),
+      .gap_snapshot     (lane_gap_snapshot[lane]),
+      .gap_ui           (lane_gap_ui[lane]),
+      .gap_length       (lane_gap_length[lane]),
       .first_ui_rising  (lane_rising[lane]),
       .rx_fclk          (rx_fclk[lane]),
       .rx_frame         (rx_frame[lane]),
@@ -332,6 +341,19 @@ module bf_tb;
     @(negedge core_clk);
   endtask
 
+  // Ends on the falling edge of core cycle `cycle`
+  task automatic wait_cycle(input longint cycle);
+    if (cycle - core_cycle > 2)
+      cycles(int'(cycle - core_cycle - 1));
+    while (core_cycle < cycle)
+      @(negedge core_clk);
+  endtask
+
+  // Core cycle whose rising edge is the last one at or before time_fs
+  function automatic longint cycle_at(input longint time_fs);
+    return time_fs / core_period_fs + 1;
+  endfunction
+
   function automatic longint current_snapshot();
     return (now_fs() - link_start_fs) / snapshot_fs;
   endfunction
@@ -379,6 +401,21 @@ module bf_tb;
     while (u_receiver.gates_closed_after(after + 31) < count) begin
       check_deadline(deadline, what);
       cycles(32);
+    end
+  endtask
+
+  // Until the header of a gate built wholly from snapshots after the call
+  // has been seen
+  task automatic wait_new_header(input int profiles, input string what);
+    longint after;
+    longint deadline;
+    int     headers;
+    after    = current_snapshot();
+    headers  = u_receiver.gate_headers_seen;
+    deadline = now_fs() + longint'(profiles) * profile_fs();
+    while (u_receiver.gate_headers_seen == headers || u_receiver.header_close_snapshot <= after + 31) begin
+      check_deadline(deadline, what);
+      @(negedge core_clk);
     end
   endtask
 
@@ -440,6 +477,18 @@ module bf_tb;
     if ((data & mask) != (expected & mask))
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data,
                      expected, mask));
+  endtask
+
+  // Starts a write in core cycle `start`. Odd cycles carry the rising edges
+  // of axi_clk, so the write leaves exactly then.
+  task automatic write_register_at(input longint start, input logic [11:0] address,
+                                   input logic [31:0] data);
+    if (start % 2 == 0 || start <= core_cycle) begin
+      fail($sformatf("a write cannot start in cycle %0d (now %0d)", start, core_cycle));
+      return;
+    end
+    wait_cycle(start - 1);
+    write_register(address, data);
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -945,6 +994,11 @@ module bf_tb;
   task automatic run_r3_link_stop();
     int          lane;
     longint      stop_snapshot;
+    longint      resumed;
+    longint      gap_marker;
+    longint      next;
+    longint      deadline;
+    bit          unlocked;
     logic [31:0] status;
     start_case("tests/cases/basic.hex");
     u_receiver.disturbed = 1'b1;
@@ -973,8 +1027,50 @@ module bf_tb;
                      status, lane));
     wait_snapshot(stop_snapshot + 31);
     lane_stop[lane] = 1'b0;
+    resumed = current_snapshot();
+    wait_aligned(4, "realignment after the link clock resumed");
+    write_register(ADDRESS_STATUS, 32'h000F_0000);
 
-    wait_new_gates(1, 4, "realignment after the link clock resumed");
+    // rx_fclk_0 then loses 64 UI inside the next marker snapshot, after the
+    // frame has marked it, while data and frame keep their schedule. The row
+    // pointer rests for two snapshot periods and link_locked must be low for
+    // about the last 34 cycles of them, so STATUS is read back to back.
+    gap_marker = next_marker(current_snapshot() + 2);
+    lane_gap_snapshot[0] = gap_marker;
+    lane_gap_ui[0]       = int'($urandom_range(20, 56));
+    lane_gap_length[0]   = 64;
+    $display("gap       rx_fclk_0 loses 64 UI from UI %0d of marker %0d", lane_gap_ui[0], gap_marker);
+    wait_snapshot(gap_marker);
+    unlocked = 1'b0;
+    while (current_snapshot() < gap_marker + 3) begin
+      read_status(status);
+      if (!status[0])
+        unlocked = 1'b1;
+    end
+    if (!unlocked)
+      fail("STATUS showed lane 0 locked throughout the 64 UI gap of rx_fclk_0");
+    if (!status[STATUS_ALIGN_LOST] || status[STATUS_PROFILE_ERROR])
+      fail($sformatf("STATUS 0x%08h after the gap: expected ALIGN_LOST and no PROFILE_ERROR", status));
+
+    // no alignment on the mixed row, and the alignment back at the next
+    // marker
+    next = gap_marker + 32 * link_gates;
+    wait_snapshot(next - 1);
+    read_status(status);
+    if (status[STATUS_ALIGNED])
+      fail($sformatf("STATUS 0x%08h: aligned before marker %0d", status, next));
+    wait_snapshot(next + 2);
+    read_status(status);
+    if (status[7:0] != 8'hFF || !status[STATUS_ALIGNED])
+      fail($sformatf("STATUS 0x%08h after marker %0d: expected all lanes locked and ALIGNED", status, next));
+    if (u_receiver.header_close_snapshot == next - 1)
+      fail($sformatf("a gate closing at snapshot %0d was sent from the row of the gap", next - 1));
+
+    deadline = now_fs() + 2 * profile_fs();
+    while (u_receiver.gates_closed_after(resumed + 31) == 0) begin
+      check_deadline(deadline, "a gate after the link clock resumed");
+      cycles(32);
+    end
     check_realigned_status();
   endtask
 
@@ -1010,36 +1106,201 @@ module bf_tb;
   // r6_r7_back_to_back
   // --------------------------------------------------------------------------
 
+  // SHIFTS written `count` times into the gate packet whose header has just
+  // been seen, alternating between `base` and `other`, one write every 8 beam
+  // words from word 7 on and each at another cycle of its word
+  task automatic write_shifts_in_packet(input int count, input logic [31:0] base, input logic [31:0] other,
+                                        inout logic [31:0] value, inout int step, inout int landed);
+    longint header_cycle;
+    header_cycle = cycle_at(u_receiver.packet_fs);
+    for (int write = 0; write < count; write++) begin
+      wait_cycle(header_cycle + 16 * (7 + 8 * write) + step % 16);
+      step++;
+      value = value == base ? other : base;
+      write_register(ADDRESS_SHIFTS, value);
+      if (u_receiver.in_packet && u_receiver.packet_words[0][31:28] == 4'hA)
+        landed++;
+    end
+  endtask
+
   // The first dump goes out between gate packets while profiles pass, which
   // must not count towards the next integration. Once the second dump has
   // begun, RUN is cleared: the alignment ends without ALIGN_LOST and the rest
   // of the dump goes out at the full link rate.
+  //
+  // SHIFTS is written in every gate packet from the first dump on, between
+  // the case's value and 0x0002_0909. The first four packets take seven
+  // writes each, so the packets alternate between OUT_SHIFT 7 and 9 and each
+  // must fit one of them. Their gates lie between the two integrations. Every
+  // later packet takes six writes and ends on the case's value, so the second
+  // integration's gate must still give the case file's words and lag products.
   task automatic run_r6_r7_back_to_back();
+    localparam logic [31:0] SHIFTS_OTHER = 32'h0002_0909;
+    localparam int          ALTERNATING  = 4;
+    logic [31:0] shifts_case;
+    logic [31:0] value;
+    longint      deadline;
+    int          case_shift;
+    int          headers;
+    int          received;
+    int          packets;
+    int          count;
+    int          writes;
+    int          landed;
+    int          step;
     start_case("tests/cases/basic.hex");
+    shifts_case = case_word(3);
+    case_shift  = int'(shifts_case[4:0]);
     power_on();
     program_case(1, 1'b1);
     poll_status = 1'b1;
-    wait_dumps(1, 14, "the first dump");
-    wait_dump_begun(4, "the second dump");
+    wait_dump_begun(4, "the first dump");
+
+    // SHIFTS writes in the gate packets until the second dump begins
+    u_receiver.add_shift_choice(case_shift, int'(shifts_case[19:16]));
+    u_receiver.add_shift_choice(9, 2);
+    value    = shifts_case;
+    packets  = 0;
+    writes   = 0;
+    landed   = 0;
+    step     = 0;
+    headers  = u_receiver.gate_headers_seen;
+    deadline = now_fs() + 14 * profile_fs();
+    while (u_receiver.dumps_checked == 0 || !u_receiver.dump_open) begin
+      if (u_receiver.dumps_checked > 1) begin
+        fail("the second dump ended before the bench saw it begin");
+        finish_run();
+      end
+      if (u_receiver.gate_headers_seen == headers) begin
+        check_deadline(deadline, "the second dump");
+        @(negedge core_clk);
+        continue;
+      end
+      headers  = u_receiver.gate_headers_seen;
+      received = u_receiver.gates_received;
+      count    = packets < ALTERNATING ? 7 : 6;
+      write_shifts_in_packet(count, shifts_case, SHIFTS_OTHER, value, step, landed);
+      writes += count;
+      packets++;
+
+      // back to whole-packet comparison once the last alternating packet is in
+      if (packets == ALTERNATING) begin
+        while (u_receiver.gates_received == received) begin
+          check_deadline(deadline, "the last gate packet at either OUT_SHIFT");
+          @(negedge core_clk);
+        end
+        u_receiver.clear_shift_choices();
+      end
+    end
     poll_status = 1'b0;
+    $display("shifts    %0d writes in %0d gate packets; packets at OUT_SHIFT %0d: %0d, at 9: %0d", writes,
+             packets, case_shift, u_receiver.shifted_packets[case_shift], u_receiver.shifted_packets[9]);
+    if (landed != writes)
+      fail($sformatf("%0d of %0d SHIFTS writes fell inside a gate packet", landed, writes));
+    if (packets <= ALTERNATING)
+      fail($sformatf("only %0d gate packets passed between the dumps", packets));
+    if (u_receiver.shifted_packets[case_shift] == 0 || u_receiver.shifted_packets[9] == 0)
+      fail($sformatf("gate packets were not formatted wholly at both OUT_SHIFT %0d and 9", case_shift));
+
     check_final_status(u_receiver.lag_saturated);
     write_register(ADDRESS_CONTROL, 32'h0);
     wait_dumps(1, 8, "the rest of the second dump after RUN was cleared");
     check_stopped_status(u_receiver.lag_saturated);
+    if (u_receiver.file_dumps != 2)
+      fail($sformatf("%0d of the 2 dumps were compared with the case file", u_receiver.file_dumps));
   endtask
 
   // --------------------------------------------------------------------------
   // r8_lane_reset_restart
   // --------------------------------------------------------------------------
 
+  // Moves the streams on by whole snapshots, so that the next marker is 7 to
+  // 8 snapshots away, and one core cycle later when asked. Every capture then
+  // keeps its phase against core_clk or moves by exactly one cycle.
+  function automatic void move_link(input bit one_cycle);
+    longint snapshots;
+    snapshots = (current_snapshot() + 8) % (32 * longint'(link_gates));
+    link_start_fs += snapshots * snapshot_fs;
+    if (one_cycle)
+      link_start_fs += core_period_fs;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (one_cycle)
+        lane_phase_fs[lane] += core_period_fs;
+      lane_epoch[lane]++;
+    end
+    u_receiver.forget_captures();
+  endfunction
+
+  // Core cycle of the latest lane's capture of a snapshot's last UI
+  function automatic longint capture_cycle(input longint snapshot);
+    return cycle_at(u_receiver.snapshot_fs(snapshot));
+  endfunction
+
+  // Resets one lane by a CONTROL write that starts `offset` cycles after the
+  // capture cycle of the last snapshot of the alignment's first gate. Every
+  // capture is 68 cycles after the one before, so that cycle is known two
+  // snapshots ahead.
+  task automatic reset_at_release(input int lane, input int offset, output bit sent);
+    longint marker;
+    longint last_snapshot;
+    longint capture;
+    longint deadline;
+    int     headers;
+    wait_aligned(2, "alignment before a link reset at a release");
+    marker        = current_snapshot() - current_snapshot() % (32 * link_gates);
+    last_snapshot = marker + 31;
+    wait_snapshot(last_snapshot - 1);
+    deadline = now_fs() + snapshot_fs;
+    while (u_receiver.snapshot_fs(last_snapshot - 2) < 0) begin
+      check_deadline(deadline, $sformatf("the capture of snapshot %0d", last_snapshot - 2));
+      @(negedge core_clk);
+    end
+    capture = capture_cycle(last_snapshot - 2) + 2 * 68;
+
+    headers = u_receiver.gate_headers_seen;
+    write_register_at(capture + offset, ADDRESS_CONTROL, 32'h1 | (32'h100 << lane));
+    cycles(int'($urandom_range(2, 40)));
+    write_register(ADDRESS_CONTROL, 32'h1);
+    wait_cycle(capture + LATENCY_LIMIT + 8);
+    sent = u_receiver.gate_headers_seen > headers && u_receiver.header_close_snapshot == last_snapshot;
+    $display("release   link reset of lane %0d from %3d cycles after the capture of snapshot %0d: gate %s", lane,
+             offset, last_snapshot, sent ? "sent" : "not sent");
+    expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST after a link reset at a release");
+    write_register(ADDRESS_STATUS, 32'h0001_0000);
+  endtask
+
   // The link reset lands early in gate n while gate n-1 is on the link, once
   // for each gate slot of the profile.
+  //
+  // A link reset then lands at the release of the last snapshot of the first
+  // gate of an alignment. The release follows that snapshot's capture by a
+  // fixed number of cycles, so the gate is abandoned if the write starts
+  // early enough and sent otherwise. A binary search with lane 4 over the
+  // write's offset from the capture finds the first offset at which the gate
+  // is sent. Lane 4 is then reset one and two cycles after that offset, and
+  // lane 0 one cycle before it and at it, where it must behave as lane 4.
+  // Every trial takes a new alignment, and a gate that is sent must be right.
+  // A write starts only on an axi_clk edge, so the streams move by one core
+  // cycle when the next offset needs the other parity.
   task automatic run_r8_lane_reset_restart();
+    localparam int SEARCH_LOW  = -2;
+    localparam int SEARCH_HIGH = 6;
     int     lane;
     int     headers;
     int     received;
     int     drained_gate;
     longint deadline;
+    int     low;
+    int     high;
+    int     offset;
+    int     parity;
+    bit     sent;
+    bit     tried;
+    int     plan_lane   [4];
+    int     plan_offset [4];
+    int     trial_lane   [$];
+    int     trial_offset [$];
+    bit     trial_sent   [$];
     start_case("tests/cases/two_gates.hex");
     u_receiver.disturbed = 1'b1;
     power_on();
@@ -1068,6 +1329,67 @@ module bf_tb;
       wait_new_gates(1, 4, "realignment after the link reset");
     end
     expect_status_bit(STATUS_ALIGN_LOST, 1'b1, "ALIGN_LOST");
+    check_realigned_status();
+
+    // link reset at the release: RUN is cleared for the first move of the
+    // streams, and later trials move them while the lane relocks
+    write_register(ADDRESS_CONTROL, 32'h0);
+    write_register(ADDRESS_STATUS, 32'h0001_0000);
+    if (u_receiver.snapshot_fs(current_snapshot() - 2) < 0) begin
+      fail($sformatf("snapshot %0d was not captured on every lane", current_snapshot() - 2));
+      finish_run();
+    end
+    parity = int'(capture_cycle(current_snapshot() - 2) % 2);
+    low    = SEARCH_LOW;
+    high   = SEARCH_HIGH;
+    forever begin
+      if (high - low > 1) begin
+        lane   = 4;
+        offset = low + (high - low) / 2;
+      end else begin
+        plan_lane   = '{4, 4, 0, 0};
+        plan_offset = '{high + 1, high + 2, high - 1, high};
+        lane        = -1;
+        for (int i = 0; i < 4 && lane < 0; i++) begin
+          tried = 1'b0;
+          foreach (trial_offset[j])
+            if (trial_offset[j] == plan_offset[i] && trial_lane[j] == plan_lane[i])
+              tried = 1'b1;
+          if (!tried) begin
+            lane   = plan_lane[i];
+            offset = plan_offset[i];
+          end
+        end
+        if (lane < 0)
+          break;
+      end
+
+      // the write starts on an odd core cycle
+      if ((parity + offset) % 2 == 0) begin
+        move_link(1'b1);
+        parity = 1 - parity;
+      end else begin
+        move_link(1'b0);
+      end
+      if (trial_lane.size() == 0)
+        write_register(ADDRESS_CONTROL, 32'h1);
+      reset_at_release(lane, offset, sent);
+      trial_lane.push_back(lane);
+      trial_offset.push_back(offset);
+      trial_sent.push_back(sent);
+      if (high - low > 1) begin
+        if (sent)
+          high = offset;
+        else
+          low = offset;
+      end
+    end
+    foreach (trial_offset[i])
+      if (trial_sent[i] != (trial_offset[i] >= high))
+        fail($sformatf("the gate was %s with lane %0d reset from %0d cycles after the capture, the first offset that keeps it is %0d",
+                       trial_sent[i] ? "sent" : "not sent", trial_lane[i], trial_offset[i], high));
+    move_link(1'b0);
+    wait_new_gates(1, 4, "alignment after the last link reset at a release");
     check_realigned_status();
   endtask
 
@@ -1240,10 +1562,87 @@ module bf_tb;
   // resets
   // --------------------------------------------------------------------------
 
+  localparam int RELOCK_CYCLES = 180;
+
+  // Reads STATUS until every lane has relocked after the reset that ended
+  // in `reset_end`. No lane may lock within RELOCK_CYCLES of it, because
+  // the aligner needs four frames 64 UI apart, and a lane once locked must
+  // stay locked.
+  task automatic wait_relocked(input longint reset_end, input string reset_name);
+    logic [31:0] status;
+    logic [7:0]  seen;
+    longint      deadline;
+    seen     = '0;
+    deadline = now_fs() + 20 * snapshot_fs;
+    do begin
+      check_deadline(deadline, $sformatf("every lane to relock after %s", reset_name));
+      cycles(16);
+      read_status(status);
+      if (status[7:0] != 8'h00 && core_cycle - reset_end < RELOCK_CYCLES)
+        fail($sformatf("STATUS 0x%08h shows locked lanes %0d cycles after %s", status, core_cycle - reset_end,
+                       reset_name));
+      if ((seen & ~status[7:0]) != 0)
+        fail($sformatf("STATUS 0x%08h after %s: a lane unlocked again after relocking", status, reset_name));
+      seen |= status[7:0];
+    end while (status[7:0] != 8'hFF);
+  endtask
+
+  // Core resets of a quarter cycle between rising edges, of one cycle and
+  // of two, each with every lane locked. STATUS reads run back to back from
+  // one issued `start` cycles from the cycle in which core_rst_n returns
+  // high, and every read answered OKAY must show no lane locked.
+  task automatic short_core_reset(input int width, input int start);
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      reset_end;
+    longint      issued;
+    string       reset_name;
+    case (width)
+      0:       reset_name = "a core reset of a quarter cycle";
+      1:       reset_name = "a core reset of 1 cycle";
+      default: reset_name = $sformatf("a core reset of %0d cycles", width);
+    endcase
+
+    // reads start on an axi_clk edge, which is an odd core cycle
+    reset_end = core_cycle + 6;
+    if ((reset_end + start) % 2 == 0)
+      reset_end++;
+    gates_at_reset = u_receiver.gates_received;
+    dumps_at_reset = u_receiver.dumps_checked;
+    fork
+      begin
+        wait_cycle(reset_end - width);
+        core_rst_n = 1'b0;
+        if (width == 0)
+          #(real'(core_period_fs / 4) * 1.0e-6);
+        else
+          wait_cycle(reset_end);
+        core_rst_n = 1'b1;
+      end
+      begin
+        wait_cycle(reset_end + start - 1);
+        while (core_cycle < reset_end + 24) begin
+          issued = core_cycle + 1 + core_cycle % 2 - reset_end;
+          u_axi.read(ADDRESS_STATUS, data, response);
+          if (u_axi.aborted)
+            fail($sformatf("a STATUS read after %s was not completed", reset_name));
+          else if (response == OKAY && data[7:0] != 8'h00)
+            fail($sformatf("STATUS 0x%08h shows locked lanes, read issued at cycle %0d from the end of %s",
+                           data, issued, reset_name));
+          else if (response != OKAY && (response != SLVERR || data != 0))
+            fail($sformatf("STATUS read after %s answered %0d with 0x%08h", reset_name, response, data));
+        end
+      end
+    join
+    wait_relocked(reset_end, reset_name);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] status;
     logic [1:0]  response;
+    longint      deadline;
+    int          received;
     int          lane;
     start_case("tests/cases/basic.hex");
     u_receiver.disturbed = 1'b1;
@@ -1297,7 +1696,19 @@ module bf_tb;
     end
     wait_new_gates(1, 4, "alignment after the core reset alone and the divider-phase resets");
 
-    // AXI reset alone with a read in flight, whose response must be dropped
+    // short core resets, the first STATUS read of each starting from one
+    // cycle before the reset ends to two cycles after it
+    for (int width = 0; width < 3; width++)
+      for (int start = -1; start <= 2; start++)
+        short_core_reset(width, start);
+
+    // AXI reset alone with a read in flight, whose response must be dropped.
+    // It falls in the gate packet after the short resets, and SHIFTS is
+    // written again while the packet drains, which must keep the OUT_SHIFT
+    // taken at its beam 0.
+    wait_new_header(4, "alignment after the short core resets");
+    received = u_receiver.gates_received;
+    cycles(16 * 6);
     fork
       begin
         logic [31:0] unused_data;
@@ -1318,6 +1729,14 @@ module bf_tb;
     check_register(ADDRESS_CONTROL, 32'h0);
     check_register(ADDRESS_INTEGRATION, 32'd1);
     check_register(ADDRESS_SHIFTS, 32'h0);
+    write_register(ADDRESS_SHIFTS, case_word(3));
+    if (!u_receiver.in_packet || u_receiver.packet_words[0][31:28] != 4'hA)
+      fail("the AXI reset and the SHIFTS write after it did not fall in a gate packet");
+    deadline = now_fs() + profile_fs();
+    while (u_receiver.gates_received == received) begin
+      check_deadline(deadline, "the gate packet drained across the AXI reset");
+      cycles(16);
+    end
 
     // AXI reset asserted in the low phase of axi_clk, with requests offered
     // before its first edge
@@ -1464,7 +1883,7 @@ module bf_tb;
     wait (core_period_fs > 0);
     $display("test      %s, core period %0d fs", test_name, core_period_fs);
 
-    // About twice each run's length, which is 11 to 32 us
+    // About twice each run's length, which is 12 to 40 us
     case (test_name)
       "workload":                   watchdog_us = 50;
       "latency_resets":             watchdog_us = 60;
@@ -1472,9 +1891,9 @@ module bf_tb;
       "r3_link_stop":               watchdog_us = 30;
       "r4_saturation":              watchdog_us = 50;
       "r6_r7_back_to_back":         watchdog_us = 70;
-      "r8_lane_reset_restart":      watchdog_us = 40;
+      "r8_lane_reset_restart":      watchdog_us = 80;
       "registers":                  watchdog_us = 30;
-      "resets":                     watchdog_us = 40;
+      "resets":                     watchdog_us = 50;
       "case2_marker_lockup":        watchdog_us = 35;
       "case4_loss_in_last_profile": watchdog_us = 55;
       "dump_nine_gates":            watchdog_us = 55;

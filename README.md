@@ -68,11 +68,11 @@ The table below gives each target with its limit, the measured result and the ru
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
 | Latency (bench) | 72 cycles at most | 44 to 45 | bench, all runs | f75e600 |
 | Latency spread (bench) | 1 cycle at most | 1 | bench, all runs | f75e600 |
-| Coverage, top | 90% of lines and branches | 99.0% lines, 97.4% branches | signoff coverage | f75e600 |
-| Coverage, lane | 90% of lines and branches | 98.8% lines, 96.6% branches | signoff coverage | f75e600 |
-| Mutants, top | caught or argued | 28 of 30 and 18 of 20 caught, 4 argued unobservable | signoff mutants | f75e600 |
-| Mutants, lane | caught or argued | 29 of 30 and 18 of 20 caught, 3 argued unobservable | signoff mutants | f75e600 |
-| Bench CPU time | 40 s | 25.6 s (top), 25.8 s (lane), from 55 s | signoff bench, whole runs (bench-15) | 18cf6bd |
+| Coverage, top | 90% of lines and branches | 99.0% lines, 97.4% branches | signoff coverage, this revision's bench | RTL 3f267ce |
+| Coverage, lane | 90% of lines and branches | 98.8% lines, 96.7% branches | signoff coverage, this revision's bench | RTL 3f267ce |
+| Mutants, top | caught or argued | 28 of 30 and 18 of 20 caught, 4 argued unobservable (tb/README.md, section 6) | signoff mutants, this revision's bench | RTL 3f267ce |
+| Mutants, lane | caught or argued | 30 of 30 and 17 of 20 caught, 3 argued unobservable (tb/README.md, section 6) | signoff mutants, this revision's bench | RTL 3f267ce |
+| Bench CPU time | 40 s | 15.9 s (top), 12.2 s (lane), sign-off's rtl_simulation_s figure | signoff bench, this revision's bench | RTL 3f267ce |
 
 The figures marked checks/ come from the project's own scripts (`make checks`), each with one corner loaded at a time. Those of run top-fix-26 read the routed top after its last repair (11_eco, `make checks`) with the lane of run lane-eco-24 after its ECO; the rows still marked with earlier runs were not read again.
 
@@ -80,7 +80,7 @@ The figures marked checks/ come from the project's own scripts (`make checks`), 
 
 RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed twice since, each time for a reason from a report or a failing test. The lane's RTL changed in commit 18cf6bd for the bench time that the sign-off report gave (55 s against 40 s), with no change to the synthesized hardware (runs/bench-15.rst). Both levels changed in commit 3f267ce for faults that directed simulations found at the ports: a SHIFTS write could split a beam word between two OUT_SHIFT values, a `row_release` that met `link_reset` streamed nothing and the gate was sent with that lane's stale row, `link_locked` showed the old lock for one or two cycles after a short core reset, and a link clock that stopped for one snapshot went unseen. The bench runs that show each fault are listed in tb/README.md. The die-area goal frozen with the RTL is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (plan, section Floorplan). The lane's floorplan has been built on that goal since run lane-eco-18, and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench, constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and the lane on the RTL of commit 3f267ce through routing, its ECO and GDS with its whole `signoff` run (run lane-eco-30).
+Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at the top and eleven at the lane, each fault of commit 3f267ce shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and the lane on the RTL of commit 3f267ce through routing, its ECO and GDS with its whole `signoff` run (run lane-eco-30).
 
 Open: the top has not been laid out on the RTL and constraints of commit 3f267ce. Its last layout, 11_eco of run top-fix-26 at commit f8c0617, read SIGNOFF PASS on the RTL before that commit and is not the design of this revision; a build of the new top was stopped at global routing (run top-grt-30, setup -130.9 ps at SS after global routing). Until the new top is routed and signed off, the design is not signed off, and the project's own flat checks have not been run on it. Their last figures, of top-fix-26 with lane-eco-24, stand in `signoff/pending`: the flat shift-mode hold at FF at the lanes' capture flops (-23.4 ps, a check on scan flop D pins that the constraints of commit 3f267ce no longer make), the flat core_clk insertion and skew (606.6 ps and 295.6 ps at SS), the lane's core_clk insertion share (254.2 ps against 250 ps) and the per-lane capture skew (112.7 ps at SS against 40 ps, with two delay cells on every link input that the lane of run lane-eco-30 no longer has). The top's repair stages after its timing ECO (flow/top_eco_launch.tcl, flow/top_eco_swap.tcl, flow/top_eco_fix.tcl, `make top-eco-launch` to `make top-eco-fix2`) ran at commit f8c0617; `make top` still runs them, and whether the new top needs them is decided on its routed and extracted 7_eco. The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO and repair stages of both levels read that arc as sign-off does. flow/top_eco_fix.tcl began as a copy of flow/top_eco_launch.tcl with three steps changed, and the two still share most of their text.
 
