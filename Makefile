@@ -83,7 +83,11 @@ TOP_CTS_SCRIPTS := flow/top_pre_cts.tcl flow/top_post_cts.tcl flow/core_trunk.tc
 TOP_CTS        := $(call hash,$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
 TOP_ROUTE      := $(call hash,flow/pre_global_route.tcl flow/top_pre_global_route.tcl,$(TOP_CTS) $(call settings,$(TOP_CONFIG),$(ROUTE_VARS)) no-shift-pass)
 TOP_FINAL      := $(call hash,flow/pre_final.tcl,$(TOP_ROUTE) $(call settings,$(TOP_CONFIG),$(FINAL_VARS)))
-TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_SETUP_REPAIR_MARGIN=5 \
+# The ECO times its changes on placement estimates and routes every net again; on
+# run top-eco-24 the routed result read setup 30.5 ps below the estimate (-23.2 ps
+# against +7.3 ps) and 117 pins over the slew limit that the estimate gave as met. Setup
+# is repaired to 30 ps and slew and capacitance to 20% within the limits to keep that room.
+TOP_ECO_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=20 ECO_SETUP_REPAIR_MARGIN=30 \
                    ECO_CLOCK_LEAF_SPAN=50
 TOP_ECO        := $(call hash,flow/top_eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_top.shift.sdc,$(TOP_FINAL) $(TOP_ECO_MARGINS))
 # The repair stage routes every net again, so its hold and setup targets keep room
