@@ -102,7 +102,14 @@ TOP_FIX_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_FIX        := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_SWAP) $(TOP_FIX_MARGINS))
 TOP_FIX2_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_FIX2       := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_FIX) $(TOP_FIX2_MARGINS))
-TOP_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(TOP_FIX2) $(TOP_LAYOUT) $(LANE_ROUTED_VIEWS))
+# The stage that writes each layout, and its hash
+TOP_LAYOUT_STAGES := 7_eco:top-eco:$(TOP_ECO) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
+                     10_eco:top-eco-fix:$(TOP_FIX) 11_eco:top-eco-fix2:$(TOP_FIX2)
+TOP_LAYOUT_ENTRY  := $(subst :, ,$(filter $(TOP_LAYOUT):%,$(TOP_LAYOUT_STAGES)))
+ifneq ($(words $(TOP_LAYOUT_ENTRY)),3)
+  $(error TOP_LAYOUT '$(TOP_LAYOUT)' is none of the top's ECO layouts)
+endif
+TOP_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(word 3,$(TOP_LAYOUT_ENTRY)) $(TOP_LAYOUT) $(LANE_ROUTED_VIEWS))
 TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TOP_PLACE))
 
 # ----------------------------------------------------------------------------
@@ -352,7 +359,7 @@ $(STAMPS)/top-eco-fix2.$(TOP_FIX2): | $(STAMPS)/top-eco-fix.$(TOP_FIX)
 # Views of the top's sign-off layout for the chip's integration, as the lane's: an
 # abstract and one Liberty view a corner, the typical one with the memories' and
 # the lane's typical views
-$(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS): | $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
+$(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS): | $(word 2,$(TOP_LAYOUT_ENTRY))
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_slow \
 	  CORNERS=slow VIEW_SOURCE=$(TOP_LAYOUT)
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=routed_views_fast \
