@@ -38,7 +38,7 @@ TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
 # The top's layout that sign-off, the checks and the scan simulations read: the
 # second pass of the last repair (11_eco, runs/top-fix-26.rst).
-TOP_LAYOUT   ?= 11_eco
+TOP_LAYOUT   ?= 12_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -102,8 +102,13 @@ TOP_FIX_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_FIX        := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_SWAP) $(TOP_FIX_MARGINS))
 TOP_FIX2_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10
 TOP_FIX2       := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_FIX) $(TOP_FIX2_MARGINS))
+# Repair of the routed 7_eco with its wires kept (flow/top_eco_fix.tcl, 7_eco to 12_eco):
+# slew, then setup on the extracted wires, then delay cells on the hold paths below the
+# margin in shift mode at SS and FF and in the functional mode at FF
+TOP_REPAIR_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
+TOP_REPAIR     := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_REPAIR_MARGINS))
 # The stage that writes each layout, and its hash
-TOP_LAYOUT_STAGES := 7_eco:top-eco:$(TOP_ECO) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
+TOP_LAYOUT_STAGES := 7_eco:top-eco:$(TOP_ECO) 12_eco:top-eco-repair:$(TOP_REPAIR) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
                      10_eco:top-eco-fix:$(TOP_FIX) 11_eco:top-eco-fix2:$(TOP_FIX2)
 TOP_LAYOUT_ENTRY  := $(subst :, ,$(filter $(TOP_LAYOUT):%,$(TOP_LAYOUT_STAGES)))
 ifneq ($(words $(TOP_LAYOUT_ENTRY)),3)
@@ -120,12 +125,12 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-check
-.PHONY: top-routed-views
+.PHONY: top-routed-views top-eco-repair
 
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-routed-views top-check
+top: top-final top-eco top-eco-repair top-routed-views top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -148,6 +153,7 @@ top-eco-launch: $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 top-eco-swap:   $(STAMPS)/top-eco-swap.$(TOP_SWAP)
 top-eco-fix:    $(STAMPS)/top-eco-fix.$(TOP_FIX)
 top-eco-fix2:   $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
+top-eco-repair: $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
 top-routed-views: $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
@@ -355,6 +361,14 @@ TOP_FIX2_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX
 $(STAMPS)/top-eco-fix2.$(TOP_FIX2): | $(STAMPS)/top-eco-fix.$(TOP_FIX)
 	$(call fix_steps,$(TOP_FIX2_RUN),11)
 	$(call stamp,top-eco-fix2,$(TOP_FIX2))
+
+# Repair of the routed 7_eco: hold lists, slew and setup repair with delay cells, the
+# changed nets routed among the kept wires, the results written as 12_eco.*
+TOP_REPAIR_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_REPAIR_MARGINS) \
+  ECO_FIX_FROM=7_eco ECO_FIX_TO=12_eco
+$(STAMPS)/top-eco-repair.$(TOP_REPAIR): | $(STAMPS)/top-eco.$(TOP_ECO)
+	$(call fix_steps,$(TOP_REPAIR_RUN),12)
+	$(call stamp,top-eco-repair,$(TOP_REPAIR))
 
 # Views of the top's sign-off layout for the chip's integration, as the lane's: an
 # abstract and one Liberty view a corner, the typical one with the memories' and

@@ -341,6 +341,19 @@ if {$step eq "insert"} {
   report_state "driver upsizing"
   report_check_types -max_slew -max_capacitance -violators
 
+  # Setup on the routed wires, where ECO_FIX_SETUP_MARGIN is given: cells on failing
+  # paths resized, swapped or, for buffers, removed, no buffer added, as the ECO's
+  # design step does on its estimate. On the routed 7_eco of run top-eco-31 the
+  # extracted wires read setup -78.6 ps at SS where that step's estimate read +16.7
+  # ps (long wires behind a BUFx2 with ten loads, and nine hold buffers on
+  # g_slice[5].slice_value[17]/D). Hold that this takes is not timed here; the lists
+  # were read before it.
+  if {[info exists ::env(ECO_FIX_SETUP_MARGIN)]} {
+    repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
+    puts "fix: [clear_changed_wires $pins_before $cells_before] wires removed, [read_parasitics $spef] nets estimated"
+    report_state "setup repair"
+  }
+
   # Hold, from the lists of the routed 9_eco. The slew repair's resized cells can
   # take some hold from those paths, which the lists do not see.
   set hold_paths {}
