@@ -37,7 +37,7 @@ LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
 TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
 # The top's layout that sign-off, the checks and the scan simulations read: the
-# second pass of the last repair (11_eco, runs/top-fix-26.rst).
+# repair of the routed ECO (12_eco, runs/top-repair-31.rst).
 TOP_LAYOUT   ?= 12_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)

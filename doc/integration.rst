@@ -85,16 +85,16 @@ Hand-off views
 ==============
 
 Each level's views are in its flow results folder, named after the layout
-that sign-off reads (``7_eco`` for ``bf_lane`` and ``11_eco`` for ``bf_top``).
+that sign-off reads (``7_eco`` for ``bf_lane`` and ``12_eco`` for ``bf_top``).
 
 ============ ============================================ ============================================
 View         bf_lane                                      bf_top
 ============ ============================================ ============================================
 Folder       build/bf_lane/results/asap7/bf_lane/base     build/bf_top/results/asap7/bf_top/base
-Layout       7_eco.gds                                    11_eco.gds
-Netlist      7_eco.v                                      11_eco.v
-Parasitics   7_eco.spef                                   11_eco.spef
-Constraints  7_eco.sdc                                    11_eco.sdc
+Layout       7_eco.gds                                    12_eco.gds
+Netlist      7_eco.v                                      12_eco.v
+Parasitics   7_eco.spef                                   12_eco.spef
+Constraints  7_eco.sdc                                    12_eco.sdc
 Abstract     bf_lane.lef                                  bf_top.lef
 Liberty      bf_lane_slow.lib, bf_lane_typical.lib,       bf_top_slow.lib, bf_top_typical.lib,
              bf_lane_fast.lib                             bf_top_fast.lib

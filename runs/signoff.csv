@@ -18,18 +18,18 @@ bf_lane,wire_length_um,170762
 bf_top,bench_cycles,23229
 bf_top,bench_latency_cycles,44
 bf_top,bench_snapshot_cycles,68
-bf_top,cell_area_um2,7476.1
+bf_top,cell_area_um2,7651.53
 bf_top,core_area_um2,193996
 bf_top,die_area_um2,195979
-bf_top,excepted_endpoints,308
-bf_top,exceptions,17
-bf_top,hold_slack_ns,0.002825
+bf_top,excepted_endpoints,7268
+bf_top,exceptions,21
+bf_top,hold_slack_ns,-0.018508
 bf_top,latency_spread_cycles,1
-bf_top,max_delays_ns,4.7059
+bf_top,max_delays_ns,6.7059
 bf_top,multicycles,8
 bf_top,period_ns,0.94118
-bf_top,power_mw,224.245
-bf_top,setup_slack_ns,0.005631
-bf_top,synth_cells,29833
-bf_top,timed_endpoints,32825
-bf_top,wire_length_um,769114
+bf_top,power_mw,224.383
+bf_top,setup_slack_ns,0.007517
+bf_top,synth_cells,30156
+bf_top,timed_endpoints,32881
+bf_top,wire_length_um,875650

@@ -2,11 +2,11 @@
 
 Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, taken from SystemVerilog RTL to GDS in the ASAP7 kit at 1.0625 GHz. Eight hardened lane partitions (`bf_lane`) each capture one digitizer's DDR link, correct the gain and phase of eight subarrays and run an 8-point row FFT. The top (`bf_top`) corner-turns the rows in SRAM, runs the column FFT, rotates and gates 64 beams, forms lag products over an integration and sends gates and lag dumps on one 4-pin DDR output link. The top holds 21 SRAMs.
 
-![Top after global routing, cell density](runs/figures/top-grt-30.png)
+![Top after its repair, 12_eco](runs/figures/top-repair-31.png)
 
-The picture shows the cell density of the top of this revision after global routing (run top-grt-30): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
+The picture shows the top of this revision as signed off, 12_eco of run top-repair-31: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. The RTL and constraints of both levels changed in commit 3f267ce, and only the lane has been laid out and signed off since: its whole `signoff` run on the database of run lane-eco-30 reads SIGNOFF PASS, 26 checks passed, with every slack item of both modes at SS, TT and FF met (functional setup +14.2 ps at SS, functional hold +13.6 ps and shift hold +10.1 ps at FF), and no delay cell on its link inputs. The top has not been routed on this RTL; its last layout (run top-fix-26, 11_eco, at commit f8c0617) read SIGNOFF PASS on the RTL before the change, and the project's own checks missed on four items there (section Status). The targets table below gives each figure with the run and commit that measured it.
+The design is not signed off. The lane of the current RTL (commit 3f267ce) reads SIGNOFF PASS on the database of run lane-eco-30 (26 checks passed; functional setup +14.2 ps at SS, functional hold +13.6 ps and shift hold +10.1 ps at FF). The top of the same RTL was routed, repaired and signed off as 12_eco in run top-repair-31 (commit 6a47697): SIGNOFF FAIL, 26 checks passed, failed slack (shift hold -18.5 ps at FF, 3 endpoints), clocks (clock pin slew 197.0 ps at TT on 42 slice_value flops) and electrical (one pin 325.8 ps against 320 ps). Its flat timing and capture skew pass; core_clk insertion and skew, the lane's insertion share and output skew miss (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed 
 
 Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at the top and eleven at the lane, each fault of commit 3f267ce shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and the lane on the RTL of commit 3f267ce through routing, its ECO and GDS with its whole `signoff` run (run lane-eco-30).
 
-Open: the top has not been laid out on the RTL and constraints of commit 3f267ce. Its last layout, 11_eco of run top-fix-26 at commit f8c0617, read SIGNOFF PASS on the RTL before that commit and is not the design of this revision; a build of the new top was stopped at global routing (run top-grt-30, setup -130.9 ps at SS after global routing). Until the new top is routed and signed off, the design is not signed off, and the project's own flat checks have not been run on it. Their last figures, of top-fix-26 with lane-eco-24, stand in `signoff/pending`: the flat shift-mode hold at FF at the lanes' capture flops (-23.4 ps, a check on scan flop D pins that the constraints of commit 3f267ce no longer make), the flat core_clk insertion and skew (606.6 ps and 295.6 ps at SS), the lane's core_clk insertion share (254.2 ps against 250 ps) and the per-lane capture skew (112.7 ps at SS against 40 ps, with two delay cells on every link input that the lane of run lane-eco-30 no longer has). The top's repair stages after its timing ECO (flow/top_eco_launch.tcl, flow/top_eco_swap.tcl, flow/top_eco_fix.tcl, `make top-eco-launch` to `make top-eco-fix2`) ran at commit f8c0617; `make top` still runs them, and whether the new top needs them is decided on its routed and extracted 7_eco. The flow's shift-mode passes read the kit's clock-gate Liberty, whose conditional falling arc lets no clock through the gates in that mode, so they never time the hops into gated registers; sign-off reads the arc without the condition (runs/lane-eco-14.rst). The ECO and repair stages of both levels read that arc as sign-off does. flow/top_eco_fix.tcl began as a copy of flow/top_eco_launch.tcl with three steps changed, and the two still share most of their text.
+Open: the top's sign-off of run top-repair-31 (12_eco) fails on shift hold at FF, clock pin slew at TT and one signal pin's slew at SS (runs/top-repair-31.rst); its router ended with 1,091 violations that sign-off's drc does not show, not traced.
 
 ## Layout of the repository
 
