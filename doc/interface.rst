@@ -74,8 +74,9 @@ core_clk     in     1       east  core clock
 core_rst_n   in     1       east  core reset, active low, synchronous
 link_reset   in     1       east  link domain reset. link_locked falls in the cycle
                                   after link_reset is first sampled high. A row_release
-                                  sampled in that cycle or up to three cycles later is
-                                  still served with its row. Later ones are ignored, and
+                                  sampled at the edge that first samples link_reset
+                                  high, or at one of the next three edges, is still
+                                  served with its row. Later ones are ignored, and
                                   the lane empties its buffer and holds its link domain
                                   in reset until link_reset has been low for five
                                   cycles. The top stops releasing when it sees

@@ -4,7 +4,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 ![Top after its repair, 12_eco](runs/figures/top-repair-31.png)
 
-The picture shows the top of this revision as signed off, 12_eco of run top-repair-31: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
+The picture shows the top of this revision as laid out, 12_eco of run top-repair-31: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
 The design is not signed off. The lane of the current RTL (commit 3f267ce) reads SIGNOFF PASS on the database of run lane-eco-30 (26 checks passed; functional setup +14.2 ps at SS, functional hold +13.6 ps and shift hold +10.1 ps at FF). The top of the same RTL was routed, repaired and signed off as 12_eco in run top-repair-31 (commit 6a47697): SIGNOFF FAIL, 26 checks passed, failed slack (shift hold -18.5 ps at FF, 3 endpoints), clocks (clock pin slew 197.0 ps at TT on 42 slice_value flops) and electrical (one pin 325.8 ps against 320 ps). Its flat timing and capture skew pass; core_clk insertion and skew, the lane's insertion share and output skew miss (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
 
