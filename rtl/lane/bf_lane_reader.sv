@@ -102,8 +102,20 @@ module bf_lane_reader #(
     discard_q <= row_discard;
   end
 
-  // The read pointer tracks the writer while the link domain is in reset
-  assign follow    = !core_reset_n || link_reset_late || !running_sync;
+  // The link domain's state arrives here a few cycles late, so after a reset
+  // the synchronized pointers can still move with a row that the reset has
+  // dropped. The read pointer therefore tracks the writer from a reset until
+  // the link domain has been seen stopped, and for as long as it stays so.
+  logic link_stale;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n || link_reset_late)
+      link_stale <= 1'b1;
+    else if (!running_sync)
+      link_stale <= 1'b0;
+  end
+
+  assign follow    = !core_reset_n || link_reset_late || link_stale || !running_sync;
   assign available = write_pointer != read_pointer;
   assign accept    = release_q && available && !busy && !follow;
   assign take      = accept || (discard_q && !release_q && available && !follow);
