@@ -28,17 +28,26 @@ ORFS       = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
              DONT_USE_CELLS="$(DONT_USE)"
 LANE_ORFS  = $(ORFS) NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(ROOT)/flow/bf_lane/config.mk WORK_HOME=$(BUILD)/bf_lane \
              SDC_FILE=$(LANE_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_lane
-TOP_ORFS   = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/bf_top/config.mk WORK_HOME=$(BUILD)/bf_top \
-             SDC_FILE=$(TOP_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_top LANE_VIEWS=$(LANE_RESULTS) \
-             LANE_GDS=$(LANE_RESULTS)/7_eco.gds
+# The top on the views of a lane build ($(1): its results)
+top_orfs   = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/bf_top/config.mk WORK_HOME=$(BUILD)/bf_top \
+             SDC_FILE=$(TOP_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_top LANE_VIEWS=$(1) LANE_GDS=$(1)/7_eco.gds
+TOP_ORFS      = $(call top_orfs,$(LANE_RESULTS))
+TOP_BASE_ORFS = $(call top_orfs,$(LANE_BASE_RESULTS))
 
 LANE_RESULTS := $(BUILD)/bf_lane/results/asap7/bf_lane/base
+# The top is laid out up to its repair (12_eco) on the lane of commit 3f2e0b5 (run
+# lane-eco-30), built from that commit's own files in build/lane-base. Its last ECO
+# (13_eco) and everything after read the lane of this revision, whose ports,
+# abstract and floorplan are the same.
+LANE_BASE_COMMIT  := 3f2e0b5d97399810071c17315c4be88763968be0
+LANE_BASE         := $(BUILD)/lane-base
+LANE_BASE_RESULTS := $(LANE_BASE)/build/bf_lane/results/asap7/bf_lane/base
 LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
 TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
 # The top's layout that sign-off, the checks and the scan simulations read: the
-# repair of the routed ECO (12_eco, runs/top-repair-31.rst).
-TOP_LAYOUT   ?= 12_eco
+# last ECO on the lane of this revision (13_eco).
+TOP_LAYOUT   ?= 13_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -76,8 +85,8 @@ LANE_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(LANE_ECO))
 LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
 
 TOP_CONFIG     := flow/bf_top/config.mk
-TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) $(LANE_ROUTED_VIEWS) $(call other_settings,$(TOP_CONFIG)))
-TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(LANE_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
+TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) lane-base $(LANE_BASE_COMMIT) $(call other_settings,$(TOP_CONFIG)))
+TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
 TOP_PLACE      := $(call hash,flow/pre_global_place.tcl flow/scan_stitch.tcl,$(TOP_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(PLACE_VARS)))
 TOP_CTS_SCRIPTS := flow/top_pre_cts.tcl flow/top_post_cts.tcl flow/core_trunk.tcl flow/register_tree.tcl
 TOP_CTS        := $(call hash,$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS) constraints/bf_top.shift.sdc,$(TOP_PLACE) $(call settings,$(TOP_CONFIG),$(CTS_VARS)))
@@ -107,9 +116,17 @@ TOP_FIX2       := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_
 # margin in shift mode at SS and FF and in the functional mode at FF
 TOP_REPAIR_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
 TOP_REPAIR     := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_REPAIR_MARGINS))
+# Last ECO, on 12_eco with the lane of this revision (flow/top_eco_clock.tcl, then the
+# steps of flow/top_eco_fix.tcl, 13_0_eco to 13_eco): clock leaves with a clock pin
+# over 50 ps at TT split into groups of at most 20 um, the output flops' tap delayed
+# by nine BUFx2 steps, then the repair's margins
+TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_out.tx_fclk ECO_EARLY_STEPS=9 \
+                      ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
+TOP_FINISH     := $(call hash,flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
 # The stage that writes each layout, and its hash
-TOP_LAYOUT_STAGES := 7_eco:top-eco:$(TOP_ECO) 12_eco:top-eco-repair:$(TOP_REPAIR) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
-                     10_eco:top-eco-fix:$(TOP_FIX) 11_eco:top-eco-fix2:$(TOP_FIX2)
+TOP_LAYOUT_STAGES := 13_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
+                     10_eco:top-eco-fix:$(TOP_FIX) 11_eco:top-eco-fix2:$(TOP_FIX2) 7_eco:top-eco:$(TOP_ECO) \
+                     12_eco:top-eco-repair:$(TOP_REPAIR)
 TOP_LAYOUT_ENTRY  := $(subst :, ,$(filter $(TOP_LAYOUT):%,$(TOP_LAYOUT_STAGES)))
 ifneq ($(words $(TOP_LAYOUT_ENTRY)),3)
   $(error TOP_LAYOUT '$(TOP_LAYOUT)' is none of the top's ECO layouts)
@@ -125,12 +142,12 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-check
-.PHONY: top-routed-views top-eco-repair
+.PHONY: top-routed-views top-eco-repair top-eco-finish lane-base
 
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-eco-repair top-routed-views top-check
+top: top-final top-eco top-eco-repair top-eco-finish top-routed-views top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -154,6 +171,8 @@ top-eco-swap:   $(STAMPS)/top-eco-swap.$(TOP_SWAP)
 top-eco-fix:    $(STAMPS)/top-eco-fix.$(TOP_FIX)
 top-eco-fix2:   $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
 top-eco-repair: $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
+top-eco-finish: $(STAMPS)/top-eco-finish.$(TOP_FINISH)
+lane-base:      $(STAMPS)/lane-base.$(LANE_BASE_COMMIT)
 top-routed-views: $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
@@ -245,27 +264,40 @@ $(STAMPS)/lane-check.$(LANE_CHECK): | $(STAMPS)/lane-place.$(LANE_PLACE)
 	$(call stamp,lane-check,$(LANE_CHECK))
 
 # ----------------------------------------------------------------------------
+# Lane that the top is laid out on
+# ----------------------------------------------------------------------------
+
+# The commit's files, and its own make, in build/lane-base. The make that this one
+# runs takes none of this one's settings.
+$(STAMPS)/lane-base.$(LANE_BASE_COMMIT): | $(STAMPS)
+	rm -rf $(LANE_BASE)
+	mkdir -p $(LANE_BASE)/build
+	git -C $(ROOT) archive $(LANE_BASE_COMMIT) | tar -x -C $(LANE_BASE)
+	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(LANE_BASE) lane-routed-views
+	$(call stamp,lane-base,$(LANE_BASE_COMMIT))
+
+# ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/top-synth.$(TOP_SYNTH): | $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+$(STAMPS)/top-synth.$(TOP_SYNTH): | $(STAMPS)/lane-base.$(LANE_BASE_COMMIT)
+	$(TOP_BASE_ORFS) clean_synth
+	$(TOP_BASE_ORFS) synth
 	$(call stamp,top-synth,$(TOP_SYNTH))
 
-$(STAMPS)/top-floorplan.$(TOP_FLOORPLAN): | $(STAMPS)/top-synth.$(TOP_SYNTH) $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
+$(STAMPS)/top-floorplan.$(TOP_FLOORPLAN): | $(STAMPS)/top-synth.$(TOP_SYNTH)
 	$(PYTHON) flow/floorplan.py top --stat $(TOP_REPORTS)/synth_stat.txt \
-	  --lane $(FLOW_BUILD)/bf_lane --out $(FLOW_BUILD)/bf_top
-	$(TOP_ORFS) do-floorplan
+	  --lane $(LANE_BASE)/build/flow/bf_lane --out $(FLOW_BUILD)/bf_top
+	$(TOP_BASE_ORFS) do-floorplan
 	$(call stamp,top-floorplan,$(TOP_FLOORPLAN))
 
 $(STAMPS)/top-place.$(TOP_PLACE): | $(STAMPS)/top-floorplan.$(TOP_FLOORPLAN)
-	$(TOP_ORFS) do-place
+	$(TOP_BASE_ORFS) do-place
 	$(call stamp,top-place,$(TOP_PLACE))
 
 $(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE)
-	$(TOP_ORFS) do-cts
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	$(TOP_BASE_ORFS) do-cts
+	$(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  SHIFT_HOLD_STAGE=cts
 	$(call stamp,top-cts,$(TOP_CTS))
 
@@ -273,12 +305,12 @@ $(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE)
 # delay cells took 223 ps of functional setup on AXI to core paths (run top-route-15).
 # The top's ECO repairs shift hold within the functional setup budgets instead.
 $(STAMPS)/top-route.$(TOP_ROUTE): | $(STAMPS)/top-cts.$(TOP_CTS)
-	$(call route,$(TOP_ORFS))
+	$(call route,$(TOP_BASE_ORFS))
 	$(call stamp,top-route,$(TOP_ROUTE))
 
 $(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE)
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_BASE_ORFS) do-finish
+	$(TOP_BASE_ORFS) do-gds
 	$(call stamp,top-final,$(TOP_FINAL))
 
 # Timing ECO of the routed top, one session a step: slew, capacitance and functional
@@ -286,21 +318,21 @@ $(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE)
 # functional setup budget that the steps before it leave (7_eco_budget.tcl), then
 # detailed routing, extraction and the stream, as 7_eco.* beside 6_final. Functional
 # steps load one corner, since the forwarded clock's latency mixes corners otherwise.
-TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco.tcl \
+TOP_ECO_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco.tcl \
               ECO_BUDGET=$(TOP_RESULTS)/7_eco_budget.tcl $(TOP_ECO_MARGINS)
 $(STAMPS)/top-eco.$(TOP_ECO): | $(STAMPS)/top-final.$(TOP_FINAL)
 	$(TOP_ECO_RUN) ECO_STEP=design CORNERS=slow RUN_LOG_NAME_STEM=7_1_eco_design
 	$(TOP_ECO_RUN) ECO_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=7_2_eco_hold
 	$(TOP_ECO_RUN) ECO_STEP=shift RUN_LOG_NAME_STEM=7_3_eco_shift
 	$(TOP_ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=7_4_eco_route
-	$(TOP_ORFS) -f $(ROOT)/flow/eco_gds.mk eco-gds
+	$(TOP_BASE_ORFS) -f $(ROOT)/flow/eco_gds.mk eco-gds
 	$(call stamp,top-eco,$(TOP_ECO))
 
 # Repair on the routed and extracted 7_eco: slew and setup at SS, then every hold path
 # below the margin, in shift mode at SS and FF and in the functional mode at FF, gets
 # delay cells at the pin along it of most setup slack at SS; every net is routed again
 # from a fresh global routing and the results written as 8_eco.*.
-TOP_LAUNCH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
+TOP_LAUNCH_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
 $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
 	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/8_launch_shift.tcl RUN_LOG_NAME_STEM=8_1_launch_shift
@@ -309,7 +341,7 @@ $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=insert CORNERS=slow RUN_LOG_NAME_STEM=8_2_launch_insert \
 	  ECO_LAUNCH_LISTS="$(TOP_RESULTS)/8_launch_shift.tcl $(TOP_RESULTS)/8_launch_func.tcl"
 	$(TOP_LAUNCH_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=8_3_launch_route
-	$(TOP_ORFS) -f $(ROOT)/flow/launch_gds.mk launch-gds
+	$(TOP_BASE_ORFS) -f $(ROOT)/flow/launch_gds.mk launch-gds
 	$(call stamp,top-eco-launch,$(TOP_LAUNCH))
 
 # Threshold swaps on the routed and extracted 8_eco (R, L and SL cells share their
@@ -318,7 +350,7 @@ $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 # slew are mended one threshold lower off those paths and the listed cells go one
 # threshold higher within the setup margin, in the functional mode at SS; the results
 # are written and extracted as 9_eco.*
-TOP_SWAP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_swap.tcl $(TOP_SWAP_MARGINS)
+TOP_SWAP_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_swap.tcl $(TOP_SWAP_MARGINS)
 $(STAMPS)/top-eco-swap.$(TOP_SWAP): | $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 	$(TOP_SWAP_RUN) ECO_STEP=list ECO_SWAP_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
 	  ECO_SWAP_LIST=$(TOP_RESULTS)/9_swap_shift.tcl RUN_LOG_NAME_STEM=9_1_swap_shift
@@ -326,11 +358,12 @@ $(STAMPS)/top-eco-swap.$(TOP_SWAP): | $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 	  ECO_SWAP_LIST=$(TOP_RESULTS)/9_swap_func.tcl RUN_LOG_NAME_STEM=9_1_swap_func
 	$(TOP_SWAP_RUN) ECO_STEP=swap CORNERS=slow RUN_LOG_NAME_STEM=9_2_swap \
 	  ECO_SWAP_LISTS="$(TOP_RESULTS)/9_swap_shift.tcl $(TOP_RESULTS)/9_swap_func.tcl"
-	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=9_eco
+	$(TOP_BASE_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=9_eco
 	$(call stamp,top-eco-swap,$(TOP_SWAP))
 
 # The steps of the last repair (flow/top_eco_fix.tcl) with its session command
-# (1) and the number of the database written (2): lists, insert, routing, GDS
+# (1), the number of the database written (2) and the level's command for the GDS
+# (3): lists, insert, routing, GDS
 define fix_steps
 	$(1) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
 	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/$(2)_fix_shift.tcl RUN_LOG_NAME_STEM=$(2)_1_fix_shift
@@ -339,16 +372,16 @@ define fix_steps
 	$(1) ECO_STEP=insert CORNERS=slow RUN_LOG_NAME_STEM=$(2)_2_fix_insert \
 	  ECO_LAUNCH_LISTS="$(TOP_RESULTS)/$(2)_fix_shift.tcl $(TOP_RESULTS)/$(2)_fix_func.tcl"
 	$(1) ECO_STEP=route RUN_LOG_NAME_STEM=$(2)_3_fix_route
-	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=$(2)_eco
+	$(3) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=$(2)_eco
 endef
 
 # Last repair on the routed and swapped 9_eco with its wires kept: hold paths below
 # the margin listed in shift mode at SS and FF and in the functional mode at FF, then
 # slew repaired and delay cells put in, the changed nets routed among the kept
 # wires, and the results written as 10_eco.*
-TOP_FIX_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX_MARGINS)
+TOP_FIX_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX_MARGINS)
 $(STAMPS)/top-eco-fix.$(TOP_FIX): | $(STAMPS)/top-eco-swap.$(TOP_SWAP)
-	$(call fix_steps,$(TOP_FIX_RUN),10)
+	$(call fix_steps,$(TOP_FIX_RUN),10,$(TOP_BASE_ORFS))
 	$(call stamp,top-eco-fix,$(TOP_FIX))
 
 # The last repair once more, on its own routed and extracted result (10_eco to
@@ -356,19 +389,31 @@ $(STAMPS)/top-eco-fix.$(TOP_FIX): | $(STAMPS)/top-eco-swap.$(TOP_SWAP)
 # among the kept wires moved hold at FF by up to about 8 ps from the insert step's
 # estimate (run top-fix-26); repair_design runs only where the extracted wires of
 # 10_eco have slew or capacitance violations
-TOP_FIX2_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX2_MARGINS) \
+TOP_FIX2_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX2_MARGINS) \
   ECO_FIX_FROM=10_eco ECO_FIX_TO=11_eco
 $(STAMPS)/top-eco-fix2.$(TOP_FIX2): | $(STAMPS)/top-eco-fix.$(TOP_FIX)
-	$(call fix_steps,$(TOP_FIX2_RUN),11)
+	$(call fix_steps,$(TOP_FIX2_RUN),11,$(TOP_BASE_ORFS))
 	$(call stamp,top-eco-fix2,$(TOP_FIX2))
 
 # Repair of the routed 7_eco: hold lists, slew and setup repair with delay cells, the
 # changed nets routed among the kept wires, the results written as 12_eco.*
-TOP_REPAIR_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_REPAIR_MARGINS) \
+TOP_REPAIR_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_REPAIR_MARGINS) \
   ECO_FIX_FROM=7_eco ECO_FIX_TO=12_eco
 $(STAMPS)/top-eco-repair.$(TOP_REPAIR): | $(STAMPS)/top-eco.$(TOP_ECO)
-	$(call fix_steps,$(TOP_REPAIR_RUN),12)
+	$(call fix_steps,$(TOP_REPAIR_RUN),12,$(TOP_BASE_ORFS))
 	$(call stamp,top-eco-repair,$(TOP_REPAIR))
+
+# Last ECO on 12_eco and the lane of this revision: long clock leaves split, the
+# early flops' split buffers put beside them and their tap delayed (13_0_eco), then
+# the repair's steps, the results written as 13_eco.*
+TOP_FINISH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FINISH_MARGINS) \
+  ECO_FIX_FROM=13_0_eco ECO_FIX_TO=13_eco
+$(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) \
+	  ECO_CLOCK_FROM=12_eco ECO_CLOCK_TO=13_0_eco RUN_LOG_NAME_STEM=13_0_clock CORNERS=typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(LANE_RESULTS)/bf_lane_typical.lib'
+	$(call fix_steps,$(TOP_FINISH_RUN),13,$(TOP_ORFS))
+	$(call stamp,top-eco-finish,$(TOP_FINISH))
 
 # Views of the top's sign-off layout for the chip's integration, as the lane's: an
 # abstract and one Liberty view a corner, the typical one with the memories' and
@@ -384,7 +429,7 @@ $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS): | $(word 2,$(TOP_LAYOUT_ENTRY))
 	$(call stamp,top-routed-views,$(TOP_ROUTED_VIEWS))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
-	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
+	$(call check_placed,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
 	$(PYTHON) flow/check_floorplan.py top --odb $(TOP_RESULTS)/3_place.odb \
 	  --config flow/bf_top/config.mk --plan $(FLOW_BUILD)/bf_top/floorplan.json
 	$(call stamp,top-check,$(TOP_CHECK))
@@ -413,10 +458,10 @@ lane-place-timing:
 	grep -h -A1 '^report: .* corner\|^worst slack\|^tns' $(BUILD)/bf_lane/logs/asap7/bf_lane/base/timing_*.log
 
 top-place-timing:
-	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,slow,max)
-	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,shift,slow,max)
-	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,fast,min)
-	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,shift,fast,min)
+	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,func,slow,max)
+	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,shift,slow,max)
+	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,func,fast,min)
+	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,shift,fast,min)
 	grep -h -A1 '^report: .* corner\|^worst slack\|^tns' $(BUILD)/bf_top/logs/asap7/bf_top/base/timing_*.log
 
 # Clock arrival at every core_clk register, gate and memory of the top after the
@@ -424,7 +469,7 @@ top-place-timing:
 .PHONY: top-clock-arrivals
 ARRIVALS_STAGE ?= 4_cts
 top-clock-arrivals:
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals_$(ARRIVALS_STAGE) \
+	$(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals_$(ARRIVALS_STAGE) \
 	  CORNERS=slow ARRIVALS_ODB=$(TOP_RESULTS)/$(ARRIVALS_STAGE).odb ARRIVALS_SDC=$(TOP_SDC) \
 	  ARRIVALS_TSV=$(TOP_REPORTS)/clock_arrivals_$(ARRIVALS_STAGE).tsv > /dev/null
 	$(PYTHON) flow/clock_arrivals.py $(TOP_REPORTS)/clock_arrivals_$(ARRIVALS_STAGE).tsv

@@ -1,0 +1,300 @@
+# ============================================================================
+# top_eco_clock.tcl
+# Long clock leaves split on the routed top
+# ============================================================================
+
+# Reads ECO_CLOCK_FROM (odb and extracted SPEF) and writes ECO_CLOCK_TO (odb, and
+# the SPEF without the nets that lost their wires, which the repair steps of
+# flow/top_eco_fix.tcl then estimate from placement).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+set flow_dir [file dirname [info script]]
+source $flow_dir/read_constraints.tcl
+source $flow_dir/eco_procs.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set results $::env(RESULTS_DIR)
+read_db $results/$::env(ECO_CLOCK_FROM).odb
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+
+# Fill goes before the estimator is set up (EST-0104)
+remove_fillers
+set pins_before  [net_pin_table]
+set cells_before [cell_table]
+set ::clock_tree_built 1
+read_sdc_signal_ports $::env(BF_SDC)
+set_propagated_clock [all_clocks]
+puts "clock: [read_parasitics $results/$::env(ECO_CLOCK_FROM).spef] nets estimated"
+
+# A register's, clock gate's or macro's clock pin
+proc clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] || [$master isSequential]}]
+}
+
+# Loads of a leaf cut in two across the longer side of their box, at the median,
+# until each group spans at most span (dbu, half perimeter) and holds at most 16
+proc clock_groups {loads span} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height <= $span && [llength $loads] <= 16) || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list $load [lindex [$load getAvgXY] $axis]]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 1 $keyed] {
+    lappend sorted [lindex $entry 0]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [clock_groups [lrange $sorted $half end] $span]]
+}
+
+# ----------------------------------------------------------------------------
+# Long clock leaves
+# ----------------------------------------------------------------------------
+
+# The gated accumulator slices' leaves, from the tree builder and from the first
+# ECO, reach flops up to 140 um apart beside the RAM columns, and gave them up to
+# 197 ps of clock slew at TT on 12_eco against 60 ps (run top-repair-31). Every
+# load of a leaf with a clock pin over ECO_CLOCK_SLEW ps moves to a BUFx8 of its
+# own group, placed at the group's centre, so every load of that leaf gets the
+# same one stage more.
+set span [ord::microns_to_dbu $::env(ECO_CLOCK_SPAN)]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[clock_sink $iterm]} {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+      }
+    }
+  }
+  if {$driver ne "" && [llength $loads] && $worst > $::env(ECO_CLOCK_SLEW)} {
+    lappend leaves [list $net $loads $worst]
+  }
+}
+
+set buffers 0
+foreach entry $leaves {
+  lassign $entry net loads worst
+  set groups [clock_groups $loads $span]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [$load getName]]
+    }
+    # The buffer is found as the driver of the first load's new net, since the
+    # name given is not kept as it is
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
+      -buffer_name eco_clock_split_$buffers -net_name eco_clock_split_net_$buffers
+    set buffer ""
+    foreach other [[[lindex $group 0] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx8_ASAP7_75t_SL"} {
+      error "clock: no buffer in front of [[lindex $group 0] getName]"
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [[lindex $group 0] getNet] setSigType CLOCK
+    incr buffers
+  }
+  puts [format "clock: leaf %s, %d loads, %.1f ps at worst, %d groups" [$net getName] \
+    [llength $loads] $worst [llength $groups]]
+}
+puts "clock: [llength $leaves] leaves split, $buffers buffers"
+
+# ----------------------------------------------------------------------------
+# Split buffers of the early-clocked flops
+# ----------------------------------------------------------------------------
+
+# Each early flop's loads other than its port path hang on a BUFx2 (flow/post_cts.tcl),
+# which placement can put far from the flop. On 12_eco the one of tx_data[1] stood
+# 52 um away, so the flop drove that wire itself and its port switched 60 ps after
+# the other data pins (output skew 67.3 ps at SS, run top-repair-31). A split
+# buffer more than 3 um from its flop is put beside it.
+set legal_before $cells_before
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match early_split_* [$inst getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= [ord::microns_to_dbu 3.0]} {
+    continue
+  }
+  $inst setLocation $driver_x $driver_y
+  dict unset legal_before [$inst getName]
+  puts [format "clock: %s moved %.1f um to %s" [$inst getName] [ord::dbu_to_microns $distance] \
+    [$driver getName]]
+  incr moved
+}
+puts "clock: $moved split buffers moved"
+
+# ----------------------------------------------------------------------------
+# Early tap
+# ----------------------------------------------------------------------------
+
+# The output link flops hang on a tap of their own beside the east pins (flow/
+# post_cts.tcl), which 12_eco clocks 240 ps ahead of the register tree's first flop
+# and 420 ps ahead of its last (core skew 421.1 ps at SS, run top-repair-31). The
+# forwarded clock leaves from a flop of the same tap, so a later tap moves the data
+# pins and tx_fclk alike and leaves the output timing as it was. ECO_EARLY_STEPS
+# BUFx2 steps, the register tree's own matching cell, go in front of the tap: nine
+# make about 150 ps at SS on 12_eco's extracted wires with the new nets estimated,
+# which keeps tx_fclk about 100 ps inside its 714 ps. ECO_EARLY_FLOP names one of
+# the tap's flops.
+proc clock_spread {early_pin} {
+  estimate_parasitics -placement
+  set latest 0
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return [expr {$latest - [get_property $early_pin arrival_max_rise]}]
+}
+set early_pin [lindex [get_pins "$::env(ECO_EARLY_FLOP)*/CLK"] 0]
+if {$early_pin eq ""} {
+  error "clock: no flop $::env(ECO_EARLY_FLOP)"
+}
+set tap ""
+foreach iterm [[[sta::sta_to_db_pin $early_pin] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tap [$iterm getInst]
+  }
+}
+set tap_input [lindex [get_pins [[$tap findITerm A] getName]] 0]
+lassign [[$tap findITerm A] getAvgXY] found tap_x tap_y
+puts [format "clock: early tap %s, %.1f ps from its flops to the latest register on estimates" \
+  [$tap getName] [clock_spread $early_pin]]
+for {set steps 0} {$steps < $::env(ECO_EARLY_STEPS)} {incr steps} {
+  set load [sta::sta_to_db_pin $tap_input]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $tap_input \
+    -buffer_name eco_early_step_$steps -net_name eco_early_step_net_$steps
+  set step ""
+  foreach other [[$load getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set step [$other getInst]
+    }
+  }
+  if {$step eq "" || [[$step getMaster] getName] ne "BUFx2_ASAP7_75t_SL"} {
+    error "clock: no step in front of [$load getName]"
+  }
+  $step setLocation $tap_x $tap_y
+  $step setPlacementStatus PLACED
+  [$load getNet] setSigType CLOCK
+}
+puts [format "clock: %d steps in front of the early tap, %.1f ps on estimates" $steps \
+  [clock_spread $early_pin]]
+
+# ----------------------------------------------------------------------------
+# Legalization and results
+# ----------------------------------------------------------------------------
+
+puts "clock: [legalize_changed_cells $legal_before] cells legalized"
+
+# Nets whose pins or cells changed lose their wires and their extracted parasitics
+set cleared {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set cleared [$net getName] 0
+  }
+}
+puts "clock: [clear_changed_wires $pins_before $cells_before] wires removed"
+set unrouted {}
+dict for {name flag} $cleared {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    dict set unrouted [string map {\\ {}} $name] 1
+  }
+}
+orfs_write_db $results/$::env(ECO_CLOCK_TO).odb
+
+# The SPEF maps names to numbers first, and each net's section runs from *D_NET to *END
+set source [open $results/$::env(ECO_CLOCK_FROM).spef]
+set target [open $results/$::env(ECO_CLOCK_TO).spef w]
+set numbers {}
+set dropped 0
+set skip 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^(\*[0-9]+) (\S+)$} $line -> number name] && [dict exists $unrouted [string map {\\ {}} $name]]} {
+    dict set numbers $number 1
+  } elseif {[regexp {^\*D_NET (\S+) } $line -> number]} {
+    set skip [expr {[dict exists $numbers $number] || [dict exists $unrouted [string map {\\ {}} $number]]}]
+    incr dropped $skip
+  }
+  if {!$skip} {
+    puts $target $line
+  }
+  if {$skip && $line eq "*END"} {
+    set skip 0
+  }
+}
+close $source
+close $target
+if {$dropped != [dict size $unrouted]} {
+  error "clock: [dict size $unrouted] nets lost their wires, $dropped left out of the SPEF"
+}
+puts "clock: $dropped nets left out of $::env(ECO_CLOCK_TO).spef"
+
+# Clock pins after the split, on placement estimates of every net
+estimate_parasitics -placement
+set worst 0
+set worst_pin ""
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_sink $iterm]} {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$iterm getName]
+      }
+      incr over [expr {$slew > $::env(ECO_CLOCK_SLEW)}]
+    }
+  }
+}
+puts [format "clock: estimated clock pin slew %.1f ps at worst (%s), %d pins over %s ps" \
+  $worst $worst_pin $over $::env(ECO_CLOCK_SLEW)]
