@@ -404,14 +404,17 @@ $(STAMPS)/top-eco-repair.$(TOP_REPAIR): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(call stamp,top-eco-repair,$(TOP_REPAIR))
 
 # Last ECO on 12_eco and the lane of this revision: long clock leaves split, the
-# early flops' split buffers put beside them and their tap delayed (13_0_eco), then
-# the repair's steps, the results written as 13_eco.*
+# early flops' split buffers put beside them and their tap delayed (13_0_clock), the
+# drivers of signal pins over their slew limit at SS one threshold lower where no
+# larger size helps (13_0_eco), then the repair's steps, the results as 13_eco.*
 TOP_FINISH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FINISH_MARGINS) \
   ECO_FIX_FROM=13_0_eco ECO_FIX_TO=13_eco
 $(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) \
-	  ECO_CLOCK_FROM=12_eco ECO_CLOCK_TO=13_0_eco RUN_LOG_NAME_STEM=13_0_clock CORNERS=typical \
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=clock \
+	  ECO_CLOCK_FROM=12_eco ECO_CLOCK_TO=13_0_clock RUN_LOG_NAME_STEM=13_0_clock CORNERS=typical \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(LANE_RESULTS)/bf_lane_typical.lib'
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=slew \
+	  ECO_CLOCK_FROM=13_0_clock ECO_CLOCK_TO=13_0_eco RUN_LOG_NAME_STEM=13_0_slew CORNERS=slow
 	$(call fix_steps,$(TOP_FINISH_RUN),13,$(TOP_ORFS))
 	$(call stamp,top-eco-finish,$(TOP_FINISH))
 

@@ -5,7 +5,8 @@
 
 # Reads ECO_CLOCK_FROM (odb and extracted SPEF) and writes ECO_CLOCK_TO (odb, and
 # the SPEF without the nets that lost their wires, which the repair steps of
-# flow/top_eco_fix.tcl then estimate from placement).
+# flow/top_eco_fix.tcl then estimate from placement). ECO_CLOCK_PART is clock (the
+# clock tree, at TT) or slew (drivers of signal pins over their slew limit, at SS).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -64,168 +65,229 @@ proc clock_groups {loads span} {
 }
 
 # ----------------------------------------------------------------------------
-# Long clock leaves
+# Slew drivers
 # ----------------------------------------------------------------------------
 
-# The gated accumulator slices' leaves, from the tree builder and from the first
-# ECO, reach flops up to 140 um apart beside the RAM columns, and gave them up to
-# 197 ps of clock slew at TT on 12_eco against 60 ps (run top-repair-31). Every
-# load of a leaf with a clock pin over ECO_CLOCK_SLEW ps moves to a BUFx8 of its
-# own group, placed at the group's centre, so every load of that leaf gets the
-# same one stage more.
-set span [ord::microns_to_dbu $::env(ECO_CLOCK_SPAN)]
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      if {[clock_sink $iterm]} {
-        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-      }
+# Input pins that report_check_types lists over the slew limit
+proc slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins $pin
     }
   }
-  if {$driver ne "" && [llength $loads] && $worst > $::env(ECO_CLOCK_SLEW)} {
-    lappend leaves [list $net $loads $worst]
-  }
+  return $pins
 }
 
-set buffers 0
-foreach entry $leaves {
-  lassign $entry net loads worst
-  set groups [clock_groups $loads $span]
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach load $group {
-      lassign [$load getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [get_pins [$load getName]]
+# The repair's driver upsizing (flow/top_eco_fix.tcl) stays within a cell's threshold
+# voltage, and left _30902_/B at 325.8 ps against 320 ps at SS on 12_eco behind an
+# OAI22x1_ASAP7_75t_R, which has no larger size (run top-repair-31). Such a driver
+# takes the next lower threshold voltage of the same cell, whose abstract is the
+# same, and keeps the first that lowers the count of violations.
+proc lower_threshold_drivers {} {
+  set fixed 0
+  foreach pin_name [slew_violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+      -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "slew: $pin_name has no single driver"
+      continue
     }
-    # The buffer is found as the driver of the first load's new net, since the
-    # name given is not kept as it is
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
-      -buffer_name eco_clock_split_$buffers -net_name eco_clock_split_net_$buffers
-    set buffer ""
-    foreach other [[[lindex $group 0] getNet] getITerms] {
+    set inst [get_cells -of_objects $driver]
+    set ref [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $ref -> stem vt]} {
+      puts "slew: $pin_name, driver $ref not swapped"
+      continue
+    }
+    set before [sta::max_slew_violation_count]
+    set kept ""
+    foreach lower [lrange {R L SL} [expr {[lsearch {R L SL} $vt] + 1}] end] {
+      replace_cell $inst $stem$lower
+      set count [sta::max_slew_violation_count]
+      puts "slew:   $pin_name $ref -> $stem$lower, [get_property [get_pins $pin_name] slew_max] ps, $count violations"
+      if {$count < $before} {
+        set kept $stem$lower
+        break
+      }
+    }
+    if {$kept eq ""} {
+      replace_cell $inst $ref
+      puts "slew: $pin_name, no threshold of $ref mends it"
+    } else {
+      puts "slew: $pin_name, [get_full_name $inst] $ref to $kept"
+      incr fixed
+    }
+  }
+  return $fixed
+}
+
+if {$::env(ECO_CLOCK_PART) eq "slew"} {
+  set legal_before $cells_before
+  puts "slew: [lower_threshold_drivers] drivers swapped"
+  report_check_types -max_slew -max_capacitance -violators
+} elseif {$::env(ECO_CLOCK_PART) eq "clock"} {
+  # Long clock leaves
+
+  # The gated accumulator slices' leaves, from the tree builder and from the first
+  # ECO, reach flops up to 140 um apart beside the RAM columns, and gave them up to
+  # 197 ps of clock slew at TT on 12_eco against 60 ps (run top-repair-31). Every
+  # load of a leaf with a clock pin over ECO_CLOCK_SLEW ps moves to a BUFx8 of its
+  # own group, placed at the group's centre, so every load of that leaf gets the
+  # same one stage more.
+  set span [ord::microns_to_dbu $::env(ECO_CLOCK_SPAN)]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[clock_sink $iterm]} {
+          set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+      }
+    }
+    if {$driver ne "" && [llength $loads] && $worst > $::env(ECO_CLOCK_SLEW)} {
+      lappend leaves [list $net $loads $worst]
+    }
+  }
+
+  set buffers 0
+  foreach entry $leaves {
+    lassign $entry net loads worst
+    set groups [clock_groups $loads $span]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        lassign [$load getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins [$load getName]]
+      }
+      # The buffer is found as the driver of the first load's new net, since the
+      # name given is not kept as it is
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins \
+        -buffer_name eco_clock_split_$buffers -net_name eco_clock_split_net_$buffers
+      set buffer ""
+      foreach other [[[lindex $group 0] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+      if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx8_ASAP7_75t_SL"} {
+        error "clock: no buffer in front of [[lindex $group 0] getName]"
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [[lindex $group 0] getNet] setSigType CLOCK
+      incr buffers
+    }
+    puts [format "clock: leaf %s, %d loads, %.1f ps at worst, %d groups" [$net getName] \
+      [llength $loads] $worst [llength $groups]]
+  }
+  puts "clock: [llength $leaves] leaves split, $buffers buffers"
+
+  # Split buffers of the early-clocked flops
+
+  # Each early flop's loads other than its port path hang on a BUFx2 (flow/post_cts.tcl),
+  # which placement can put far from the flop. On 12_eco the one of tx_data[1] stood
+  # 52 um away, so the flop drove that wire itself and its port switched 60 ps after
+  # the other data pins (output skew 67.3 ps at SS, run top-repair-31). A split
+  # buffer more than 3 um from its flop is put beside it.
+  set legal_before $cells_before
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match early_split_* [$inst getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= [ord::microns_to_dbu 3.0]} {
+      continue
+    }
+    $inst setLocation $driver_x $driver_y
+    dict unset legal_before [$inst getName]
+    puts [format "clock: %s moved %.1f um to %s" [$inst getName] [ord::dbu_to_microns $distance] \
+      [$driver getName]]
+    incr moved
+  }
+  puts "clock: $moved split buffers moved"
+
+  # Early tap
+
+  # The output link flops hang on a tap of their own beside the east pins (flow/
+  # post_cts.tcl), which 12_eco clocks 240 ps ahead of the register tree's first flop
+  # and 420 ps ahead of its last (core skew 421.1 ps at SS, run top-repair-31). The
+  # forwarded clock leaves from a flop of the same tap, so a later tap moves the data
+  # pins and tx_fclk alike and leaves the output timing as it was. ECO_EARLY_STEPS
+  # BUFx2 steps, the register tree's own matching cell, go in front of the tap: nine
+  # make about 150 ps at SS on 12_eco's extracted wires with the new nets estimated,
+  # which keeps tx_fclk about 100 ps inside its 714 ps. ECO_EARLY_FLOP names one of
+  # the tap's flops.
+  proc clock_spread {early_pin} {
+    estimate_parasitics -placement
+    set latest 0
+    foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return [expr {$latest - [get_property $early_pin arrival_max_rise]}]
+  }
+  set early_pin [lindex [get_pins "$::env(ECO_EARLY_FLOP)*/CLK"] 0]
+  if {$early_pin eq ""} {
+    error "clock: no flop $::env(ECO_EARLY_FLOP)"
+  }
+  set tap ""
+  foreach iterm [[[sta::sta_to_db_pin $early_pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  set tap_input [lindex [get_pins [[$tap findITerm A] getName]] 0]
+  lassign [[$tap findITerm A] getAvgXY] found tap_x tap_y
+  puts [format "clock: early tap %s, %.1f ps from its flops to the latest register on estimates" \
+    [$tap getName] [clock_spread $early_pin]]
+  for {set steps 0} {$steps < $::env(ECO_EARLY_STEPS)} {incr steps} {
+    set load [sta::sta_to_db_pin $tap_input]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $tap_input \
+      -buffer_name eco_early_step_$steps -net_name eco_early_step_net_$steps
+    set step ""
+    foreach other [[$load getNet] getITerms] {
       if {[$other isOutputSignal]} {
-        set buffer [$other getInst]
+        set step [$other getInst]
       }
     }
-    if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx8_ASAP7_75t_SL"} {
-      error "clock: no buffer in front of [[lindex $group 0] getName]"
+    if {$step eq "" || [[$step getMaster] getName] ne "BUFx2_ASAP7_75t_SL"} {
+      error "clock: no step in front of [$load getName]"
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    [[lindex $group 0] getNet] setSigType CLOCK
-    incr buffers
+    $step setLocation $tap_x $tap_y
+    $step setPlacementStatus PLACED
+    [$load getNet] setSigType CLOCK
   }
-  puts [format "clock: leaf %s, %d loads, %.1f ps at worst, %d groups" [$net getName] \
-    [llength $loads] $worst [llength $groups]]
-}
-puts "clock: [llength $leaves] leaves split, $buffers buffers"
+  puts [format "clock: %d steps in front of the early tap, %.1f ps on estimates" $steps \
+    [clock_spread $early_pin]]
 
-# ----------------------------------------------------------------------------
-# Split buffers of the early-clocked flops
-# ----------------------------------------------------------------------------
-
-# Each early flop's loads other than its port path hang on a BUFx2 (flow/post_cts.tcl),
-# which placement can put far from the flop. On 12_eco the one of tx_data[1] stood
-# 52 um away, so the flop drove that wire itself and its port switched 60 ps after
-# the other data pins (output skew 67.3 ps at SS, run top-repair-31). A split
-# buffer more than 3 um from its flop is put beside it.
-set legal_before $cells_before
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match early_split_* [$inst getName]]} {
-    continue
-  }
-  set driver ""
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [[$inst findITerm A] getAvgXY] found x y
-  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  if {$distance <= [ord::microns_to_dbu 3.0]} {
-    continue
-  }
-  $inst setLocation $driver_x $driver_y
-  dict unset legal_before [$inst getName]
-  puts [format "clock: %s moved %.1f um to %s" [$inst getName] [ord::dbu_to_microns $distance] \
-    [$driver getName]]
-  incr moved
+} else {
+  error "clock: unknown ECO_CLOCK_PART '$::env(ECO_CLOCK_PART)'"
 }
-puts "clock: $moved split buffers moved"
-
-# ----------------------------------------------------------------------------
-# Early tap
-# ----------------------------------------------------------------------------
-
-# The output link flops hang on a tap of their own beside the east pins (flow/
-# post_cts.tcl), which 12_eco clocks 240 ps ahead of the register tree's first flop
-# and 420 ps ahead of its last (core skew 421.1 ps at SS, run top-repair-31). The
-# forwarded clock leaves from a flop of the same tap, so a later tap moves the data
-# pins and tx_fclk alike and leaves the output timing as it was. ECO_EARLY_STEPS
-# BUFx2 steps, the register tree's own matching cell, go in front of the tap: nine
-# make about 150 ps at SS on 12_eco's extracted wires with the new nets estimated,
-# which keeps tx_fclk about 100 ps inside its 714 ps. ECO_EARLY_FLOP names one of
-# the tap's flops.
-proc clock_spread {early_pin} {
-  estimate_parasitics -placement
-  set latest 0
-  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return [expr {$latest - [get_property $early_pin arrival_max_rise]}]
-}
-set early_pin [lindex [get_pins "$::env(ECO_EARLY_FLOP)*/CLK"] 0]
-if {$early_pin eq ""} {
-  error "clock: no flop $::env(ECO_EARLY_FLOP)"
-}
-set tap ""
-foreach iterm [[[sta::sta_to_db_pin $early_pin] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set tap [$iterm getInst]
-  }
-}
-set tap_input [lindex [get_pins [[$tap findITerm A] getName]] 0]
-lassign [[$tap findITerm A] getAvgXY] found tap_x tap_y
-puts [format "clock: early tap %s, %.1f ps from its flops to the latest register on estimates" \
-  [$tap getName] [clock_spread $early_pin]]
-for {set steps 0} {$steps < $::env(ECO_EARLY_STEPS)} {incr steps} {
-  set load [sta::sta_to_db_pin $tap_input]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $tap_input \
-    -buffer_name eco_early_step_$steps -net_name eco_early_step_net_$steps
-  set step ""
-  foreach other [[$load getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set step [$other getInst]
-    }
-  }
-  if {$step eq "" || [[$step getMaster] getName] ne "BUFx2_ASAP7_75t_SL"} {
-    error "clock: no step in front of [$load getName]"
-  }
-  $step setLocation $tap_x $tap_y
-  $step setPlacementStatus PLACED
-  [$load getNet] setSigType CLOCK
-}
-puts [format "clock: %d steps in front of the early tap, %.1f ps on estimates" $steps \
-  [clock_spread $early_pin]]
 
 # ----------------------------------------------------------------------------
 # Legalization and results
@@ -277,6 +339,9 @@ if {$dropped != [dict size $unrouted]} {
 puts "clock: $dropped nets left out of $::env(ECO_CLOCK_TO).spef"
 
 # Clock pins after the split, on placement estimates of every net
+if {$::env(ECO_CLOCK_PART) ne "clock"} {
+  exit
+}
 estimate_parasitics -placement
 set worst 0
 set worst_pin ""
