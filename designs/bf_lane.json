@@ -98,7 +98,8 @@
       "+test=registers",
       "+test=resets",
       "+test=case2_marker_lockup",
-      "+test=case4_loss_in_last_profile"
+      "+test=case4_loss_in_last_profile",
+      "+test=lane_reader_reset"
     ],
     "timescale": "1ns/1fs",
     "instance": "dut.u_lane_0"

@@ -61,6 +61,8 @@ module bf_tb;
   logic   core_clk       = 1'b0;
   logic   axi_clk        = 1'b0;
   logic   scan_clk       = 1'b0;
+  logic   standalone_on  = 1'b0;
+  logic   standalone_clk = 1'b0;
 
   function automatic longint now_fs();
     real time_ns;
@@ -69,7 +71,8 @@ module bf_tb;
   endfunction
 
   // axi_clk is set in the same step as core_clk so that both domains see
-  // one edge, as the synchronous pair does in silicon.
+  // one edge, as the synchronous pair does in silicon. The standalone lanes'
+  // clock follows core_clk only while standalone_on is set.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9412;
@@ -77,11 +80,13 @@ module bf_tb;
     link_half_fs   = (17 * core_period_fs) / 16;
     snapshot_fs    = 68 * core_period_fs;
     forever begin
-      core_clk = 1'b1;
-      axi_clk  = (core_cycle % 2 == 0);
+      core_clk       = 1'b1;
+      axi_clk        = (core_cycle % 2 == 0);
+      standalone_clk = standalone_on;
       core_cycle++;
       #(real'(core_period_fs / 2) * 1.0e-6);
-      core_clk = 1'b0;
+      core_clk       = 1'b0;
+      standalone_clk = 1'b0;
       #(real'(core_period_fs / 2) * 1.0e-6);
     end
   end
@@ -280,6 +285,91 @@ module bf_tb;
     .rvalid    (s_axi_rvalid),
     .rready    (s_axi_rready)
   );
+
+  // ==========================================================================
+  // Standalone lanes
+  // ==========================================================================
+
+  // Twelve copies of bf_lane on one link model, each with its own resets and
+  // releases, for lane_reader_reset. The link model starts only in that run.
+  localparam int STANDALONE_LANES = 12;
+
+  logic [STANDALONE_LANES-1:0] standalone_rst_n      = '0;
+  logic [STANDALONE_LANES-1:0] standalone_link_reset = '0;
+  logic [STANDALONE_LANES-1:0] standalone_release    = '0;
+  logic [STANDALONE_LANES-1:0] standalone_valid;
+  logic [STANDALONE_LANES-1:0] standalone_ready;
+  logic [STANDALONE_LANES-1:0] standalone_locked;
+  logic                        standalone_fclk;
+  logic                        standalone_frame;
+  logic [3:0]                  standalone_data;
+
+  int     standalone_epoch    = 0;
+  longint standalone_phase_fs = 0;
+  logic   standalone_rising;
+  longint standalone_captures;
+  longint standalone_capture_fs;
+
+  bf_link_driver u_standalone_link (
+    .lane             (0),
+    .seed             (link_seed),
+    .gates            (link_gates),
+    .profiles         (link_profiles),
+    .core_period_fs   (core_period_fs),
+    .start_fs         (link_start_fs),
+    .epoch            (standalone_epoch),
+    .phase_fs         (standalone_phase_fs),
+    .offset_fs        (64'd0),
+    .jitter_fs        (64'd0),
+    .stopped          (1'b0),
+    .wide_snapshot    (-64'sd1),
+    .wide_ui          (0),
+    .gap_snapshot     (-64'sd1),
+    .gap_ui           (0),
+    .gap_length       (0),
+    .first_ui_rising  (standalone_rising),
+    .rx_fclk          (standalone_fclk),
+    .rx_frame         (standalone_frame),
+    .rx_data          (standalone_data),
+    .capture_count    (standalone_captures),
+    .capture_snapshot (),
+    .capture_fs       (standalone_capture_fs)
+  );
+
+  for (genvar index = 0; index < STANDALONE_LANES; index++) begin : g_standalone
+    logic [63:0] row_data;
+    logic        row_first;
+    logic        eb_error;
+    logic [31:0] cfg_rdata;
+    logic [4:0]  scan_out;
+
+    bf_lane u_lane (
+      .rx_fclk     (standalone_fclk),
+      .rx_frame    (standalone_frame),
+      .rx_data     (standalone_data),
+      .core_clk    (standalone_clk),
+      .core_rst_n  (standalone_rst_n[index]),
+      .link_reset  (standalone_link_reset[index]),
+      .row_valid   (standalone_valid[index]),
+      .row_data    (row_data),
+      .row_ready   (standalone_ready[index]),
+      .row_first   (row_first),
+      .row_release (standalone_release[index]),
+      .row_discard (1'b0),
+      .link_locked (standalone_locked[index]),
+      .eb_error    (eb_error),
+      .cfg_valid   (1'b0),
+      .cfg_write   (1'b0),
+      .cfg_addr    (4'h0),
+      .cfg_wdata   (32'h0),
+      .cfg_rdata   (cfg_rdata),
+      .scan_clk    (1'b0),
+      .test_mode   (1'b0),
+      .scan_en     (1'b0),
+      .scan_in     (5'h0),
+      .scan_out    (scan_out)
+    );
+  end
 
   // ==========================================================================
   // Reporting
@@ -1872,6 +1962,265 @@ module bf_tb;
       fail("profile 0 did not send all nine gates");
   endtask
 
+  // --------------------------------------------------------------------------
+  // lane_reader_reset
+  // --------------------------------------------------------------------------
+
+  localparam int RELEASE_TO_BIN    = 17;
+  localparam int CORE_RESET_PHASE  = 2;
+  localparam int CORE_RESET_ROUNDS = 9;
+  localparam int KIND_STREAM       = 0;
+  localparam int KIND_READY        = 1;
+  localparam int KIND_LOCKED       = 2;
+
+  // Settings and expectations of one round, one entry per standalone lane.
+  // Edges are counted as core_cycle counts them, and c0 is the edge that
+  // first samples the reset.
+  bit     standalone_by_link   [STANDALONE_LANES];
+  int     standalone_width     [STANDALONE_LANES];
+  int     standalone_offset    [STANDALONE_LANES];
+  int     standalone_phase     [STANDALONE_LANES];
+  longint standalone_c0        [STANDALONE_LANES];
+  longint standalone_stream    [STANDALONE_LANES];
+  longint standalone_quiet     [STANDALONE_LANES];
+  longint standalone_unlocked  [STANDALONE_LANES];
+  bit     standalone_relocked  [STANDALONE_LANES];
+  longint standalone_relock_at [STANDALONE_LANES];
+  bit     standalone_reported  [STANDALONE_LANES][3];
+  string  standalone_trial     [STANDALONE_LANES];
+  int     standalone_served    = 0;
+  int     standalone_ignored   = 0;
+
+  function automatic void standalone_clear(input int lane);
+    standalone_stream[lane]    = -1;
+    standalone_quiet[lane]     = -1;
+    standalone_unlocked[lane]  = -1;
+    standalone_relocked[lane]  = 1'b0;
+    standalone_relock_at[lane] = 0;
+    for (int kind = 0; kind < 3; kind++)
+      standalone_reported[lane][kind] = 1'b0;
+  endfunction
+
+  function automatic void standalone_fail(input int lane, input int kind, input longint sample_edge,
+                                          input string what);
+    if (standalone_reported[lane][kind])
+      return;
+    standalone_reported[lane][kind] = 1'b1;
+    if (sample_edge < standalone_c0[lane])
+      fail($sformatf("lane %0d, %s: %s at c0-%0d", lane, standalone_trial[lane], what,
+                     standalone_c0[lane] - sample_edge));
+    else
+      fail($sformatf("lane %0d, %s: %s at c0+%0d", lane, standalone_trial[lane], what,
+                     sample_edge - standalone_c0[lane]));
+  endfunction
+
+  // Port values are taken on the falling edge and judged as the next rising
+  // edge samples them.
+  task automatic watch_standalone();
+    longint sample_edge;
+    bit     expected;
+    forever begin
+      @(negedge core_clk);
+      sample_edge = core_cycle + 1;
+      for (int lane = 0; lane < STANDALONE_LANES; lane++) begin
+
+        // row_valid only for the 8 bins of a served release
+        expected = standalone_stream[lane] >= 0 && sample_edge >= standalone_stream[lane]
+                   && sample_edge < standalone_stream[lane] + 8;
+        if (standalone_valid[lane] !== expected)
+          standalone_fail(lane, KIND_STREAM, sample_edge,
+                          expected ? "row_valid low in the row's bins" : "row_valid high");
+
+        // no lock from the first cycle after the reset until the aligner
+        // has seen four frames again
+        if (standalone_unlocked[lane] >= 0 && sample_edge >= standalone_unlocked[lane]
+            && sample_edge < standalone_unlocked[lane] + RELOCK_CYCLES
+            && standalone_locked[lane] !== 1'b0)
+          standalone_fail(lane, KIND_LOCKED, sample_edge, "link_locked high");
+
+        // empty until a snapshot captured after the relock has been written
+        if (standalone_quiet[lane] >= 0 && sample_edge >= standalone_quiet[lane]) begin
+          if (!standalone_relocked[lane] && standalone_locked[lane] === 1'b1) begin
+            standalone_relocked[lane]  = 1'b1;
+            standalone_relock_at[lane] = standalone_captures;
+          end
+          if (standalone_ready[lane] !== 1'b0) begin
+            if (standalone_relocked[lane] && standalone_captures > standalone_relock_at[lane])
+              standalone_quiet[lane] = -1;
+            else
+              standalone_fail(lane, KIND_READY, sample_edge,
+                              "row_ready high before the lane relocked and wrote a new row");
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic standalone_wait_ready(input string what);
+    longint deadline;
+    deadline = now_fs() + 12 * snapshot_fs;
+    while ((standalone_locked & standalone_ready) != '1) begin
+      if (now_fs() > deadline) begin
+        fail($sformatf("timed out waiting for %s: link_locked %b, row_ready %b", what, standalone_locked,
+                       standalone_ready));
+        finish_run();
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // One release on every lane, each of which holds a row
+  task automatic standalone_release_all(input string what);
+    longint release_edge;
+    standalone_wait_ready(what);
+    release_edge = core_cycle + 2;
+    for (int lane = 0; lane < STANDALONE_LANES; lane++) begin
+      standalone_clear(lane);
+      standalone_c0[lane]     = release_edge;
+      standalone_trial[lane]  = $sformatf("release after %s", what);
+      standalone_stream[lane] = release_edge + RELEASE_TO_BIN;
+    end
+    wait_cycle(release_edge - 1);
+    standalone_release = '1;
+    @(negedge core_clk);
+    standalone_release = '0;
+    wait_cycle(release_edge + RELEASE_TO_BIN + 10);
+    for (int lane = 0; lane < STANDALONE_LANES; lane++)
+      standalone_stream[lane] = -1;
+    standalone_served += STANDALONE_LANES;
+  endtask
+
+  // Waits until every lane is locked with a row in its buffer, and puts c0
+  // of each lane at its phase after the capture of the next snapshot's last
+  // UI, so that the buffer then holds a second row or is finishing it. The
+  // resets and releases are then driven edge by edge, and the round ends
+  // after the last stream that a lane may send.
+  task automatic standalone_round(input string what);
+    longint base;
+    longint first;
+    longint last;
+    longint sample_edge;
+    bit     in_reset;
+    bit     served;
+    standalone_wait_ready(what);
+    base  = cycle_at(standalone_capture_fs + snapshot_fs);
+    first = base + 200;
+    last  = 0;
+    for (int lane = 0; lane < STANDALONE_LANES; lane++) begin
+      standalone_clear(lane);
+      standalone_c0[lane]       = base + standalone_phase[lane];
+      standalone_unlocked[lane] = standalone_c0[lane] + 1;
+      served = standalone_by_link[lane] && standalone_offset[lane] <= 3;
+      if (served)
+        standalone_stream[lane] = standalone_c0[lane] + standalone_offset[lane] + RELEASE_TO_BIN;
+      if (standalone_by_link[lane])
+        standalone_quiet[lane] = standalone_c0[lane] + 6;
+      else
+        standalone_quiet[lane] = standalone_c0[lane] + 2;
+      standalone_trial[lane] = $sformatf("%0d-cycle %s at phase %0d, release at c0+%0d",
+                                         standalone_width[lane],
+                                         standalone_by_link[lane] ? "link reset" : "core reset",
+                                         standalone_phase[lane], standalone_offset[lane]);
+      if (served)
+        standalone_served++;
+      else
+        standalone_ignored++;
+      if (standalone_c0[lane] - 1 < first)
+        first = standalone_c0[lane] - 1;
+      if (standalone_c0[lane] + standalone_width[lane] > last)
+        last = standalone_c0[lane] + standalone_width[lane];
+      if (standalone_c0[lane] + standalone_offset[lane] > last)
+        last = standalone_c0[lane] + standalone_offset[lane];
+    end
+
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      wait_cycle(cycle);
+      sample_edge = cycle + 1;
+      for (int lane = 0; lane < STANDALONE_LANES; lane++) begin
+        in_reset = sample_edge >= standalone_c0[lane]
+                   && sample_edge < standalone_c0[lane] + standalone_width[lane];
+        if (standalone_by_link[lane])
+          standalone_link_reset[lane] = in_reset;
+        else
+          standalone_rst_n[lane] = !in_reset;
+        standalone_release[lane] = sample_edge == standalone_c0[lane] + standalone_offset[lane];
+      end
+    end
+
+    wait_cycle(last + RELEASE_TO_BIN + 10);
+    for (int lane = 0; lane < STANDALONE_LANES; lane++)
+      standalone_stream[lane] = -1;
+  endtask
+
+  // Every round resets each standalone lane once, while it is locked with
+  // rows in its buffer and has had no release for at least two snapshots,
+  // and sends it one release near the reset.
+  task automatic run_lane_reader_reset();
+    string edge_name;
+    start_case("tests/cases/basic.hex");
+    @(negedge core_clk);
+    standalone_on       = 1'b1;
+    standalone_phase_fs = longint'($urandom_range(0, 32'(2 * link_half_fs - 1)));
+    standalone_epoch++;
+    for (int lane = 0; lane < STANDALONE_LANES; lane++)
+      standalone_clear(lane);
+    cycles(12);
+    standalone_rst_n = '1;
+    fork
+      watch_standalone();
+    join_none
+    edge_name = "falling";
+    if (standalone_rising)
+      edge_name = "rising";
+    $display("lanes     %0d standalone lanes, first UI on %s edges", STANDALONE_LANES, edge_name);
+
+    standalone_release_all("the first lock");
+    cycles(2 * 68);
+
+    // Core resets at phases 2 to 19. These take in the row that reaches
+    // row_ready about 9 cycles after the capture, and every position of the
+    // link edges against the core edges, which repeats every 17 cycles.
+    for (int round = 0; round < CORE_RESET_ROUNDS; round++) begin
+      for (int lane = 0; lane < STANDALONE_LANES; lane++) begin
+        standalone_by_link[lane] = 1'b0;
+        standalone_width[lane]   = 1 + lane % 2;
+        standalone_offset[lane]  = 1 + (lane / 2) % 3;
+        standalone_phase[lane]   = CORE_RESET_PHASE + 2 * round + lane / 6;
+      end
+      standalone_round($sformatf("core reset round %0d", round));
+    end
+    $display("core      resets of 1 and 2 cycles at phases %0d to %0d, releases at c0+1 to c0+3",
+             CORE_RESET_PHASE, CORE_RESET_PHASE + 2 * CORE_RESET_ROUNDS - 1);
+
+    // link resets at every phase of a snapshot, in all twelve pairs of
+    // width and release
+    for (int phase = 0; phase < 68; phase++) begin
+      for (int lane = 0; lane < STANDALONE_LANES; lane++) begin
+        standalone_by_link[lane] = 1'b1;
+        standalone_width[lane]   = 1 + lane % 3;
+        standalone_offset[lane]  = 5 + lane / 3;
+        standalone_phase[lane]   = phase;
+      end
+      standalone_round($sformatf("link reset round at phase %0d", phase));
+    end
+    $display("link      resets of 1 to 3 cycles at phases 0 to 67, releases at c0+5 to c0+8");
+
+    // the last release that is served and the first that is ignored
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < STANDALONE_LANES; lane++) begin
+        standalone_by_link[lane] = 1'b1;
+        standalone_width[lane]   = 1 + lane % 3;
+        standalone_offset[lane]  = 3 + (lane / 3) % 2;
+        standalone_phase[lane]   = 34 * round + 17 * (lane / 6) + int'($urandom_range(0, 16));
+      end
+      standalone_round($sformatf("link reset boundary round %0d", round));
+    end
+    $display("boundary  releases at c0+3 and c0+4 after link resets of 1 to 3 cycles");
+
+    standalone_release_all("the last round");
+    $display("summary   %0d releases served, %0d ignored", standalone_served, standalone_ignored);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1897,6 +2246,7 @@ module bf_tb;
       "case2_marker_lockup":        watchdog_us = 35;
       "case4_loss_in_last_profile": watchdog_us = 55;
       "dump_nine_gates":            watchdog_us = 55;
+      "lane_reader_reset":          watchdog_us = 80;
       default:                      watchdog_us = 100;
     endcase
     fork
@@ -1920,6 +2270,7 @@ module bf_tb;
       "case2_marker_lockup":        run_case2_marker_lockup();
       "case4_loss_in_last_profile": run_case4_loss_in_last_profile();
       "dump_nine_gates":            run_dump_nine_gates();
+      "lane_reader_reset":          run_lane_reader_reset();
       default:                      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
