@@ -1,6 +1,6 @@
 # Anianiau-BF top-level testbench
 
-The testbench `bf_tb` drives `bf_top` as `dut` through its ports only. Eight link models send the digitizer streams, an AXI4-Lite master programs the registers, and a receiver decodes the output link. Every gate packet and every dump is compared with the reference model's words in `tests/cases/`, and the latency and the snapshot rate are measured. The bench was written from the specification, without reference to the RTL.
+The testbench `bf_tb` drives `bf_top` as `dut` through its ports only. Eight link models send the digitizer streams, an AXI4-Lite master programs the registers, and a receiver decodes the output link. Every gate packet and every dump is compared with the reference model's words in `tests/cases/`, and the latency and the snapshot rate are measured. The bench also holds twelve standalone copies of `bf_lane`, which one more link model feeds and which are checked at their own ports in `lane_reader_reset` alone. The bench was written from the specification, without reference to the RTL.
 
 ## 1. Files
 
@@ -8,7 +8,7 @@ The bench holds one module per file.
 
 | File | Module | Function |
 |---|---|---|
-| `bf_tb.sv` | `bf_tb` | clocks, resets, register access and the runs |
+| `bf_tb.sv` | `bf_tb` | clocks, resets, register access, the standalone lanes and the runs |
 | `bf_link_driver.sv` | `bf_link_driver` | one digitizer link (`rx_fclk`, `rx_frame`, `rx_data`) |
 | `bf_axi_master.sv` | `bf_axi_master` | AXI4-Lite transfers and response checks |
 | `bf_link_receiver.sv` | `bf_link_receiver` | output link checks, packet decoding, gate, dump and latency checks |
@@ -44,6 +44,8 @@ The clocks are derived from `+period_ns` as follows.
 | `axi_clk` | 2 P | rises with every other rising edge of `core_clk`, in the same time step |
 | `rx_fclk_N` | 68/32 P | random per lane, drawn again at the resets that a run applies |
 | `scan_clk` | 10 ns | free running, with `test_mode` and `scan_en` held low |
+| `core_clk` of the standalone lanes | P | rises with `core_clk` in `lane_reader_reset`, held low in every other run |
+| `rx_fclk` of the standalone lanes | 68/32 P | one random phase shared by the twelve lanes, started in `lane_reader_reset` only |
 
 Each link model sends profile after profile from profile index 0, with 32 x G snapshots in each and the 16-UI marker on the first. The samples follow the stimulus formula with the case file's seed. Data and frame change between link clock edges, on the `core_clk` edge nearest the middle of the UI, so at least 0.26 UI from either link edge. Each lane's arrival is delayed by a random time of up to 7 UI on top of its clock phase, so the lanes arrive within 8 UI of each other and a snapshot may start on either edge. When RUN is set, the streams move to a timeline whose next marker is 8 snapshots away, so that alignment follows quickly. A run can also hold one lane's frame pin high for a chosen number of UI in one chosen snapshot, or take a chosen number of UI out of one lane's clock from a chosen UI of one snapshot while data and frame keep their schedule. With an even number of UI the clock resumes on its old grid.
 
@@ -71,7 +73,7 @@ The latency of a gate is floor((t_beat - t_capture) / P). Here t_capture is the 
 
 ## 4. Runs
 
-The runs are listed below with the case file that each one uses.
+The runs are listed below with the case file that each one uses. Sign-off allows twelve runs at each level. The top's list (`design.json`) holds every run but `lane_reader_reset`, and the lane's (`designs/bf_lane.json`) every run but `dump_nine_gates`.
 
 | Run | Case | What it checks |
 |---|---|---|
@@ -87,6 +89,7 @@ The runs are listed below with the case file that each one uses.
 | `case2_marker_lockup` | basic | Lane 7's link is reset 2 snapshots before the first marker after RUN and then, in traffic, 5 snapshots before a marker, which the other lanes keep. Alignment must return. Lane 5 then sends a marker whose frame is 17 UI wide. Two snapshots later the lane must be unlocked, ALIGNED clear and ALIGN_LOST set, and alignment must return at the next marker. |
 | `case4_loss_in_last_profile` | basic | With INTEGRATION = 1, alignment is lost before the only gate of the integration after the first dump closes. That integration must still be dumped, and its dump must be all zero, although the accumulators still hold the first integration's sums. RUN is cleared once the first dump has begun, so that it goes out at the full link rate, and set again after it, so that the next integration starts at the first marker of a new alignment. Lane 2 then loses the alignment 10 snapshots into that integration and is held in its link reset until the second dump has been received, so that dump must come out with no further gate. Alignment must then return. |
 | `dump_nine_gates` | nine_gates | The links send profiles of nine gates of random beams with GATES = 9 and INTEGRATION = 1, so the dump order crosses gate 8 in every beam and lags 1 to 3 are formed from random words. The first dump is compared with the case file and the lag products of profile 0 once it has passed beam 0 (80 words or more, 140 in practice), and the run ends there. |
+| `lane_reader_reset` | basic | The twelve standalone lanes take resets in rounds, each lane locked with rows in its buffer and without a release for at least two snapshots. In each round c0 is the edge that first samples the reset, and its phase is counted from the core cycle of the capture of a snapshot's last UI. Core resets of one and two cycles at phases 2 to 19 take one release at c0+1, c0+2 or c0+3. These phases cover the row that the link domain finishes about 9 cycles after the capture and every position of the link edges against the core edges, which repeats every 17 cycles. Link resets of one to three cycles take one release at c0+5 to c0+8, in all twelve pairs at each of the 68 phases, and two further rounds put the release at c0+3 and at c0+4. Only the releases at c0+3 may be served, with `row_valid` high for exactly the 8 cycles from 17 cycles after the release. `link_locked` must be low from c0+1 for 180 cycles. `row_ready` must be low from c0+2 after a core reset and from c0+6 after a link reset, until the lane has shown `link_locked` again and a snapshot captured after that has been written. Every lane also takes one release that must be served after its first lock and one after the last round. |
 
 ## 5. Figures
 
@@ -98,23 +101,23 @@ Each run prints the figures below.
 | `FIGURE snapshot_cycles X` | `workload` | mean core cycles per snapshot through the top, from the spacing of gate packets |
 | `FIGURE cycles N` | every run | core cycles simulated |
 
-Sign-off's coverage check counts all runs together and asks for 90% of lines and of branches at each level. It gave the figures below with `signoff run signoff/bf_top.toml --only lock,design,bench,mutants,coverage -j 4`, and the same with `signoff/bf_lane.toml` for the lane, on this revision of the bench and the RTL.
+Sign-off's coverage check counts all runs together and asks for 90% of lines and of branches at each level. It gave the figures below with `signoff run signoff/bf_top.toml --only lock,design,bench,mutants,coverage -j 3`, and the same with `signoff/bf_lane.toml` for the lane, on this revision of the bench and the RTL.
 
 | Level | Lines | Branches | Not reached |
 |---|---|---|---|
-| top | 99.0% (1244 of 1256) | 97.4% (449 of 461) | positive saturation of a corrected sample and of a beam word, negative saturation of a lag accumulator, scan clock selection, AXI wait states, default items, the idle branch of the gate counter's `accept` and RUN cleared while the release unit flushes |
-| lane | 98.8% (326 of 330) | 96.7% (88 of 91) | positive saturation of a corrected sample, scan clock selection |
+| top | 99.0% (1249 of 1261) | 97.4% (452 of 464) | positive saturation of a corrected sample and of a beam word, negative saturation of a lag accumulator, scan clock selection, AXI wait states, default items, the idle branch of the gate counter's `accept` and RUN cleared while the release unit flushes |
+| lane | 98.8% (331 of 335) | 96.8% (91 of 94) | positive saturation of a corrected sample, scan clock selection |
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. The same two commands gave the figures below. No mutant of either draw fell in the new lines of `bf_lag_unit.sv`. The one in the delayed link reset of `bf_lane.sv` (`link_reset_late` stuck at 1, line 92) was caught by `r3_link_stop`. The survivors are listed in section 6.
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic. The same two commands gave the figures below. Two mutants of the lane's draw fell in the reader's new `link_stale` term. `running_sync` inverted where it clears `link_stale` (`bf_lane_reader.sv:115`) was caught by `lane_reader_reset` alone, and `link_reset_late` inverted in the follow condition (line 118) by `r1_early_lane_last`. The survivors are listed in section 6.
 
 | Level | All modules | Control logic |
 |---|---|---|
 | top | 28 of 30 caught, 1 proved equivalent | 18 of 20 caught |
-| lane | 30 of 30 caught, 1 proved equivalent | 17 of 20 caught |
+| lane | 30 of 30 caught, 1 proved equivalent | 18 of 20 caught |
 
 ## 6. Known weaknesses
 
-The runs need about 305,000 core cycles together at the top (279,000 at the lane, which has no `dump_nine_gates`), and with sign-off's build the whole design simulates at about 18 us of circuit time per CPU second. Sign-off's bench check asks for at most 40 s of CPU for all runs together. On this revision it reported the runs' CPU time, the figure `rtl_simulation_s`, as 15.9 s at the top and 12.2 s at the lane (`signoff run signoff/bf_top.toml --only lock,design,bench,mutants,coverage -j 4`, and the same for `signoff/bf_lane.toml`), at a machine load of about 12 on 15 cores. Its build compiles the largest generated file without optimization and the rest at -O1. The earlier records of this section, 85 s at the top and 101 s at the lane before the changes below, then 107 s and 110 s, and 56 s and 52 s after them, were measured before that figure was reported and were not repeated.
+The runs need about 305,000 core cycles together at the top and 317,000 at the lane, which runs `lane_reader_reset` (38,700 cycles) instead of `dump_nine_gates`. With sign-off's build the whole design simulates at about 18 us of circuit time per CPU second. Sign-off's bench check asks for at most 40 s of CPU for all runs together. On this revision it reported the runs' CPU time, the figure `rtl_simulation_s`, as 24.1 s at the top and 18.8 s at the lane (`signoff run signoff/bf_top.toml --only lock,design,bench,mutants,coverage -j 3`, and the same for `signoff/bf_lane.toml`), at a machine load of about 5 to 16 on 15 cores, where the previous revision gave 15.9 s and 12.2 s at a load of about 12. The new run (1.7 s at the lane) and the 6% that the standalone lanes add to every other run, shown below, explain about 2.5 s of the difference at the lane and 1 s at the top, and the rest is load. Its build compiles the largest generated file without optimization and the rest at -O1. The earlier records of this section, 85 s at the top and 101 s at the lane before the changes below, then 107 s and 110 s, and 56 s and 52 s after them, were measured before that figure was reported and were not repeated.
 
 Almost all of the time goes into the design itself, whatever the bench does. A profile of `r3_link_stop` gave 87% of the instructions to the lanes' RTL, most of it the elastic buffer's 128-way read multiplexer, which every lane evaluates on every `core_clk` edge, 10% to the simulator's scheduling and under 1% to the bench's own processes. The cost is therefore about a fixed amount per core cycle plus a smaller amount per time step, and only the number of core cycles and of time steps can be cut from the bench. Most of the cycles go into dumps, because the link carries one dump packet of at most 70 words per gate period, so a dump takes 8 gate periods at G = 1 (17,400 cycles), and into the 2,800 cycles from RUN to the first gate packet, which every run spends once and some runs several times.
 
@@ -169,14 +172,39 @@ The 33,150 added cycles come to about 1.7 s of CPU at sign-off's rate. `r1_early
 
 The added checks leave the following unchecked.
 
-- The top holds every lane's `core_rst_n` low for at least two cycles, so no run gives a lane a reset of one cycle. STATUS samples `link_locked` once per read, and the first read of each short reset is issued from one cycle before to two cycles after the reset ends, so a false lock at another time after the reset is seen only by the polling reads, which are about 26 cycles apart.
+- The top holds every lane's `core_rst_n` low for at least two cycles, so only the standalone lanes of `lane_reader_reset` take a reset of one cycle, and their `link_locked` is checked in every cycle. At the top, STATUS samples `link_locked` once per read, and the first read of each short reset is issued from one cycle before to two cycles after the reset ends, so a false lock at another time after the reset is seen only by the polling reads, which are about 26 cycles apart.
 - The SHIFTS writes step through the 16 cycles of a beam word, so they land between the I and Q halves of a word only where the drain timing puts them. The gates formatted at OUT_SHIFT 9 fall between the two integrations, so a LAG_OUT_SHIFT other than the case's is not compared in a dump. The second integration shows instead that writes while its gate is formatted leave its products at the values taken at its beam 0.
 - The link resets at a release use lanes 4 and 0 only, and lane 0 is compared with lane 4 at the first start that keeps the gate and one cycle before it. Over eleven seeds the search window of -2 to 6 cycles after the capture put that start at 2 or 3 cycles.
 - The clock gap is taken on lane 0, at one random UI per run.
 
+`lane_reader_reset` was added for the reader of commit df67a6a, which after a short core reset or a link reset could raise `row_ready` again and stream an old row, or eight bins of no snapshot, for a release that it had to ignore. The bench was built as section 2 gives, once with that reader compiled in place of `rtl/lane/bf_lane_reader.sv` and once with the current one, and the run was started with the default seed. With the old reader the run stops after 33 errors, among them:
+
+```
+BENCH FAIL lane_reader_reset: lane 6, 1-cycle core reset at phase 5, release at c0+1: row_ready high before the lane relocked and wrote a new row at c0+4 (at 1166.617 ns)
+BENCH FAIL lane_reader_reset: lane 8, 1-cycle core reset at phase 5, release at c0+2: row_valid high at c0+19 (at 1180.735 ns)
+BENCH FAIL lane_reader_reset: lane 3, 1-cycle link reset at phase 1, release at c0+6: row_valid high at c0+23 (at 5212.836 ns)
+```
+
+The two builds gave the results below.
+
+| Reader | Result | Core cycles |
+|---|---|---|
+| commit df67a6a | BENCH FAIL, stopped after 33 errors in the core resets at phases 5 to 7 and the link resets at phases 1 and 2 | 6,375 |
+| current | BENCH PASS, 36 releases served and 936 ignored | 38,805 |
+
+A scratch sweep of the core resets over all 68 phases with six seeds failed the old reader at phases 4 to 7 and, for some phases of the link clock, once in every 17 cycles (7, 24, 41 and 58 in one seed, 1, 18, 35 and 52 in another), which the core rounds cover by spanning 18 phases. The current reader passed that sweep with eight seeds. The standalone lanes have the default EB_DEPTH of 16, because sign-off does not let the bench override a parameter of the design. A scratch copy of the bench with EB_DEPTH 32 gave the same two results.
+
+The standalone lanes' clocks are held low outside `lane_reader_reset`, yet the other runs still pay for them. Under callgrind with sign-off's build, `r3_link_stop` took 4.50 billion instructions against 4.25 billion with the previous bench, and `registers` 4.72 against 4.45 billion, 6% more each, because the simulator tests the twelve lanes' triggers at every time step. Measured CPU times cannot show a difference of that size on a loaded machine. Two bench checks of the lane side by side, of this bench and of the previous one on the same RTL, gave `rtl_simulation_s` 21.9 s and 16.5 s, and single runs differed by up to a factor of two either way (`r3_link_stop` 1.31 s against 0.67 s, `r8_lane_reset_restart` 2.75 s against 3.72 s). Fewer standalone lanes would cost the other runs less, but the run would need more rounds for the same 816 link-reset cases.
+
+`lane_reader_reset` leaves the following unchecked.
+
+- The bins of a served row are not compared with the link's samples, so the run tells a stream from no stream and checks its timing only.
+- `row_first`, `row_discard`, `eb_error` and the configuration port of the standalone lanes are not used, and their buffers never hold more than about five rows.
+- The boundary rounds place the releases at c0+3 and c0+4 at one random phase per lane in each quarter of a snapshot, not at every phase.
+
 No run checks that STATUS.EB_ERROR or the `eb_error` bit of LANE_STATUS is ever set. Both are only checked to be clear. After the gap of `r3_link_stop` the row that mixes two snapshots can be dropped while the release unit is off, or held until lane 0's buffer fills, which sets EB_ERROR. In the runs of this revision EB_ERROR stayed clear (STATUS 0x000102ff one snapshot before the next marker). A scratch copy of the bench with probes on the lanes' ports showed why: lane 0's `link_locked` returned one cycle after its `row_ready` rose, while the release unit was still off and discarded every ready row, so the mixed row was dropped. The alignment still returned at the next marker and no gate was formed from the row. EB_ERROR is therefore not checked there. The plan gives both outcomes, the row dropped while the release unit is off and the row held until the buffer fills, and no run reaches the second.
 
-Sign-off's mutant runs leave the survivors below, listed with the ones that earlier runs left and that are now caught. Each survivor was examined against the specification and the named lines, and the seven that remain change nothing that the top's ports can show. That reasoning rests on passing runs and on reading, not on a formal proof.
+Sign-off's mutant runs leave the survivors below, listed with the ones that earlier runs left and that are now caught. Each survivor was examined against the specification and the named lines, and the six that remain change nothing that the top's ports can show. That reasoning rests on passing runs and on reading, not on a formal proof.
 
 | Level | Mutant (line) | Status |
 |---|---|---|
@@ -187,8 +215,8 @@ Sign-off's mutant runs leave the survivors below, listed with the ones that earl
 | top | `bf_release.sv`, `all_ready && flags_agree` stuck at 1 | caught by `r3_link_stop` |
 | top | `bf_integration_control.sv`, bit 3 of the dump gate index | caught by `dump_nine_gates` |
 | lane | `bf_lane_watchdog.sv:45`, bit 5 of the stall count's increment inverted | caught by `r3_link_stop`, which times out waiting for its first alignment |
-| lane | `bf_lane_watchdog.sv:48`, `core_rst_n && !link_reset` stuck at 1 in the logic of `link_locked` | not observable at the top's ports. `link_locked` then falls one cycle later after `core_rst_n` and after `link_reset`. After a core reset the top's own core side is still in reset in that cycle. After a link reset the top can send one more `row_release`, which the lane still serves because its buffer is reset four cycles late, so the gate is sent and right. Under the mutant `r8_lane_reset_restart` found the first start that keeps the gate one cycle earlier, at 1 instead of 2 cycles after the capture, on lanes 4 and 0 alike, and no specified figure fixes that start |
-| lane | `bf_lane_reader.sv:128`, bit 0 of the occupancy inverted on a take | caught by `r1_early_lane_last`, where lane 6 reads 0 rows in the cycle after a release |
+| lane | `bf_lane_watchdog.sv:48`, `core_rst_n && !link_reset` stuck at 1 in the logic of `link_locked` | caught by `lane_reader_reset`, where a standalone lane then shows `link_locked` high at c0+1. At the top's ports it is not observable, because the top's core side is still in reset in that cycle after a core reset, and the release it can still send after a link reset is served |
+| lane | `bf_lane_reader.sv:140`, bit 0 of the occupancy inverted on a take | caught by `r1_early_lane_last`, where lane 6 reads 0 rows in the cycle after a release |
 | lane | `bf_lane_aligner.sv:100`, frame check of pair 8 of a marker stuck at 0 | caught by `case2_marker_lockup` (marker frame of 17 UI) |
-| lane | `bf_lane_reader.sv:160`, `read_sample != 3'd7` stuck at 1 in the read select | not observable, because the select then steps once more after sample 7 instead of returning to the head row. That changes only the word read in the idle cycle after a row, which the row FFT never loads into a bin, and every run passes with it across many buffer wraps |
+| lane | `bf_lane_reader.sv:172`, `read_sample != 3'd7` stuck at 1 in the read select | not observable, because the select then steps once more after sample 7 instead of returning to the head row. That changes only the word read in the idle cycle after a row, which the row FFT never loads into a bin, and every run passes with it across many buffer wraps |
 | lane | `bf_lane_buffer.sv:121`, `row_done` stuck at 1 in the gate enable of row 2 | not observable at the top's ports, because row 2 then also loads while it is being assembled. The core side reads that row only after the writer has wrapped onto its head, and the lane then raises `eb_error` before any discard that the changed flag could cause, so the release unit empties every buffer. A trial run outside the bench, with 16 buffer fills and the held marker row in row 2 in one of them, gave the same output with and without the mutant |
