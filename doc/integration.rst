@@ -85,16 +85,16 @@ Hand-off views
 ==============
 
 Each level's views are in its flow results folder, named after the layout
-that sign-off reads (``7_eco`` for ``bf_lane`` and ``12_eco`` for ``bf_top``).
+that sign-off reads (``7_eco`` for ``bf_lane`` and ``13_eco`` for ``bf_top``).
 
 ============ ============================================ ============================================
 View         bf_lane                                      bf_top
 ============ ============================================ ============================================
 Folder       build/bf_lane/results/asap7/bf_lane/base     build/bf_top/results/asap7/bf_top/base
-Layout       7_eco.gds                                    12_eco.gds
-Netlist      7_eco.v                                      12_eco.v
-Parasitics   7_eco.spef                                   12_eco.spef
-Constraints  7_eco.sdc                                    12_eco.sdc
+Layout       7_eco.gds                                    13_eco.gds
+Netlist      7_eco.v                                      13_eco.v
+Parasitics   7_eco.spef                                   13_eco.spef
+Constraints  7_eco.sdc                                    13_eco.sdc
 Abstract     bf_lane.lef                                  bf_top.lef
 Liberty      bf_lane_slow.lib, bf_lane_typical.lib,       bf_top_slow.lib, bf_top_typical.lib,
              bf_lane_fast.lib                             bf_top_fast.lib
@@ -103,8 +103,10 @@ Liberty      bf_lane_slow.lib, bf_lane_typical.lib,       bf_top_slow.lib, bf_to
 The ``.sdc`` beside each layout holds the functional constraints as the flow
 wrote them. The abstract and the Liberty views are written by
 flow/write_views.tcl, one corner a session. For ``bf_lane``, ``make`` writes
-them from ``7_eco`` with its extracted parasitics (target lane-routed-views),
-and the top is built on them from synthesis on. For ``bf_top`` they are
+them from ``7_eco`` with its extracted parasitics (target lane-routed-views).
+The top is built up to its repair on those of the lane of commit 3f2e0b5,
+whose abstract is the same (target lane-base), and its last ECO on the
+current ones. For ``bf_top`` they are
 written the same way from its sign-off layout (target top-routed-views).
 
 The constraints of each mode are listed below. They hold the clocks, the case

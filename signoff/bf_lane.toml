@@ -130,11 +130,11 @@ reason = "registered core reset and link_reset, into the link domain's reset syn
 
 # The three scan chains of the rx_fclk tree end on scan_out ports that the functional
 # constraints time on core_clk. Scan data moves only in shift mode, where every flop
-# runs on scan_clk. Which buffer flop ends each chain follows the placement, so this
-# entry comes ahead of the buffer rows' own.
+# runs on scan_clk. Which buffer or capture flop ends each chain follows the
+# placement, so this entry comes ahead of the buffer rows' own.
 [[crossing]]
 scheme = "other"
-from   = ["u_buffer.*"]
+from   = ["u_buffer.*", "u_capture.*"]
 to     = ["scan_out*"]
 reason = "last flop of an rx_fclk scan chain to its scan_out port, used in shift mode only"
 
