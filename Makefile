@@ -119,9 +119,12 @@ TOP_REPAIR     := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_
 # Last ECO, on 12_eco with the lane of this revision (flow/top_eco_clock.tcl, then the
 # steps of flow/top_eco_fix.tcl, 13_0_eco to 13_eco): clock leaves with a clock pin
 # over 50 ps at TT split into groups of at most 20 um, the output flops' tap delayed
-# by nine BUFx2 steps, then the repair's margins
+# by nine BUFx2 steps, then the repair's margins. Its hold lists are taken on 13_0_eco,
+# where the split leaves' nets are estimated; routed, they launched 9.6 ps earlier at
+# FF on run top-finish-32 (g_slice[1].slice_value[23] to g_ram[7] wd_in[55]: +11.3 ps
+# listed, -0.1 ps routed), so hold is asked to 15 ps
 TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_out.tx_fclk ECO_EARLY_STEPS=9 \
-                      ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
+                      ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
 TOP_FINISH     := $(call hash,flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
 # The stage that writes each layout, and its hash
 TOP_LAYOUT_STAGES := 13_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \

@@ -267,12 +267,41 @@ foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_m
 }
 puts "eco: [llength $failing] hold endpoints below the margin"
 
-# Outputs are left as they are. Delay cells ahead of their port buffers met the
-# shift hold of none of them within the functional setup margin, and a check with
-# placement estimates on the new nets found functional setup at SS up to 41 ps
-# short at row_data where this session had left 10 ps.
+# Functional outputs are left as they are. Delay cells ahead of their port buffers
+# met the shift hold of none of them within the functional setup margin, and a check
+# with placement estimates on the new nets found functional setup at SS up to 41 ps
+# short at row_data where this session had left 10 ps. The scan outputs keep their
+# cells ahead of the port buffer: in the functional mode they have the scan bound
+# of constraints/bf_lane.func.sdc (about 2.9 ns left on scan_out 2 to 4), and a
+# chain that ends on a flop of the link's first clock branch misses their shift
+# hold otherwise (-38.7 ps at SS on scan_out[3]).
 foreach name [lsort -unique $failing] {
-  if {[llength [get_ports -quiet $name]]} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    if {![string match {scan_out\[*} $name] || ![info exists setup_left($name)]} {
+      continue
+    }
+    set port_buffer {}
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+    if {$port_buffer eq {}} {
+      error "eco: no cell drives $name"
+    }
+    # flow/post_cts.tcl keeps the port paths of early clock sinks from repair, for
+    # the output link's forwarded clock; a chain that ends on a capture flop gets
+    # that keep too, which has no purpose on a scan output. The port buffer and its
+    # input net are released for the delay cells and kept again after them.
+    set load [input_of $port_buffer]
+    set kept_net [[$load getNet] isDoNotTouch]
+    set kept_buffer [$port_buffer isDoNotTouch]
+    [$load getNet] setDoNotTouch 0
+    $port_buffer setDoNotTouch 0
+    repair_endpoint $port $load [expr {$setup_left($name) - $setup_margin}]
+    [$load getNet] setDoNotTouch $kept_net
+    $port_buffer setDoNotTouch $kept_buffer
     continue
   }
   if {![info exists setup_left($name)]} {
