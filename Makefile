@@ -115,7 +115,12 @@ TOP_FIX2       := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_
 # slew, then setup on the extracted wires, then delay cells on the hold paths below the
 # margin in shift mode at SS and FF and in the functional mode at FF
 TOP_REPAIR_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
-TOP_REPAIR     := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_REPAIR_MARGINS))
+# The repair runs the flow scripts of commit 6a47697 (flow/top_eco_fix.tcl has
+# changed since for the last ECO alone), taken from the history into
+# build/top-repair-base as lane-base takes the lane's
+TOP_REPAIR_COMMIT := 6a4769758a6a421e669bb6a7cbac8fe458cdcdba
+TOP_REPAIR_BASE   := $(BUILD)/top-repair-base
+TOP_REPAIR     := $(call hash,flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_REPAIR_MARGINS) flow@$(TOP_REPAIR_COMMIT))
 # Last ECO, on 12_eco with the lane of this revision (flow/top_eco_clock.tcl, then the
 # steps of flow/top_eco_fix.tcl, 13_0_eco to 13_eco): clock leaves with a clock pin
 # over 50 ps at TT split into groups of at most 20 um, the output flops' tap delayed
@@ -400,9 +405,12 @@ $(STAMPS)/top-eco-fix2.$(TOP_FIX2): | $(STAMPS)/top-eco-fix.$(TOP_FIX)
 
 # Repair of the routed 7_eco: hold lists, slew and setup repair with delay cells, the
 # changed nets routed among the kept wires, the results written as 12_eco.*
-TOP_REPAIR_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_REPAIR_MARGINS) \
+TOP_REPAIR_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(TOP_REPAIR_BASE)/flow/top_eco_fix.tcl $(TOP_REPAIR_MARGINS) \
   ECO_FIX_FROM=7_eco ECO_FIX_TO=12_eco
 $(STAMPS)/top-eco-repair.$(TOP_REPAIR): | $(STAMPS)/top-eco.$(TOP_ECO)
+	rm -rf $(TOP_REPAIR_BASE)
+	mkdir -p $(TOP_REPAIR_BASE)
+	git -C $(ROOT) archive $(TOP_REPAIR_COMMIT) flow | tar -x -C $(TOP_REPAIR_BASE)
 	$(call fix_steps,$(TOP_REPAIR_RUN),12,$(TOP_BASE_ORFS))
 	$(call stamp,top-eco-repair,$(TOP_REPAIR))
 

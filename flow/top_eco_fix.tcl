@@ -92,9 +92,12 @@ proc path_loads {path} {
   return $loads
 }
 
-# Worst setup slack through a pin, 1e9 where no constrained path passes
+# Worst setup slack through a pin, 1e9 where no constrained path passes. The paths
+# come one a path group, so they are sorted by slack: unsorted, the first one through
+# a flop output of the axi_clk domain was its own loop in the axi_clk group (+1,546.5
+# ps) where the path to core_clk through the same pin had +21.4 ps.
 proc setup_through {pin} {
-  set paths [find_timing_paths -through $pin -path_delay max]
+  set paths [find_timing_paths -through $pin -path_delay max -sort_by_slack]
   if {![llength $paths]} {
     return 1e9
   }
