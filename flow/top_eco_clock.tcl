@@ -1,14 +1,12 @@
 # ============================================================================
 # top_eco_clock.tcl
-# Clock gates cloned, long clock leaves split and slow drivers on the routed top
+# Long clock leaves split on the routed top
 # ============================================================================
 
 # Reads ECO_CLOCK_FROM (odb and extracted SPEF) and writes ECO_CLOCK_TO (odb, and
 # the SPEF without the nets that lost their wires, which the repair steps of
-# flow/top_eco_fix.tcl then estimate from placement). ECO_CLOCK_PART is gates (the
-# accumulator slices' clock gates cloned, flow/gate_clones.tcl, functional mode at
-# SS and FF), clock (the clock tree, at TT) or slew (drivers of signal pins over
-# their slew limit, at SS).
+# flow/top_eco_fix.tcl then estimate from placement). ECO_CLOCK_PART is clock (the
+# clock tree, at TT) or slew (drivers of signal pins over their slew limit, at SS).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -29,17 +27,6 @@ set cells_before [cell_table]
 set ::clock_tree_built 1
 read_sdc_signal_ports $::env(BF_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(ECO_CLOCK_PART) eq "gates"} {
-  # The gates are cloned on the extracted parasitics alone: the estimator is not set
-  # up until the old gates and their nets are deleted (EST-0104)
-  source $flow_dir/gate_clones.tcl
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/$::env(ECO_CLOCK_FROM).spef
-  }
-  puts "gates: [clone_gates $block $::env(ECO_GATE_PATTERN)] copies"
-  puts "gates: [legalize_changed_cells $cells_before] cells legalized"
-  puts "gates: [clear_changed_wires $pins_before $cells_before] wires removed"
-}
 puts "clock: [read_parasitics $results/$::env(ECO_CLOCK_FROM).spef] nets estimated"
 
 # A register's, clock gate's or macro's clock pin
@@ -135,20 +122,7 @@ proc lower_threshold_drivers {} {
   return $fixed
 }
 
-if {$::env(ECO_CLOCK_PART) eq "gates"} {
-  # Functional mode at SS and FF: hold cells on the slice registers' setup paths
-  # taken out where hold keeps its margin, then clock steps in front of the copies
-  # whose registers still miss setup, up to ECO_GATE_CAP ps
-  set legal_before [cell_table]
-  report_worst_slack -max
-  report_worst_slack -min
-  puts "gates: [unbuffer_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_GATE_GUARD)] hold cells taken out"
-  puts "gates: [skew_clones $::env(ECO_SETUP_MARGIN) $::env(ECO_GATE_CAP) BUFx2_ASAP7_75t_SL] clock steps"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay min -group_path_count 5 -format end
-} elseif {$::env(ECO_CLOCK_PART) eq "slew"} {
+if {$::env(ECO_CLOCK_PART) eq "slew"} {
   set legal_before $cells_before
   puts "slew: [lower_threshold_drivers] drivers swapped"
   report_check_types -max_slew -max_capacitance -violators
@@ -266,9 +240,9 @@ if {$::env(ECO_CLOCK_PART) eq "gates"} {
   # forwarded clock leaves from a flop of the same tap, so a later tap moves the data
   # pins and tx_fclk alike and leaves the output timing as it was. ECO_EARLY_STEPS
   # BUFx2 steps, the register tree's own matching cell, go in front of the tap: nine
-  # made about 150 ps at SS on 12_eco's extracted wires with the new nets estimated
-  # and left tx_fclk at 566.27 ps against its 714 ps (run top-finish-33), so about
-  # 17 ps a step. ECO_EARLY_FLOP names one of the tap's flops.
+  # make about 150 ps at SS on 12_eco's extracted wires with the new nets estimated,
+  # which keeps tx_fclk about 100 ps inside its 714 ps. ECO_EARLY_FLOP names one of
+  # the tap's flops.
   proc clock_spread {early_pin} {
     estimate_parasitics -placement
     set latest 0
@@ -338,29 +312,17 @@ dict for {name flag} $cleared {
 orfs_write_db $results/$::env(ECO_CLOCK_TO).odb
 
 # The SPEF maps names to numbers first, and each net's section runs from *D_NET to *END
-# Sections of nets deleted here (the gates part) go as well.
-set existing {}
-foreach net [$block getNets] {
-  dict set existing [string map {\\ {}} [$net getName]] 1
-}
 set source [open $results/$::env(ECO_CLOCK_FROM).spef]
 set target [open $results/$::env(ECO_CLOCK_TO).spef w]
 set numbers {}
-set gone_numbers {}
 set dropped 0
-set gone 0
 set skip 0
 while {[gets $source line] >= 0} {
   if {[regexp {^(\*[0-9]+) (\S+)$} $line -> number name] && [dict exists $unrouted [string map {\\ {}} $name]]} {
     dict set numbers $number 1
-  } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> number name] && ![dict exists $existing [string map {\\ {}} $name]]} {
-    dict set gone_numbers $number 1
   } elseif {[regexp {^\*D_NET (\S+) } $line -> number]} {
-    set is_gone [expr {[dict exists $gone_numbers $number]
-                       || (![string match {[*]*} $number] && ![dict exists $existing [string map {\\ {}} $number]])}]
-    set skip [expr {$is_gone || [dict exists $numbers $number] || [dict exists $unrouted [string map {\\ {}} $number]]}]
-    incr dropped [expr {$skip && !$is_gone}]
-    incr gone $is_gone
+    set skip [expr {[dict exists $numbers $number] || [dict exists $unrouted [string map {\\ {}} $number]]}]
+    incr dropped $skip
   }
   if {!$skip} {
     puts $target $line
@@ -374,7 +336,7 @@ close $target
 if {$dropped != [dict size $unrouted]} {
   error "clock: [dict size $unrouted] nets lost their wires, $dropped left out of the SPEF"
 }
-puts "clock: $dropped nets left out of $::env(ECO_CLOCK_TO).spef, and $gone deleted nets"
+puts "clock: $dropped nets left out of $::env(ECO_CLOCK_TO).spef"
 
 # Clock pins after the split, on placement estimates of every net
 if {$::env(ECO_CLOCK_PART) ne "clock"} {

@@ -29,7 +29,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Lane power, workload | none | 6.77 mW | lane-eco-33 | ec3cf93 |
 | Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 10.89 ps at SS, 5.03 ps at FF, worst lane (lane 7) | top-finish-33 (13_eco) with lane-eco-33 | b712aaf |
 | Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 255.41 ps, open | top-finish-33 (13_eco) with lane-eco-33 | b712aaf |
-| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 707.25 ps and 278.97 ps, open; latest sink an accumulator slice flop, earliest the output flops' tap (709.98 ps and 281.84 ps in top-finish-32, 720.54 ps and 421.13 ps on 12_eco in top-repair-31, 606.6 ps and 295.6 ps on 11_eco in top-fix-26) | top-finish-33 (13_eco) with lane-eco-33 | b712aaf |
+| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 707.25 ps and 278.97 ps, open; latest sink an accumulator slice flop, earliest the output flops' tap (604.50 ps and 114.49 ps on the 13_eco of top-finish-34 with the slice gates cloned, which did not route clean; 709.98 ps and 281.84 ps in top-finish-32, 720.54 ps and 421.13 ps on 12_eco in top-repair-31, 606.6 ps and 295.6 ps on 11_eco in top-fix-26) | top-finish-33 (13_eco) with lane-eco-33 | b712aaf |
 | Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 566.27 ps (the output flops' tap nine BUFx2 steps later than on 12_eco) | top-finish-33 (13_eco) with lane-eco-33 | b712aaf |
 | Output pin-to-pin skew (checks/) | 60 ps at most | 17.18 ps at SS, 3.60 ps at FF (67.26 ps at SS on 12_eco) | top-finish-33 (13_eco) with lane-eco-33 | b712aaf |
 | Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +3.19 ps (SS), func hold +9.95 ps (FF), shift hold +76.19 ps (SS) and -1.80 ps (FF, inside lane 4, link_reset_request_n to the reset pin of the link reset synchronizer; -1.41 ps in lane 5), open | top-finish-33 (13_eco) with lane-eco-33 | b712aaf |
@@ -83,7 +83,7 @@ RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed 
 
 Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and both levels of the RTL of commit 8d8fc97 through routing, their ECOs and GDS, each signed off by a whole `signoff` run (SIGNOFF PASS, runs lane-eco-33 and top-finish-33).
 
-Open: the flat shift hold at FF inside lanes 4 and 5; core_clk insertion and skew, the insertion also above the figure of run top-fix-26, and the lane's insertion share (signoff/pending). The routers of both ECOs report violations of their own (304 in the lane's) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
+Open: the flat shift hold at FF inside lanes 4 and 5; core_clk insertion and skew, the insertion also above the figure of run top-fix-26, and the lane's insertion share (signoff/pending). Copies of the accumulator slices' clock gates beside their registers (commit 1e4aa6b, run top-finish-34) read 604.50 ps of insertion and 114.49 ps of skew, but that layout ended detailed routing with 572 violations and missed flat setup by 1.72 ps, so it is not the layout of record. The routers of both ECOs report violations of their own (304 in the lane's) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
 
 ## Layout of the repository
 
@@ -119,6 +119,7 @@ make top                 # top to GDS on the lane of lane-base, its timing ECO (
 make top-eco             # the top's timing ECO on its routed database (7_eco)
 make top-eco-repair      # slew, setup and hold repaired on the routed and extracted 7_eco with its wires kept (12_eco), with the flow scripts of commit 6a47697
 make top-eco-finish      # on 12_eco with the current lane: long clock leaves split, the output flops' tap delayed, then the repair's steps (13_eco)
+                         #   (at commit 1e4aa6b this stage first clones the slice clock gates, flow/gate_clones.tcl; that layout did not route clean, run top-finish-34)
 make top-eco-launch      # stages for the layout of commit f8c0617, outside make top: every net routed again (8_eco),
 make top-eco-swap        #   threshold swaps (9_eco),
 make top-eco-fix         #   slew and hold with the wires kept (10_eco),
