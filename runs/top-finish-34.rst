@@ -1,6 +1,6 @@
-=====================================================================
+===============================================================================
 top-finish-34: the last ECO with the slice clock gates cloned, not routed clean
-=====================================================================
+===============================================================================
 
 .. image:: figures/top-finish-34.png
 
@@ -126,12 +126,52 @@ shift hold misses are slice flops to RAM inputs, listed above the 15 ps
 margin on estimates and faster once routed. Equivalence, LVS, the gate-level
 bench, IR drop and the routing check passed.
 
+Repair pass on this layout (14_eco)
+===================================
+
+The repair's steps of flow/top_eco_fix.tcl were then run once more on this
+13_eco by hand, with the stage's margins (hold 15 ps, setup 30 ps, setup
+repair 10 ps; copy of 13_eco as 13g_eco, ECO_FIX_FROM=13g_eco,
+ECO_FIX_TO=14_eco), outside ``make``, at commit 07de1fc (14 threads):
+
+================================ ===========================================
+Step                             Result
+================================ ===========================================
+Lists                            shift mode SS and FF: 322 endpoints below
+                                 15 ps; functional FF: 4
+Insert                           setup -1.7 to +11.3 ps on the estimate; the
+                                 slew at eco_gate_input1_trunk19628/A kept
+                                 (its driver a BUFx24, no larger size);
+                                 320 delay cells
+Detailed routing                 about 45 min; 3,436, 322, 4,855, then 251
+                                 violations for its last iterations
+================================ ===========================================
+
+``signoff run signoff/bf_top.toml --only slack,electrical -D layout=14_eco``
+(own --out, not recorded)::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst eco_gate_input1_trunk19628/A 0.3988 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed
+
+Its slacks: setup +9.9 ps at SS, functional hold +15.2 ps at FF, shift hold
++0.9 ps at FF. The project's checks on 14_eco (clock_tree, flat_timing):
+core_clk insertion 604.70 ps, skew 114.65 ps, tx_fclk 628.04 ps, flat setup
++9.88 ps at SS, flat shift hold at FF -1.31 ps (inside the lanes, as before).
+What stands between 14_eco and sign-off is the one scan enable pin: the
+gates part put the trunk buffer of 41 copies' scan enable pins at their
+centre, far from the net's BUFx24 driver, and the placement estimate that
+repair_design reads kept the wire under the limit. The whole sign-off, the
+other checks and the scan bench were not run on 14_eco.
+
 What is open
 ============
 
 - The cloned gates bring core_clk insertion to 604.50 ps and skew to 114.49 ps
   on this layout, but it does not route clean; the layout of record keeps
   707.25 ps and 278.97 ps (signoff/pending).
-- Before this stage can be taken: the routing violations in the slice column,
-  setup (-1.7 ps) and shift hold (-19.5 ps) on the routed wires, the slew at
-  the scan enable trunk buffer, and an ICGx3 model for the scan shift bench.
+- Before this stage can be taken: the slew at the scan enable trunk buffer
+  (the trunk buffer beside the net's driver, or a repeater on that wire), the
+  second repair pass in the stage, the router's own violations in the slice
+  column traced, and an ICGx3 model for the scan shift bench; then the whole
+  sign-off and checks.

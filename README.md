@@ -83,7 +83,7 @@ RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed 
 
 Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and both levels of the RTL of commit 8d8fc97 through routing, their ECOs and GDS, each signed off by a whole `signoff` run (SIGNOFF PASS, runs lane-eco-33 and top-finish-33).
 
-Open: the flat shift hold at FF inside lanes 4 and 5; core_clk insertion and skew, the insertion also above the figure of run top-fix-26, and the lane's insertion share (signoff/pending). Copies of the accumulator slices' clock gates beside their registers (commit 1e4aa6b, run top-finish-34) read 604.50 ps of insertion and 114.49 ps of skew, but that layout ended detailed routing with 572 violations and missed flat setup by 1.72 ps, so it is not the layout of record. The routers of both ECOs report violations of their own (304 in the lane's) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
+Open: the flat shift hold at FF inside lanes 4 and 5; core_clk insertion and skew, the insertion also above the figure of run top-fix-26, and the lane's insertion share (signoff/pending). Copies of the accumulator slices' clock gates beside their registers (commit 1e4aa6b, run top-finish-34) read 604.50 ps of insertion and 114.49 ps of skew, but that layout ended detailed routing with 572 violations and missed flat setup by 1.72 ps, so it is not the layout of record; a repair pass on it by hand (14_eco) met every slack item of sign-off and left one scan enable pin over its slew limit (399 ps against 320 ps), so it is not the layout of record either. The routers of both ECOs report violations of their own (304 in the lane's) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
 
 ## Layout of the repository
 
