@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the top of this revision as laid out, 13_eco of run top-finish-33: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-Both levels of the current RTL (commit 8d8fc97) read SIGNOFF PASS: the lane on the database of run lane-eco-33 (26 checks passed), whose ECO pads the shift hold of its scan outputs, and the top on 13_eco of run top-finish-33 (29 checks passed), its 12_eco of run top-repair-31 taken through the last ECO with that lane. Of the project's own checks, output skew (17.2 ps at SS), capture skew, IR drop summed over the levels, SLVT share, utilization and channels pass; the flat shift hold at FF misses by 1.8 ps inside lanes 4 and 5, and core_clk insertion (707.3 ps, above the 606.6 ps of run top-fix-26) and skew (279.0 ps) and the lane's insertion share (255.4 ps) miss (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
+The design is not signed off. Both levels of the current RTL (commit 8d8fc97) read SIGNOFF PASS: the lane on the database of run lane-eco-33 (26 checks passed), whose ECO pads the shift hold of its scan outputs, and the top on 13_eco of run top-finish-33 (29 checks passed), its 12_eco of run top-repair-31 taken through the last ECO with that lane. Of the project's own checks, output skew (17.2 ps at SS), capture skew, IR drop summed over the levels, SLVT share, utilization and channels pass; the flat shift hold at FF misses by 1.8 ps inside lanes 4 and 5, and core_clk insertion (707.3 ps, above the 606.6 ps of run top-fix-26) and skew (279.0 ps) and the lane's insertion share (255.4 ps) miss (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
 
 ## Targets and results
 
@@ -81,7 +81,7 @@ The figures marked checks/ come from the project's own scripts (`make checks`), 
 
 RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed three times since, each time for a reason from a report or a failing test. The lane's RTL changed in commit 18cf6bd for the bench time that the sign-off report gave (55 s against 40 s), with no change to the synthesized hardware (runs/bench-15.rst). Both levels changed in commit 3f267ce for faults that directed simulations found at the ports: a SHIFTS write could split a beam word between two OUT_SHIFT values, a `row_release` that met `link_reset` streamed nothing and the gate was sent with that lane's stale row, `link_locked` showed the old lock for one or two cycles after a short core reset, and a link clock that stopped for one snapshot went unseen. The lane's reader changed in commit 8d8fc97, because a `row_release` in the first cycles after a short core or link reset streamed a row that the reset had dropped. The bench runs that show each fault are listed in tb/README.md. The die-area goal frozen with the RTL is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (plan, section Floorplan). The lane's floorplan has been built on that goal since run lane-eco-18, and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and both levels of the RTL of commit 8d8fc97 through routing, their ECOs and GDS, each signed off by a whole `signoff` run (SIGNOFF PASS, runs lane-eco-33 and top-finish-33).
+Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and both levels of the RTL of commit 8d8fc97 through routing, their ECOs and GDS, each read SIGNOFF PASS in a whole `signoff` run (SIGNOFF PASS, runs lane-eco-33 and top-finish-33).
 
 Open: the flat shift hold at FF inside lanes 4 and 5; core_clk insertion and skew, the insertion also above the figure of run top-fix-26, and the lane's insertion share (signoff/pending). Copies of the accumulator slices' clock gates beside their registers (commit 1e4aa6b, run top-finish-34) read 604.50 ps of insertion and 114.49 ps of skew, but that layout ended detailed routing with 572 violations and missed flat setup by 1.72 ps, so it is not the layout of record; a repair pass on it by hand (14_eco) met every slack item of sign-off and left one scan enable pin over its slew limit (399 ps against 320 ps), so it is not the layout of record either. The routers of both ECOs report violations of their own (304 in the lane's) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
 
