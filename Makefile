@@ -79,7 +79,7 @@ CTS_SCRIPTS    := flow/pre_cts.tcl flow/post_cts.tcl flow/read_constraints.tcl f
 LANE_CTS       := $(call hash,$(CTS_SCRIPTS) constraints/bf_lane.shift.sdc,$(LANE_PLACE) $(call settings,$(LANE_CONFIG),$(CTS_VARS)))
 LANE_ROUTE     := $(call hash,flow/pre_global_route.tcl flow/shift_hold.tcl,$(LANE_CTS) $(call settings,$(LANE_CONFIG),$(ROUTE_VARS)))
 LANE_FINAL     := $(call hash,flow/pre_final.tcl,$(LANE_ROUTE) $(call settings,$(LANE_CONFIG),$(FINAL_VARS)))
-ECO_MARGINS    := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10
+ECO_MARGINS    := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_CLOCK_INSERTION=250
 LANE_ECO       := $(call hash,flow/eco.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/eco_gds.mk constraints/bf_lane.shift.sdc,$(LANE_FINAL) $(ECO_MARGINS))
 LANE_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(LANE_ECO))
 LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
@@ -124,13 +124,32 @@ TOP_REPAIR     := $(call hash,flow/layout_gds.mk constraints/bf_top.shift.sdc,$(
 # Last ECO, on 12_eco with the lane of this revision (flow/top_eco_clock.tcl, then the
 # steps of flow/top_eco_fix.tcl, 13_0_eco to 13_eco): clock leaves with a clock pin
 # over 50 ps at TT split into groups of at most 20 um, the output flops' tap delayed
-# by nine BUFx2 steps, then the repair's margins. Its hold lists are taken on 13_0_eco,
+# by BUFx2 steps, then the repair's margins. Its hold lists are taken on 13_0_eco,
 # where the split leaves' nets are estimated; routed, they launched 9.6 ps earlier at
 # FF on run top-finish-32 (g_slice[1].slice_value[23] to g_ram[7] wd_in[55]: +11.3 ps
 # listed, -0.1 ps routed), so hold is asked to 15 ps
-TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_out.tx_fclk ECO_EARLY_STEPS=9 \
-                      ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
-TOP_FINISH     := $(call hash,flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
+# The slice clock gates are cloned first (13_0_gates, flow/gate_clones.tcl): groups of
+# at most 4 registers within 50 um, a copy each, the copies in clusters of at most 6
+# within 20 um behind a BUFx12f fed from the register tree two levels above its
+# leaves (least arrival plus 1 ps a micron, within 40 um, 3 feeds a net at most); the
+# enable and scan enable pins in groups of 4 within 40 um behind a BUFx4f each, and
+# those behind a BUFx12f; hold cells out of setup paths below the setup margin where
+# hold keeps its margin plus 5 ps; clock steps up to 630 ps at SS on the top's own
+# views, which read the slice registers 35 ps later than the flat view (742.6 ps
+# against 707.25 ps on 13_eco of run top-finish-33). Thirteen steps in front of the
+# early tap, four more than before, bring it towards the other registers. Delay
+# buffers go from the scan trunk's end while a lane's scan_clk pin trails its
+# core_clk pin by more than 5 ps at TT (13_0_clock), as the lane is signed off with
+# the two at one arrival.
+TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_out.tx_fclk ECO_EARLY_STEPS=13 \
+                      ECO_HOLD_MARGIN=15 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10 \
+                      ECO_GATE_PATTERN='*slice_gate.u_icg' ECO_GATE_CELL=ICGx3_ASAP7_75t_R ECO_GATE_SPAN=50 \
+                      ECO_GATE_COUNT=4 ECO_GATE_FEED_CELL=BUFx12f_ASAP7_75t_SL ECO_GATE_FEED_SPAN=20 \
+                      ECO_GATE_FEED_COUNT=6 ECO_GATE_HEIGHT=2 ECO_GATE_WEIGHT=1.0 ECO_GATE_REACH=40 \
+                      ECO_GATE_PER_NET=3 ECO_GATE_INPUT_CELL=BUFx4f_ASAP7_75t_SL ECO_GATE_INPUT_SPAN=40 \
+                      ECO_GATE_INPUT_COUNT=4 ECO_GATE_TRUNK_CELL=BUFx12f_ASAP7_75t_SL ECO_GATE_GUARD=5 \
+                      ECO_GATE_CAP=630 ECO_SCAN_TRAIL=5
+TOP_FINISH     := $(call hash,flow/gate_clones.tcl flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
 # The stage that writes each layout, and its hash
 TOP_LAYOUT_STAGES := 13_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
                      10_eco:top-eco-fix:$(TOP_FIX) 11_eco:top-eco-fix2:$(TOP_FIX2) 7_eco:top-eco:$(TOP_ECO) \
@@ -414,18 +433,27 @@ $(STAMPS)/top-eco-repair.$(TOP_REPAIR): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(call fix_steps,$(TOP_REPAIR_RUN),12,$(TOP_BASE_ORFS))
 	$(call stamp,top-eco-repair,$(TOP_REPAIR))
 
-# Last ECO on 12_eco and the lane of this revision: long clock leaves split, the
+# Last ECO on 12_eco and the lane of this revision: the slice clock gates cloned
+# beside their registers (13_0_gates), long clock leaves split, the
 # early flops' split buffers put beside them and their tap delayed (13_0_clock), the
 # drivers of signal pins over their slew limit at SS one threshold lower where no
-# larger size helps (13_0_eco), then the repair's steps, the results as 13_eco.*
+# larger size helps (13_0_eco), then the repair's steps twice: on the estimates of the
+# changed nets (13_5_eco), and once more on that layout's routed and extracted wires,
+# which on run top-finish-34 read setup -1.7 ps, shift hold -19.5 ps and one slew
+# over its limit where the first pass's estimates had met them; the results as 13_eco.*
+TOP_FINISH_RUN1 = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FINISH_MARGINS) \
+  ECO_FIX_FROM=13_0_eco ECO_FIX_TO=13_5_eco
 TOP_FINISH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FINISH_MARGINS) \
-  ECO_FIX_FROM=13_0_eco ECO_FIX_TO=13_eco
+  ECO_FIX_FROM=13_5_eco ECO_FIX_TO=13_eco
 $(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=gates \
+	  ECO_CLOCK_FROM=12_eco ECO_CLOCK_TO=13_0_gates RUN_LOG_NAME_STEM=13_0_gates CORNERS="slow fast"
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=clock \
-	  ECO_CLOCK_FROM=12_eco ECO_CLOCK_TO=13_0_clock RUN_LOG_NAME_STEM=13_0_clock CORNERS=typical \
+	  ECO_CLOCK_FROM=13_0_gates ECO_CLOCK_TO=13_0_clock RUN_LOG_NAME_STEM=13_0_clock CORNERS=typical \
 	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(LANE_RESULTS)/bf_lane_typical.lib'
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=slew \
 	  ECO_CLOCK_FROM=13_0_clock ECO_CLOCK_TO=13_0_eco RUN_LOG_NAME_STEM=13_0_slew CORNERS=slow
+	$(call fix_steps,$(TOP_FINISH_RUN1),13_5,$(TOP_ORFS))
 	$(call fix_steps,$(TOP_FINISH_RUN),13,$(TOP_ORFS))
 	$(call stamp,top-eco-finish,$(TOP_FINISH))
 

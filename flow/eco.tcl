@@ -35,13 +35,112 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# ----------------------------------------------------------------------------
+# Latency-balancing delay buffers of the core_clk tree
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the latency of the subtrees behind the clock gates
+# against the ungated register tree with chains of delay buffers (delaybuf_*, six
+# on core_clk in run lane-eco-33). Routed, the subtrees behind them came out the
+# latest of the lane: at SS, without derating, the output bins' gate at 255.4 ps
+# and four coefficient gates at 252.5 to 253.0 ps, against 247.3 ps for the shadow
+# gate that has none and 240.8 ps for the ungated tree, where the plan gives the
+# lane 250 ps (ECO_CLOCK_INSERTION) from its core_clk pin. While the latest core_clk
+# register lies above that share, the delay buffer nearest to it on its clock path
+# goes, its loads on the buffer's input net. The budget step chooses the buffers
+# on the extracted parasitics of 6_final and lists them; the repair step removes
+# the same ones before its estimator is set up. Each merged net loses its wire, so
+# that it is estimated and routed again.
+
+# Clock pin (an STA pin) driver chain back to the core_clk port: the first delay
+# buffer met
+proc delay_buffer_behind {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "eco: no database pin for [get_full_name $pin]"
+  }
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    # A buffer passes the clock on A, a clock gate on CLK
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  error "eco: no end to the clock path of [get_full_name $pin]"
+}
+
+# Latest core_clk register clock pin, nominal, at the slowest corner loaded
+proc latest_core_sink {} {
+  set latest {-1 ""}
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > [lindex $latest 0]} {
+      set latest [list $arrival $pin]
+    }
+  }
+  if {[lindex $latest 1] eq ""} {
+    error "eco: core_clk reaches no register"
+  }
+  return $latest
+}
+
+# One delay buffer out, its loads on its input net, which loses its wire
+proc bypass_delay_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no delay buffer $name"
+  }
+  set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: $name was not removed"
+  }
+  set merged 0
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr merged
+    }
+  }
+  if {$merged != 1} {
+    error "eco: $merged nets left around $name"
+  }
+}
+
 # Fill goes before the estimator is set up, since any later change to the block stops
 # the next repair with EST-0104
 if {$step eq "repair"} {
   remove_fillers
 
-  # Drivers of slow routed nets, as the budget step listed them
+  # Delay buffers and drivers of slow routed nets, as the budget step listed them
   source $::env(ECO_BUDGET)
+  foreach name $delay_bypass {
+    bypass_delay_buffer $name
+    puts "eco: delay buffer $name removed"
+  }
   foreach entry $slow_drivers {
     lassign $entry cell_name next
     set cell [get_cells -quiet $cell_name]
@@ -65,6 +164,32 @@ read_parasitics
 if {$step eq "budget"} {
   read_mode $::env(BF_SDC)
   set budget [open $::env(ECO_BUDGET) w]
+
+  # Delay buffers off the latest core_clk path, judged without derating as the
+  # share is; the mode is read again after them, for its derating and port
+  # references, and the merged nets are estimated
+  set insertion_share $::env(ECO_CLOCK_INSERTION)
+  set delay_bypass {}
+  unset_timing_derate
+  while {1} {
+    lassign [latest_core_sink] latest sink
+    set buffer [delay_buffer_behind $sink]
+    puts [format "eco: latest core_clk register %s at %.2f ps, delay buffer behind it: %s" \
+      [get_full_name $sink] $latest [expr {$buffer eq "" ? "none" : $buffer}]]
+    if {$latest <= $insertion_share || $buffer eq ""} {
+      break
+    }
+    bypass_delay_buffer $buffer
+    lappend delay_bypass $buffer
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"} {
+        estimate_net $net
+      }
+    }
+  }
+  puts $budget [list set delay_bypass $delay_bypass]
+  puts "eco: [llength $delay_bypass] delay buffers to remove: $delay_bypass"
+  read_mode $::env(BF_SDC)
 
   # Setup left at each output and register data pin, which the shift repair may spend
   foreach port [all_outputs] {

@@ -3,8 +3,7 @@
 # The accumulator slices' clock gates cloned beside their registers
 # ============================================================================
 
-# Procedures of the gates part of flow/top_eco_clock.tcl at the commit that runs
-# it (runs/top-finish-34.rst); the layout of record does not use them. Each slice's
+# Procedures of the gates part of flow/top_eco_clock.tcl (13_0_gates). Each slice's
 # clock gate (ICGx1, one a slice) drives its 32 slice_value flops, spread over
 # about 330 um of the column beside the RAMs, through four levels of buffers, which
 # clock them last of all core_clk's registers: 742.6 ps at SS against 620.7 ps for
@@ -121,8 +120,23 @@ proc buffer_gate_input {pins tag} {
     lappend inputs [$buffer findITerm A]
     incr count
   }
+  # The large buffer goes beside the net's driver, so that the driver's wire stays
+  # short and the large buffer drives the span to the groups. At the groups' centre
+  # (run top-finish-34) the scan enable trunk hung 150 um from its BUFx24 driver on
+  # a net of 39 other loads, and its input read 399 ps of slew at SS routed (limit
+  # 320 ps), where the placement estimate of the repair read it inside the limit.
   if {[llength $inputs] > 1} {
-    buffer_in_front $inputs $::env(ECO_GATE_TRUNK_CELL) eco_gate_${tag}_trunk
+    set trunk [buffer_in_front $inputs $::env(ECO_GATE_TRUNK_CELL) eco_gate_${tag}_trunk]
+    set driver ""
+    foreach other [[[$trunk findITerm A] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne ""} {
+      lassign [$driver getLocation] x y
+      $trunk setLocation $x $y
+    }
     incr count
   }
   return $count

@@ -1,12 +1,14 @@
 # ============================================================================
 # top_eco_clock.tcl
-# Long clock leaves split on the routed top
+# Clock gates cloned, long clock leaves split and slow drivers on the routed top
 # ============================================================================
 
 # Reads ECO_CLOCK_FROM (odb and extracted SPEF) and writes ECO_CLOCK_TO (odb, and
 # the SPEF without the nets that lost their wires, which the repair steps of
-# flow/top_eco_fix.tcl then estimate from placement). ECO_CLOCK_PART is clock (the
-# clock tree, at TT) or slew (drivers of signal pins over their slew limit, at SS).
+# flow/top_eco_fix.tcl then estimate from placement). ECO_CLOCK_PART is gates (the
+# accumulator slices' clock gates cloned, flow/gate_clones.tcl, functional mode at
+# SS and FF), clock (the clock tree, at TT) or slew (drivers of signal pins over
+# their slew limit, at SS).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -27,6 +29,17 @@ set cells_before [cell_table]
 set ::clock_tree_built 1
 read_sdc_signal_ports $::env(BF_SDC)
 set_propagated_clock [all_clocks]
+if {$::env(ECO_CLOCK_PART) eq "gates"} {
+  # The gates are cloned on the extracted parasitics alone: the estimator is not set
+  # up until the old gates and their nets are deleted (EST-0104)
+  source $flow_dir/gate_clones.tcl
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/$::env(ECO_CLOCK_FROM).spef
+  }
+  puts "gates: [clone_gates $block $::env(ECO_GATE_PATTERN)] copies"
+  puts "gates: [legalize_changed_cells $cells_before] cells legalized"
+  puts "gates: [clear_changed_wires $pins_before $cells_before] wires removed"
+}
 puts "clock: [read_parasitics $results/$::env(ECO_CLOCK_FROM).spef] nets estimated"
 
 # A register's, clock gate's or macro's clock pin
@@ -122,11 +135,95 @@ proc lower_threshold_drivers {} {
   return $fixed
 }
 
-if {$::env(ECO_CLOCK_PART) eq "slew"} {
+if {$::env(ECO_CLOCK_PART) eq "gates"} {
+  # Functional mode at SS and FF: hold cells on the slice registers' setup paths
+  # taken out where hold keeps its margin, then clock steps in front of the copies
+  # whose registers still miss setup, up to ECO_GATE_CAP ps
+  set legal_before [cell_table]
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "gates: [unbuffer_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_GATE_GUARD)] hold cells taken out"
+  puts "gates: [skew_clones $::env(ECO_SETUP_MARGIN) $::env(ECO_GATE_CAP) BUFx2_ASAP7_75t_SL] clock steps"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+} elseif {$::env(ECO_CLOCK_PART) eq "slew"} {
   set legal_before $cells_before
   puts "slew: [lower_threshold_drivers] drivers swapped"
   report_check_types -max_slew -max_capacitance -violators
 } elseif {$::env(ECO_CLOCK_PART) eq "clock"} {
+  # Scan clock trunk against the core trunk
+
+  # In shift mode the root multiplexer puts scan_clk on the core trunk, and the scan
+  # trunk carries it to each lane's scan_clk pin, which clocks the lane's link tree.
+  # The lane is signed off with both pins at one arrival. flow/core_trunk.tcl matched
+  # the two trunks' means with delay buffers ahead of the scan trunk on placement
+  # estimates. Routed, the scan trunk's lower branch came out later than its upper
+  # one, while the core trunk stayed even: on 14_eco of run top-finish-34 at FF the
+  # scan_clk pins of lanes 4 to 7 trailed their core_clk pins by 12 to 13 ps and
+  # those of lanes 0 to 3 led by 3 to 6 ps, and the flat shift hold of lanes 4 and 5
+  # (link_reset_request_n to the link reset synchronizer, core tree to link tree)
+  # read -1.31 and -0.89 ps. With one delay buffer fewer (an STA trial on that
+  # layout) they read +8.2 and +8.6 ps, and no other flat shift hold path came
+  # within 13.6 ps. Here, with a probe clock on the scan port and the test mode
+  # set, delay buffers go from the scan trunk's end while any lane's scan_clk pin
+  # trails its core_clk pin by more than ECO_SCAN_TRAIL ps on the extracted wires,
+  # the merged net estimated.
+  create_clock -name scan_trunk_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_trunk_probe]
+  set_case_analysis 1 [get_ports test_mode]
+  set lane_insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bf_lane"} {
+      lappend lane_insts [$inst getName]
+    }
+  }
+  if {[llength $lane_insts] == 0} {
+    error "clock: no bf_lane instance"
+  }
+  proc scan_trail {lane_insts} {
+    set worst -1e9
+    set lane ""
+    foreach name $lane_insts {
+      set trail [expr {[get_property [get_pins $name/scan_clk] arrival_max_rise]
+                       - [get_property [get_pins $name/core_clk] arrival_max_rise]}]
+      if {$trail > $worst} {
+        set worst $trail
+        set lane $name
+      }
+    }
+    return [list $worst $lane]
+  }
+  set removed_delays 0
+  while {1} {
+    lassign [scan_trail $lane_insts] trail lane
+    # The delay buffer that drives the trunk's root
+    set root_input [[$block findInst scan_trunk_0_0] findITerm A]
+    set last [[[$root_input getNet] getFirstOutput] getInst]
+    set last_name [$last getName]
+    puts [format "clock: scan_clk pin trails core_clk by %.2f ps at most (%s), trunk fed by %s" \
+      $trail $lane $last_name]
+    if {$trail <= $::env(ECO_SCAN_TRAIL) || ![string match scan_trunk_delay_* $last_name]} {
+      break
+    }
+    set nets [list [[[$last findITerm A] getNet] getName] [[[$last findITerm Y] getNet] getName]]
+    remove_buffers $last_name
+    if {[$block findInst $last_name] ne "NULL"} {
+      error "clock: $last_name was not removed"
+    }
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        estimate_net $net
+      }
+    }
+    incr removed_delays
+  }
+  puts "clock: $removed_delays scan trunk delay buffers removed"
+  delete_clock [get_clocks scan_trunk_probe]
+  set_case_analysis 0 [get_ports test_mode]
+
   # Long clock leaves
 
   # The gated accumulator slices' leaves, from the tree builder and from the first
@@ -240,9 +337,9 @@ if {$::env(ECO_CLOCK_PART) eq "slew"} {
   # forwarded clock leaves from a flop of the same tap, so a later tap moves the data
   # pins and tx_fclk alike and leaves the output timing as it was. ECO_EARLY_STEPS
   # BUFx2 steps, the register tree's own matching cell, go in front of the tap: nine
-  # make about 150 ps at SS on 12_eco's extracted wires with the new nets estimated,
-  # which keeps tx_fclk about 100 ps inside its 714 ps. ECO_EARLY_FLOP names one of
-  # the tap's flops.
+  # made about 150 ps at SS on 12_eco's extracted wires with the new nets estimated
+  # and left tx_fclk at 566.27 ps against its 714 ps (run top-finish-33), so about
+  # 17 ps a step. ECO_EARLY_FLOP names one of the tap's flops.
   proc clock_spread {early_pin} {
     estimate_parasitics -placement
     set latest 0
@@ -312,17 +409,29 @@ dict for {name flag} $cleared {
 orfs_write_db $results/$::env(ECO_CLOCK_TO).odb
 
 # The SPEF maps names to numbers first, and each net's section runs from *D_NET to *END
+# Sections of nets deleted here (the gates part) go as well.
+set existing {}
+foreach net [$block getNets] {
+  dict set existing [string map {\\ {}} [$net getName]] 1
+}
 set source [open $results/$::env(ECO_CLOCK_FROM).spef]
 set target [open $results/$::env(ECO_CLOCK_TO).spef w]
 set numbers {}
+set gone_numbers {}
 set dropped 0
+set gone 0
 set skip 0
 while {[gets $source line] >= 0} {
   if {[regexp {^(\*[0-9]+) (\S+)$} $line -> number name] && [dict exists $unrouted [string map {\\ {}} $name]]} {
     dict set numbers $number 1
+  } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> number name] && ![dict exists $existing [string map {\\ {}} $name]]} {
+    dict set gone_numbers $number 1
   } elseif {[regexp {^\*D_NET (\S+) } $line -> number]} {
-    set skip [expr {[dict exists $numbers $number] || [dict exists $unrouted [string map {\\ {}} $number]]}]
-    incr dropped $skip
+    set is_gone [expr {[dict exists $gone_numbers $number]
+                       || (![string match {[*]*} $number] && ![dict exists $existing [string map {\\ {}} $number]])}]
+    set skip [expr {$is_gone || [dict exists $numbers $number] || [dict exists $unrouted [string map {\\ {}} $number]]}]
+    incr dropped [expr {$skip && !$is_gone}]
+    incr gone $is_gone
   }
   if {!$skip} {
     puts $target $line
@@ -336,7 +445,7 @@ close $target
 if {$dropped != [dict size $unrouted]} {
   error "clock: [dict size $unrouted] nets lost their wires, $dropped left out of the SPEF"
 }
-puts "clock: $dropped nets left out of $::env(ECO_CLOCK_TO).spef"
+puts "clock: $dropped nets left out of $::env(ECO_CLOCK_TO).spef, and $gone deleted nets"
 
 # Clock pins after the split, on placement estimates of every net
 if {$::env(ECO_CLOCK_PART) ne "clock"} {
