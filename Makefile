@@ -133,8 +133,9 @@ TOP_REPAIR     := $(call hash,flow/layout_gds.mk constraints/bf_top.shift.sdc,$(
 # within 20 um behind a BUFx12f fed from the register tree two levels above its
 # leaves (least arrival plus 1 ps a micron, within 40 um, 3 feeds a net at most); the
 # enable and scan enable pins in groups of 4 within 40 um behind a BUFx4f each, and
-# those behind a BUFx12f; hold cells out of setup paths below the setup margin where
-# hold keeps its margin plus 5 ps; clock steps up to 630 ps at SS on the top's own
+# those behind a BUFx12f at their centre, fed by another beside the net's driver
+# where that is more than 80 um away; hold cells out of setup paths below the setup
+# margin where hold keeps its margin plus 5 ps; clock steps up to 630 ps at SS on the top's own
 # views, which read the slice registers 35 ps later than the flat view (742.6 ps
 # against 707.25 ps on 13_eco of run top-finish-33). Thirteen steps in front of the
 # early tap, four more than before, bring it towards the other registers. Delay
@@ -148,7 +149,7 @@ TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_
                       ECO_GATE_FEED_COUNT=6 ECO_GATE_HEIGHT=2 ECO_GATE_WEIGHT=1.0 ECO_GATE_REACH=40 \
                       ECO_GATE_PER_NET=3 ECO_GATE_INPUT_CELL=BUFx4f_ASAP7_75t_SL ECO_GATE_INPUT_SPAN=40 \
                       ECO_GATE_INPUT_COUNT=4 ECO_GATE_TRUNK_CELL=BUFx12f_ASAP7_75t_SL ECO_GATE_GUARD=5 \
-                      ECO_GATE_CAP=630 ECO_SCAN_TRAIL=5
+                      ECO_GATE_CAP=630 ECO_GATE_TRUNK_REACH=80 ECO_SCAN_TRAIL=5
 TOP_FINISH     := $(call hash,flow/gate_clones.tcl flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
 # The stage that writes each layout, and its hash
 TOP_LAYOUT_STAGES := 13_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \

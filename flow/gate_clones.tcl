@@ -120,13 +120,17 @@ proc buffer_gate_input {pins tag} {
     lappend inputs [$buffer findITerm A]
     incr count
   }
-  # The large buffer goes beside the net's driver, so that the driver's wire stays
-  # short and the large buffer drives the span to the groups. At the groups' centre
-  # (run top-finish-34) the scan enable trunk hung 150 um from its BUFx24 driver on
-  # a net of 39 other loads, and its input read 399 ps of slew at SS routed (limit
-  # 320 ps), where the placement estimate of the repair read it inside the limit.
+  # The large buffer stands at the groups' centre. Where that is more than
+  # ECO_GATE_TRUNK_REACH um from the net's driver, a second one beside the driver
+  # feeds it, so that the driver's own net stays short and the span to the centre
+  # has a single load. On run top-finish-34 the scan enable trunk hung 150 um from
+  # its BUFx24 driver on a net of 39 other loads, and its input read 399 ps of slew
+  # at SS routed (limit 320 ps) where the repair's estimate had met the limit; with
+  # the large buffer beside the driver instead (a first try of this stage), its
+  # span over the groups along the RAM column read up to 866 ps on estimates.
   if {[llength $inputs] > 1} {
     set trunk [buffer_in_front $inputs $::env(ECO_GATE_TRUNK_CELL) eco_gate_${tag}_trunk]
+    incr count
     set driver ""
     foreach other [[[$trunk findITerm A] getNet] getITerms] {
       if {[$other isOutputSignal]} {
@@ -134,10 +138,16 @@ proc buffer_gate_input {pins tag} {
       }
     }
     if {$driver ne ""} {
-      lassign [$driver getLocation] x y
-      $trunk setLocation $x $y
+      lassign [$driver getLocation] driver_x driver_y
+      lassign [$trunk getLocation] trunk_x trunk_y
+      set distance [expr {abs($driver_x - $trunk_x) + abs($driver_y - $trunk_y)}]
+      if {$distance > [ord::microns_to_dbu $::env(ECO_GATE_TRUNK_REACH)]} {
+        set feed [buffer_in_front [list [$trunk findITerm A]] $::env(ECO_GATE_TRUNK_CELL) \
+                    eco_gate_${tag}_feed]
+        $feed setLocation $driver_x $driver_y
+        incr count
+      }
     }
-    incr count
   }
   return $count
 }
