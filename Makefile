@@ -151,8 +151,9 @@ TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_
                       ECO_GATE_INPUT_COUNT=4 ECO_GATE_TRUNK_CELL=BUFx12f_ASAP7_75t_SL ECO_GATE_GUARD=5 \
                       ECO_GATE_CAP=630 ECO_GATE_TRUNK_REACH=80 ECO_SCAN_TRAIL=5
 TOP_FINISH     := $(call hash,flow/gate_clones.tcl flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
+TOP_FINISH2    := $(call hash,flow/top_eco_fix_second.tcl flow/top_eco_fix.tcl,$(TOP_FINISH) $(TOP_FINISH_MARGINS))
 # The stage that writes each layout, and its hash
-TOP_LAYOUT_STAGES := 13_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
+TOP_LAYOUT_STAGES := 13_eco:top-eco-finish2:$(TOP_FINISH2) 13_5_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
                      10_eco:top-eco-fix:$(TOP_FIX) 11_eco:top-eco-fix2:$(TOP_FIX2) 7_eco:top-eco:$(TOP_ECO) \
                      12_eco:top-eco-repair:$(TOP_REPAIR)
 TOP_LAYOUT_ENTRY  := $(subst :, ,$(filter $(TOP_LAYOUT):%,$(TOP_LAYOUT_STAGES)))
@@ -175,7 +176,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-eco-repair top-eco-finish top-routed-views top-check
+top: top-final top-eco top-eco-repair top-eco-finish top-eco-finish2 top-routed-views top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -200,6 +201,7 @@ top-eco-fix:    $(STAMPS)/top-eco-fix.$(TOP_FIX)
 top-eco-fix2:   $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
 top-eco-repair: $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
 top-eco-finish: $(STAMPS)/top-eco-finish.$(TOP_FINISH)
+top-eco-finish2: $(STAMPS)/top-eco-finish2.$(TOP_FINISH2)
 lane-base:      $(STAMPS)/lane-base.$(LANE_BASE_COMMIT)
 top-routed-views: $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
@@ -438,13 +440,13 @@ $(STAMPS)/top-eco-repair.$(TOP_REPAIR): | $(STAMPS)/top-eco.$(TOP_ECO)
 # beside their registers (13_0_gates), long clock leaves split, the
 # early flops' split buffers put beside them and their tap delayed (13_0_clock), the
 # drivers of signal pins over their slew limit at SS one threshold lower where no
-# larger size helps (13_0_eco), then the repair's steps twice: on the estimates of the
-# changed nets (13_5_eco), and once more on that layout's routed and extracted wires,
-# which on run top-finish-34 read setup -1.7 ps, shift hold -19.5 ps and one slew
-# over its limit where the first pass's estimates had met them; the results as 13_eco.*
+# larger size helps (13_0_eco), then the repair's steps on the estimates of the
+# changed nets (13_5_eco). The next stage repairs once more on that layout's routed
+# and extracted wires, which on run top-finish-34 read setup -1.7 ps, shift hold
+# -19.5 ps and one slew over its limit where the first pass's estimates had met them.
 TOP_FINISH_RUN1 = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FINISH_MARGINS) \
   ECO_FIX_FROM=13_0_eco ECO_FIX_TO=13_5_eco
-TOP_FINISH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FINISH_MARGINS) \
+TOP_FINISH2_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix_second.tcl $(TOP_FINISH_MARGINS) \
   ECO_FIX_FROM=13_5_eco ECO_FIX_TO=13_eco
 $(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=gates \
@@ -455,8 +457,13 @@ $(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=slew \
 	  ECO_CLOCK_FROM=13_0_clock ECO_CLOCK_TO=13_0_eco RUN_LOG_NAME_STEM=13_0_slew CORNERS=slow
 	$(call fix_steps,$(TOP_FINISH_RUN1),13_5,$(TOP_ORFS))
-	$(call fix_steps,$(TOP_FINISH_RUN),13,$(TOP_ORFS))
 	$(call stamp,top-eco-finish,$(TOP_FINISH))
+
+# The repair's steps once more on 13_5_eco's routed and extracted wires, with pin
+# swaps off (flow/top_eco_fix_second.tcl), the results as 13_eco.*
+$(STAMPS)/top-eco-finish2.$(TOP_FINISH2): | $(STAMPS)/top-eco-finish.$(TOP_FINISH)
+	$(call fix_steps,$(TOP_FINISH2_RUN),13,$(TOP_ORFS))
+	$(call stamp,top-eco-finish2,$(TOP_FINISH2))
 
 # Views of the top's sign-off layout for the chip's integration, as the lane's: an
 # abstract and one Liberty view a corner, the typical one with the memories' and
