@@ -61,6 +61,8 @@ top-launch-25     top    repair, GDS    +5.2      0           -33.8       0     
 top-fix-26        top    repair, GDS    +5.6      0           +2.8        0              0     7,476          top-fix-26.rst
 lane-eco-30       lane   ECO, GDS       +14.2     0           +10.1       0              0     5,853          lane-eco-30.rst
 top-grt-30        top    global route   -130.9    -598        -12.5       0              n/a   not recorded   top-grt-30.rst
+lane-eco-35       lane   ECO, GDS       +74.4     0           +5.1        not read       0     5,886          lane-eco-35.rst
+top-finish-35     top    ECO, GDS       +4.8      0           -3.6        not read       0     7,795          top-finish-35.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -71,7 +73,9 @@ corner loaded (lane-grt-11 and top-cts-12, by flow/report_timing.tcl); the
 hold column of top-cts-12 is shift mode at FF (functional hold -48.1 ps), and
 that of top-eco-21 is shift mode at FF (functional hold -17.5 ps at FF).
 Runs lane-eco-30 and top-grt-30 are of the RTL and constraints of commit
-3f267ce. The hold column of top-grt-30 is shift mode at FF, read by
+3f267ce. The figures of lane-eco-35 and top-finish-35 are the sign-off
+command's whole runs: setup in functional mode at SS, the worst hold of any
+mode and corner (functional at FF for the lane, shift at FF for the top). The hold column of top-grt-30 is shift mode at FF, read by
 flow/report_timing.tcl after global routing (functional hold +7.7 ps at FF).
 The figures of top-cts-24 are the flow's own at the end of the top's clock
 tree stage (4_1_cts.log, after its repair_timing, with both corners loaded):
