@@ -47,7 +47,7 @@ TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
 # The top's layout that sign-off, the checks and the scan simulations read: the
 # last ECO on the lane of this revision (13_eco).
-TOP_LAYOUT   ?= 13_eco
+TOP_LAYOUT   ?= 14_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
 
@@ -152,8 +152,9 @@ TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_
                       ECO_GATE_CAP=630 ECO_GATE_TRUNK_REACH=80 ECO_SCAN_TRAIL=5
 TOP_FINISH     := $(call hash,flow/gate_clones.tcl flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
 TOP_FINISH2    := $(call hash,flow/top_eco_fix_second.tcl flow/top_eco_fix.tcl,$(TOP_FINISH) $(TOP_FINISH_MARGINS))
+TOP_FINISH3    := $(call hash,flow/top_eco_fix_second.tcl flow/top_eco_fix.tcl,$(TOP_FINISH2) $(TOP_FINISH_MARGINS))
 # The stage that writes each layout, and its hash
-TOP_LAYOUT_STAGES := 13_eco:top-eco-finish2:$(TOP_FINISH2) 13_5_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
+TOP_LAYOUT_STAGES := 14_eco:top-eco-finish3:$(TOP_FINISH3) 13_eco:top-eco-finish2:$(TOP_FINISH2) 13_5_eco:top-eco-finish:$(TOP_FINISH) 8_eco:top-eco-launch:$(TOP_LAUNCH) 9_eco:top-eco-swap:$(TOP_SWAP) \
                      10_eco:top-eco-fix:$(TOP_FIX) 11_eco:top-eco-fix2:$(TOP_FIX2) 7_eco:top-eco:$(TOP_ECO) \
                      12_eco:top-eco-repair:$(TOP_REPAIR)
 TOP_LAYOUT_ENTRY  := $(subst :, ,$(filter $(TOP_LAYOUT):%,$(TOP_LAYOUT_STAGES)))
@@ -176,7 +177,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 all: lane-final top-final
 
 lane: lane-final lane-eco lane-routed-views lane-check
-top: top-final top-eco top-eco-repair top-eco-finish top-eco-finish2 top-routed-views top-check
+top: top-final top-eco top-eco-repair top-eco-finish top-eco-finish2 top-eco-finish3 top-routed-views top-check
 
 lane-synth:     $(STAMPS)/lane-synth.$(LANE_SYNTH)
 lane-floorplan: $(STAMPS)/lane-floorplan.$(LANE_FLOORPLAN)
@@ -202,6 +203,7 @@ top-eco-fix2:   $(STAMPS)/top-eco-fix2.$(TOP_FIX2)
 top-eco-repair: $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
 top-eco-finish: $(STAMPS)/top-eco-finish.$(TOP_FINISH)
 top-eco-finish2: $(STAMPS)/top-eco-finish2.$(TOP_FINISH2)
+top-eco-finish3: $(STAMPS)/top-eco-finish3.$(TOP_FINISH3)
 lane-base:      $(STAMPS)/lane-base.$(LANE_BASE_COMMIT)
 top-routed-views: $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
@@ -464,6 +466,15 @@ $(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
 $(STAMPS)/top-eco-finish2.$(TOP_FINISH2): | $(STAMPS)/top-eco-finish.$(TOP_FINISH)
 	$(call fix_steps,$(TOP_FINISH2_RUN),13,$(TOP_ORFS))
 	$(call stamp,top-eco-finish2,$(TOP_FINISH2))
+
+# The same steps once more on 13_eco's routed wires, where sign-off read shift hold
+# at FF -3.6 ps at one endpoint (g_slice[0].slice_value[6] to g_ram[4] wd_in[6],
+# run top-finish-35) that 13_5_eco's lists had above the margin; the results as 14_eco.*
+TOP_FINISH3_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix_second.tcl $(TOP_FINISH_MARGINS) \
+  ECO_FIX_FROM=13_eco ECO_FIX_TO=14_eco
+$(STAMPS)/top-eco-finish3.$(TOP_FINISH3): | $(STAMPS)/top-eco-finish2.$(TOP_FINISH2)
+	$(call fix_steps,$(TOP_FINISH3_RUN),14,$(TOP_ORFS))
+	$(call stamp,top-eco-finish3,$(TOP_FINISH3))
 
 # Views of the top's sign-off layout for the chip's integration, as the lane's: an
 # abstract and one Liberty view a corner, the typical one with the memories' and

@@ -24,7 +24,7 @@ related_clocks = [["axi_clk", "core_clk"]]
 top_results  = "build/bf_top/results/asap7/bf_top/base"
 lane_results = "build/bf_lane/results/asap7/bf_lane/base"
 lane_layout  = "7_eco"
-layout       = "13_eco"
+layout       = "14_eco"
 
 [files]
 synth = "$top_results/1_2_yosys.v"
