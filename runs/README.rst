@@ -62,7 +62,7 @@ top-fix-26        top    repair, GDS    +5.6      0           +2.8        0     
 lane-eco-30       lane   ECO, GDS       +14.2     0           +10.1       0              0     5,853          lane-eco-30.rst
 top-grt-30        top    global route   -130.9    -598        -12.5       0              n/a   not recorded   top-grt-30.rst
 lane-eco-35       lane   ECO, GDS       +74.4     0           +5.1        not read       0     5,886          lane-eco-35.rst
-top-finish-35     top    ECO, GDS       +4.8      0           -3.6        not read       0     7,795          top-finish-35.rst
+top-finish-35     top    ECO, GDS       +12.6     0           +12.5       not read       0     7,799          top-finish-35.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one

@@ -2,11 +2,11 @@
 
 Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, taken from SystemVerilog RTL to GDS in the ASAP7 kit at 1.0625 GHz. Eight hardened lane partitions (`bf_lane`) each capture one digitizer's DDR link, correct the gain and phase of eight subarrays and run an 8-point row FFT. The top (`bf_top`) corner-turns the rows in SRAM, runs the column FFT, rotates and gates 64 beams, forms lag products over an integration and sends gates and lag dumps on one 4-pin DDR output link. The top holds 21 SRAMs.
 
-![Top after its last ECO, 13_eco](runs/figures/top-finish-35.png)
+![Top after its last ECO, 14_eco](runs/figures/top-finish-35.png)
 
-The picture shows the top of this revision as laid out, 13_eco of run top-finish-35: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
+The picture shows the top of this revision as laid out, 14_eco of run top-finish-35: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. The lane of the current RTL (commit 8d8fc97) reads SIGNOFF PASS on the database of run lane-eco-35 (26 checks passed), whose ECO also takes three of the tree builder's delay buffers off its latest core_clk paths. The top's 13_eco of run top-finish-35, its 12_eco of run top-repair-31 taken through the last ECO with that lane (the accumulator slices' clock gates cloned beside their registers, the scan trunk matched to the core trunk, two repair passes), reads SIGNOFF FAIL with 28 checks passed: shift hold at FF misses by 3.6 ps at one endpoint (signoff/pending). Of the project's own checks, the flat timing of both modes at SS and FF (shift hold at FF +9.50 ps), output skew (17.1 ps at SS), capture skew, the lane's core_clk insertion share (247.3 ps), IR drop summed over the levels, SLVT share, utilization and channels pass; core_clk insertion (604.0 ps, below the 606.6 ps of run top-fix-26) and skew (113.6 ps) miss their 595 ps and 100 ps (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
+The design is not signed off. Both levels of the current RTL (commit 8d8fc97) read SIGNOFF PASS: the lane on the database of run lane-eco-35 (26 checks passed), whose ECO also takes three of the tree builder's delay buffers off its latest core_clk paths, and the top on 14_eco of run top-finish-35 (29 checks passed), its 12_eco of run top-repair-31 taken through the last ECO with that lane (the accumulator slices' clock gates cloned beside their registers, the scan trunk matched to the core trunk, three repair passes). Of the project's own checks, the flat timing of both modes at SS and FF (shift hold at FF +9.52 ps), output skew (17.1 ps at SS), capture skew, the lane's core_clk insertion share (247.3 ps), IR drop summed over the levels, SLVT share, utilization and channels pass; core_clk insertion (604.0 ps, below the 606.6 ps of run top-fix-26) and skew (113.5 ps) miss their 595 ps and 100 ps (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
 
 ## Targets and results
 
@@ -27,34 +27,34 @@ The table below gives each target with its limit, the measured result and the ru
 | Lane clock slew, TT (signoff) | 60 ps | 32.6 ps | lane-eco-35 | f3e088f |
 | Lane slew, SS (signoff) | Liberty's 320 ps | 280.7 ps (place2581/A) | lane-eco-35 | f3e088f |
 | Lane power, workload | none | 6.74 mW | lane-eco-35 | f3e088f |
-| Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 10.89 ps at SS, 5.03 ps at FF, worst lane (lane 7) | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 247.31 ps, earliest register 209.59 ps (255.41 ps in lane-eco-33, before the ECO took three delay buffers off the latest paths) | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 604.00 ps and 113.57 ps, open; latest sink an accumulator slice flop behind a copy of its clock gate, earliest the output flops' tap (707.25 ps and 278.97 ps in top-finish-33 before the gates were cloned, 720.54 ps and 421.13 ps on 12_eco in top-repair-31, 606.6 ps and 295.6 ps on 11_eco in top-fix-26) | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 628.42 ps (the output flops' tap thirteen BUFx2 steps later than on 12_eco) | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Output pin-to-pin skew (checks/) | 60 ps at most | 17.13 ps at SS, 3.58 ps at FF (67.26 ps at SS on 12_eco) | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +4.82 ps (SS), func hold +5.13 ps (FF, inside the lanes), shift hold +63.33 ps (SS) and +9.50 ps (FF; -1.80 ps inside lane 4 in top-finish-33, before the scan trunk was matched) | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.15% VDD, 1.30% VSS | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
+| Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 10.89 ps at SS, 5.03 ps at FF, worst lane (lane 7) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 247.31 ps, earliest register 209.59 ps (255.41 ps in lane-eco-33, before the ECO took three delay buffers off the latest paths) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 603.95 ps and 113.46 ps, open; latest sink an accumulator slice flop behind a copy of its clock gate, earliest the output flops' tap (707.25 ps and 278.97 ps in top-finish-33 before the gates were cloned, 720.54 ps and 421.13 ps on 12_eco in top-repair-31, 606.6 ps and 295.6 ps on 11_eco in top-fix-26) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 628.48 ps (the output flops' tap thirteen BUFx2 steps later than on 12_eco) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Output pin-to-pin skew (checks/) | 60 ps at most | 17.13 ps at SS, 3.58 ps at FF (67.26 ps at SS on 12_eco) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +12.64 ps (SS), func hold +5.13 ps (FF, inside the lanes), shift hold +63.13 ps (SS) and +9.52 ps (FF; -1.80 ps inside lane 4 in top-finish-33, before the scan trunk was matched) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.15% VDD, 1.30% VSS | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Scan shift simulation, lane netlist after its ECO (tests/scan/scan_shift.py) | every chain flushes | pass, 5 chains, 47 s | lane-eco-35 | f3e088f |
-| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,986 of 6,986 scan flops, top 6,402 of 6,402 | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
+| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,986 of 6,986 scan flops, top 6,402 of 6,402 | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Scan flop D pins unused in shift mode (checks/scan_data_pins.py) | no SDF cell loads D with SE at 1, and the lane's functional inputs end only on scan flop D pins | 0 of 72 cells, 0 other endpoints | lane-eco-35 | f3e088f |
-| SLVT share (checks/) | 28% at most | 10.36% overall (lane 10.65%, top 8.73%), routed | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
-| Top setup, routed, func, SS (signoff) | slack at least 0 | +4.8 ps (capture_select[7] to g_slice[6].slice_value[29]/D); +182.1 ps at TT | top-finish-35 (13_eco) | 6fb0e0e |
-| Top hold, routed, func, FF (signoff) | slack at least 0 | +15.0 ps at FF; +35.3 ps at SS | top-finish-35 (13_eco) | 6fb0e0e |
-| Top hold, routed, shift, SS and FF (signoff) | slack at least 0 | +63.3 ps at SS, +31.6 ps at TT, -3.6 ps at FF (g_slice[0].slice_value[6] to g_ram[4] wd_in[6], 1 of 9,639 endpoints), open; output hold +13.6 ps at FF (scan_out[3]) | top-finish-35 (13_eco) | 6fb0e0e |
-| Top slew and capacitance (signoff) | Liberty's limits | met at every corner, worst 312.7 ps at SS (eco_gate_input5_019666/A); clock pins 46.2 ps at TT against 60 ps | top-finish-35 (13_eco) | 6fb0e0e |
-| Top static IR drop (signoff) | 1.5% (the top's share) | 0.91% VDD, 1.08% VSS | top-finish-35 (13_eco) | 6fb0e0e |
-| Top DRC (signoff) | 0 beyond a stock block's classes | pass | top-finish-35 (13_eco) | 6fb0e0e |
+| SLVT share (checks/) | 28% at most | 10.36% overall (lane 10.65%, top 8.72%), routed | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Top setup, routed, func, SS (signoff) | slack at least 0 | +12.6 ps (u_lag.update_select[0] to u_packetizer.next_word[25]/D); +182.2 ps at TT | top-finish-35 (14_eco) | f1973d8 |
+| Top hold, routed, func, FF (signoff) | slack at least 0 | +15.1 ps at FF; +35.1 ps at SS | top-finish-35 (14_eco) | f1973d8 |
+| Top hold, routed, shift, SS and FF (signoff) | slack at least 0 | +63.1 ps at SS, +36.3 ps at TT, +12.5 ps at FF (g_slice[0].slice_value[6] to g_ram[4] wd_in[6], -3.6 ps on 13_eco before the third repair pass); output hold +20.9 ps at FF (s_axi_rdata[0]) | top-finish-35 (14_eco) | f1973d8 |
+| Top slew and capacitance (signoff) | Liberty's limits | met at every corner, worst 312.4 ps at SS (eco_gate_input5_019666/A); clock pins 46.3 ps at TT against 60 ps | top-finish-35 (14_eco) | f1973d8 |
+| Top static IR drop (signoff) | 1.5% (the top's share) | 0.91% VDD, 1.08% VSS | top-finish-35 (14_eco) | f1973d8 |
+| Top DRC (signoff) | 0 beyond a stock block's classes | pass | top-finish-35 (14_eco) | f1973d8 |
 | Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; 28 min at -j 4 | lane-eco-35 | f3e088f |
-| Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, failed slack (the shift hold above); 44 min at -j 10 | top-finish-35 (13_eco) | 6fb0e0e |
+| Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 29 passed; 41 min at -j 10 (13_eco: SIGNOFF FAIL, 28 passed, shift hold -3.6 ps at one endpoint) | top-finish-35 (14_eco) | f1973d8 |
 | Top detailed-routing violations | 0 | 0 (95 min at 14 threads, 25.6 GB) | top-eco-24 | c839307 |
 | Top timing ECO (flow/top_eco.tcl) | routed, 0 violations | 0 violations (77.8 min, 25.4 GB); routed and extracted it reads setup -23.2 ps and 117 slew pins at SS where its estimate read +7.3 ps and none | top-eco-24 (7_eco) | c839307 |
 | Top repair on the routed ECO database (flow/top_eco_launch.tcl, 8_eco) | routed, 0 violations | every net routed again: 0 violations (86.5 min, 25.3 GB); routed and extracted it reads setup -52.7 ps and 77 slew pins at SS where its estimate read +10.1 ps and none; the threshold swaps (9_eco) then met setup with 5 cells (an earlier try with the kept wires, in top-eco-24, ended its first pass at 5,004 violations and was stopped) | top-launch-25 | 652cb35 |
 | Top last repair with the wires kept, two passes (flow/top_eco_fix.tcl, 10_eco, 11_eco) | routed, 0 violations | 0 violations each: 55 delay cells, 60.6 min, 25.8 GB (10_eco); 129 delay cells, 55.6 min, 25.6 GB (11_eco) | top-fix-26 | f8c0617 |
-| Top last ECO on the current lane (flow/top_eco_clock.tcl, then flow/top_eco_fix.tcl twice, 13_5_eco and 13_eco) | routed, 0 violations | 80 gate copies, 1 scan trunk delay buffer out, 13 tap steps, 1,291 and 301 delay cells; sign-off's routing check and DRC pass, the router's own count ends at 598 (13_5_eco) and 270 (13_eco); routing 25.5 and 24.3 min, peak 27.8 GB | top-finish-35 | 6fb0e0e |
+| Top last ECO on the current lane (flow/top_eco_clock.tcl, then flow/top_eco_fix.tcl three times, 13_5_eco, 13_eco and 14_eco) | routed, 0 violations | 80 gate copies, 1 scan trunk delay buffer out, 13 tap steps, 1,291, 301 and 61 delay cells; sign-off's routing check and DRC pass, the router's own count ends at 598, 270 and 0; routing 25.5, 24.3 and 30.1 min, peak 27.8 GB | top-finish-35 | f1973d8 |
 | Top global routing with the new grid | no overflow | 0 after 5 extra iterations (28 with a 20% slew margin in top-route-14) | top-route-15 | ae1fa51 |
-| Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-finish-35 (13_eco) | 6fb0e0e |
-| Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 257 s (the top's 13_eco netlist, with its ICGx3 gate copies) | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
+| Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-finish-35 (14_eco) | f1973d8 |
+| Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 253 s (the top's 14_eco netlist, with its ICGx3 gate copies) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Lane global routing overflow | 0 | 0 (M2 49.8% used) | lane-grt-11 | b3b4f96 |
 | Top global routing overflow | 0 | 0 (8.06% of the tracks) | top-eco-24 | c839307 |
 | Top on lane-eco-20, after global routing (flow/report_timing.tcl, one corner, placement parasitics, clock wires on M5) | slack at least 0 | setup -37.6 ps at SS (13 endpoints, TNS -0.27 ns), hold +18.4 ps at FF, shift hold -21.9 ps at FF; 0 overflow with clock nets on M5 to M7; not yet routed | top-grt-20 | 1bc7cdd |
@@ -63,7 +63,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Lanes' scan_clk pins against their core_clk pins in shift mode, SS (scan trunk, flow's estimate) | one arrival, as the lane's sign-off times them | 497.0 against 504.0 ps | top-grt-20 | 1bc7cdd |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
-| Lane utilization (checks/) | 58% | 58.40% after the ECO, on the goal outline | top-finish-35 (13_eco) with lane-eco-35 | 6fb0e0e |
+| Lane utilization (checks/) | 58% | 58.40% after the ECO, on the goal outline | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Lane outline | strip, the frozen goal | 157.248 x 66.96 um | lane-eco-20 | 1a741e6 |
 | Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
@@ -75,15 +75,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Mutants, lane | caught or argued | 30 of 30 and 18 of 20 caught, 2 argued unobservable (tb/README.md, section 6) | signoff mutants, this revision's bench | RTL 8d8fc97 |
 | Bench CPU time | 40 s | 24.1 s (top), 18.8 s (lane), sign-off's rtl_simulation_s figure, at a machine load of 5 to 16 | signoff bench, this revision's bench | RTL 8d8fc97 |
 
-The figures marked checks/ come from the project's own scripts (`make checks`), each with one corner loaded at a time. Those of run top-finish-35 read the top's 13_eco with the lane of run lane-eco-35 after its ECO (checks/run_checks.py with the stage 13_eco); the rows still marked with earlier runs were not read again.
+The figures marked checks/ come from the project's own scripts (`make checks`), each with one corner loaded at a time. Those of run top-finish-35 read the top's 14_eco with the lane of run lane-eco-35 after its ECO (checks/run_checks.py with the stage 14_eco); the rows still marked with earlier runs were not read again.
 
 ## Status
 
 RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed three times since, each time for a reason from a report or a failing test. The lane's RTL changed in commit 18cf6bd for the bench time that the sign-off report gave (55 s against 40 s), with no change to the synthesized hardware (runs/bench-15.rst). Both levels changed in commit 3f267ce for faults that directed simulations found at the ports: a SHIFTS write could split a beam word between two OUT_SHIFT values, a `row_release` that met `link_reset` streamed nothing and the gate was sent with that lane's stale row, `link_locked` showed the old lock for one or two cycles after a short core reset, and a link clock that stopped for one snapshot went unseen. The lane's reader changed in commit 8d8fc97, because a `row_release` in the first cycles after a short core or link reset streamed a row that the reset had dropped. The bench runs that show each fault are listed in tb/README.md. The die-area goal frozen with the RTL is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (plan, section Floorplan). The lane's floorplan has been built on that goal since run lane-eco-18, and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, both levels of the RTL of commit 8d8fc97 through routing, their ECOs and GDS, and the lane read SIGNOFF PASS in a whole `signoff` run (run lane-eco-35).
+Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and both levels of the RTL of commit 8d8fc97 through routing, their ECOs and GDS, each read SIGNOFF PASS in a whole `signoff` run (runs lane-eco-35 and top-finish-35).
 
-Open: the top's shift hold at FF at one endpoint (-3.6 ps, sign-off); core_clk insertion and skew (signoff/pending). The second repair pass of the top's last ECO runs repair_design ahead of repair_timing, since OpenROAD stopped three times in the global router's callback without it (flow/top_eco_fix_second.tcl); why was not traced. The routers of both ECOs report violations of their own (279 in the lane's, 270 in the top's) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
+Open: core_clk insertion and skew (signoff/pending). The second and third repair passes of the top's last ECO run repair_design ahead of repair_timing, since OpenROAD stopped three times in the global router's callback without it (flow/top_eco_fix_second.tcl); why was not traced. The routers of both ECOs report violations of their own (279 in the lane's; the top's passes ended at 598 and 270, its last at 0) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
 
 ## Layout of the repository
 
@@ -115,12 +115,13 @@ make lane                # lane to GDS, its timing ECO, its routed timing views 
 make lane-eco            # the lane's timing ECO on its routed database (7_eco)
 make lane-routed-views   # the LEF and Liberty of the lane after its ECO, one session a corner
 make lane-base           # the lane of commit 3f2e0b5 (run lane-eco-30), built from that commit's files in build/lane-base
-make top                 # top to GDS on the lane of lane-base, its timing ECO (7_eco), the repair on its wires (12_eco), then the last ECO on the current lane (13_5_eco, 13_eco)
+make top                 # top to GDS on the lane of lane-base, its timing ECO (7_eco), the repair on its wires (12_eco), then the last ECO on the current lane (13_5_eco, 13_eco, 14_eco)
 make top-eco             # the top's timing ECO on its routed database (7_eco)
 make top-eco-repair      # slew, setup and hold repaired on the routed and extracted 7_eco with its wires kept (12_eco), with the flow scripts of commit 6a47697
 make top-eco-finish      # on 12_eco with the current lane: slice clock gates cloned beside their registers, scan trunk matched to the core trunk,
                          #   the output flops' tap delayed, then the repair's steps (13_5_eco)
-make top-eco-finish2     # the repair's steps once more on 13_5_eco's routed wires (13_eco, the top's layout of record)
+make top-eco-finish2     # the repair's steps once more on 13_5_eco's routed wires (13_eco)
+make top-eco-finish3     # and once more on 13_eco's routed wires (14_eco, the top's layout of record)
 make top-eco-launch      # stages for the layout of commit f8c0617, outside make top: every net routed again (8_eco),
 make top-eco-swap        #   threshold swaps (9_eco),
 make top-eco-fix         #   slew and hold with the wires kept (10_eco),
@@ -133,7 +134,7 @@ make top-clock-arrivals  # core_clk arrival at every top register, gate and memo
 make pictures            # doc/figures from the placed databases
 ```
 
-The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `bf_top.lef`, `bf_top_{slow,fast,typical}.lib` (`make top-routed-views`) and `13_eco.*` (`.odb`, `.def`, `.v`, `.spef`, `.sdc`, `.gds`) in the same place under `bf_top`. The integration notes (doc/integration.rst) list them with the constraints of each mode. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. Up to 12_eco these are the views of the lane of commit 3f2e0b5, which `make lane-base` builds from that commit's own files with that commit's make (it needs the repository's history). The repair that writes 12_eco runs the flow scripts of commit 6a47697, taken from the history into `build/top-repair-base`, since `flow/top_eco_fix.tcl` has changed since then for the last ECO alone (its setup through a pin is now the worst of all path groups). The lane's RTL has changed since commit 3f2e0b5 in its reader alone, so its ports, abstract and floorplan are the same, and the last ECO (13_5_eco and 13_eco), the top's routed views, sign-off and checks/ read the current lane. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
+The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `bf_top.lef`, `bf_top_{slow,fast,typical}.lib` (`make top-routed-views`) and `14_eco.*` (`.odb`, `.def`, `.v`, `.spef`, `.sdc`, `.gds`) in the same place under `bf_top`. The integration notes (doc/integration.rst) list them with the constraints of each mode. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. Up to 12_eco these are the views of the lane of commit 3f2e0b5, which `make lane-base` builds from that commit's own files with that commit's make (it needs the repository's history). The repair that writes 12_eco runs the flow scripts of commit 6a47697, taken from the history into `build/top-repair-base`, since `flow/top_eco_fix.tcl` has changed since then for the last ECO alone (its setup through a pin is now the worst of all path groups). The lane's RTL has changed since commit 3f2e0b5 in its reader alone, so its ports, abstract and floorplan are the same, and the last ECO (13_5_eco, 13_eco and 14_eco), the top's routed views, sign-off and checks/ read the current lane. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
 
 `build/` holds every result and is not kept in the repository.
 
