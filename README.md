@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the top of this revision as laid out, 14_eco of run top-finish-35: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. Both levels of the current RTL (commit 8d8fc97) read SIGNOFF PASS: the lane on the database of run lane-eco-35 (26 checks passed), whose ECO also takes three of the tree builder's delay buffers off its latest core_clk paths, and the top on 14_eco of run top-finish-35 (29 checks passed), its 12_eco of run top-repair-31 taken through the last ECO with that lane (the accumulator slices' clock gates cloned beside their registers, the scan trunk matched to the core trunk, three repair passes). Of the project's own checks, the flat timing of both modes at SS and FF (shift hold at FF +9.52 ps), output skew (17.1 ps at SS), capture skew, the lane's core_clk insertion share (247.3 ps), IR drop summed over the levels, SLVT share, utilization and channels pass; core_clk insertion (604.0 ps, below the 606.6 ps of run top-fix-26) and skew (113.5 ps) miss their 595 ps and 100 ps (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
+The design is not signed off. Both levels of the current RTL (commit 8d8fc97) read SIGNOFF PASS: the lane on the database of run lane-eco-35 (26 checks passed), whose ECO also takes three of the tree builder's delay buffers off its latest core_clk paths, and the top on 14_eco of run top-finish-35 (29 checks passed), its 12_eco of run top-repair-31 taken through the last ECO with that lane (the accumulator slices' clock gates cloned beside their registers, the scan trunk matched to the core trunk, three repair passes). Of the project's own checks, the flat timing of both modes at SS and FF (shift hold at FF +9.52 ps), output skew (17.1 ps at SS), capture skew, the lane's core_clk insertion share (247.3 ps), IR drop summed over the levels, SLVT share, utilization and channels pass; core_clk insertion (604.0 ps, below the 606.6 ps of run top-fix-26) and skew (113.5 ps) miss their 595 ps and 100 ps (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`. The last ECO of run top-finish-33 (13_eco without the gate copies, the scan trunk match or the later repair passes) ran at commit b712aaf; its steps are the same scripts' clock and slew parts, and its stage is no longer in `make top`.
 
 ## Targets and results
 
