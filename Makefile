@@ -32,21 +32,15 @@ LANE_ORFS  = $(ORFS) NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(ROOT)/flow/bf_lane/c
 top_orfs   = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROOT)/flow/bf_top/config.mk WORK_HOME=$(BUILD)/bf_top \
              SDC_FILE=$(TOP_SDC) FLOORPLAN_DIR=$(FLOW_BUILD)/bf_top LANE_VIEWS=$(1) LANE_GDS=$(1)/7_eco.gds
 TOP_ORFS      = $(call top_orfs,$(LANE_RESULTS))
-TOP_BASE_ORFS = $(call top_orfs,$(LANE_BASE_RESULTS))
 
+# The top is laid out on the lane of this revision (its routed views, 7_eco), from
+# synthesis on
 LANE_RESULTS := $(BUILD)/bf_lane/results/asap7/bf_lane/base
-# The top is laid out up to its repair (12_eco) on the lane of commit 3f2e0b5 (run
-# lane-eco-30), built from that commit's own files in build/lane-base. Its last ECO
-# (13_eco) and everything after read the lane of this revision, whose ports,
-# abstract and floorplan are the same.
-LANE_BASE_COMMIT  := 3f2e0b5d97399810071c17315c4be88763968be0
-LANE_BASE         := $(BUILD)/lane-base
-LANE_BASE_RESULTS := $(LANE_BASE)/build/bf_lane/results/asap7/bf_lane/base
 LANE_REPORTS := $(BUILD)/bf_lane/reports/asap7/bf_lane/base
 TOP_RESULTS  := $(BUILD)/bf_top/results/asap7/bf_top/base
 TOP_REPORTS  := $(BUILD)/bf_top/reports/asap7/bf_top/base
-# The top's layout that sign-off, the checks and the scan simulations read: the
-# last ECO on the lane of this revision (13_eco).
+# The top's layout that sign-off, the checks and the scan simulations read: its
+# last ECO (14_eco).
 TOP_LAYOUT   ?= 14_eco
 
 hash = $(shell (cat /dev/null $(sort $(1)); echo '$(2)') | sha256sum | cut -c1-16)
@@ -85,7 +79,7 @@ LANE_ROUTED_VIEWS := $(call hash,flow/write_views.tcl,$(LANE_ECO))
 LANE_CHECK     := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(LANE_PLACE))
 
 TOP_CONFIG     := flow/bf_top/config.mk
-TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) lane-base $(LANE_BASE_COMMIT) $(call other_settings,$(TOP_CONFIG)))
+TOP_SYNTH      := $(call hash,$(TOP_RTL) $(wildcard $(TOP_SDC)),$(SETTINGS) $(TOP_CORES) $(TOP_SDC) $(LANE_ROUTED_VIEWS) $(call other_settings,$(TOP_CONFIG)))
 TOP_FLOORPLAN  := $(call hash,flow/floorplan.py flow/scan_swap.tcl flow/post_tapcell.tcl,$(TOP_SYNTH) $(call settings,$(TOP_CONFIG),$(FLOORPLAN_VARS)))
 TOP_PLACE      := $(call hash,flow/pre_global_place.tcl flow/scan_stitch.tcl,$(TOP_FLOORPLAN) $(call settings,$(TOP_CONFIG),$(PLACE_VARS)))
 TOP_CTS_SCRIPTS := flow/top_pre_cts.tcl flow/top_post_cts.tcl flow/core_trunk.tcl flow/register_tree.tcl
@@ -115,13 +109,8 @@ TOP_FIX2       := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_
 # slew, then setup on the extracted wires, then delay cells on the hold paths below the
 # margin in shift mode at SS and FF and in the functional mode at FF
 TOP_REPAIR_MARGINS := ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_SLEW_MARGIN=10 ECO_FIX_SETUP_MARGIN=10
-# The repair runs the flow scripts of commit 6a47697 (flow/top_eco_fix.tcl has
-# changed since for the last ECO alone), taken from the history into
-# build/top-repair-base as lane-base takes the lane's
-TOP_REPAIR_COMMIT := 6a4769758a6a421e669bb6a7cbac8fe458cdcdba
-TOP_REPAIR_BASE   := $(BUILD)/top-repair-base
-TOP_REPAIR     := $(call hash,flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_REPAIR_MARGINS) flow@$(TOP_REPAIR_COMMIT))
-# Last ECO, on 12_eco with the lane of this revision (flow/top_eco_clock.tcl, then the
+TOP_REPAIR     := $(call hash,flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_ECO) $(TOP_REPAIR_MARGINS))
+# Last ECO, on 12_eco (flow/top_eco_clock.tcl, then the
 # steps of flow/top_eco_fix.tcl, 13_0_eco to 13_eco): clock leaves with a clock pin
 # over 50 ps at TT split into groups of at most 20 um, the output flops' tap delayed
 # by BUFx2 steps, then the repair's margins. Its hold lists are taken on 13_0_eco,
@@ -150,7 +139,7 @@ TOP_FINISH_MARGINS := ECO_CLOCK_SLEW=50 ECO_CLOCK_SPAN=20 ECO_EARLY_FLOP=u_link_
                       ECO_GATE_PER_NET=3 ECO_GATE_INPUT_CELL=BUFx4f_ASAP7_75t_SL ECO_GATE_INPUT_SPAN=40 \
                       ECO_GATE_INPUT_COUNT=4 ECO_GATE_TRUNK_CELL=BUFx12f_ASAP7_75t_SL ECO_GATE_GUARD=5 \
                       ECO_GATE_CAP=630 ECO_GATE_TRUNK_REACH=80 ECO_SCAN_TRAIL=5
-TOP_FINISH     := $(call hash,flow/gate_clones.tcl flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(LANE_ROUTED_VIEWS) $(TOP_FINISH_MARGINS))
+TOP_FINISH     := $(call hash,flow/gate_clones.tcl flow/top_eco_clock.tcl flow/top_eco_fix.tcl flow/eco_procs.tcl flow/gate_liberty.tcl flow/read_constraints.tcl flow/layout_gds.mk constraints/bf_top.shift.sdc,$(TOP_REPAIR) $(TOP_FINISH_MARGINS))
 TOP_FINISH2    := $(call hash,flow/top_eco_fix_second.tcl flow/top_eco_fix.tcl,$(TOP_FINISH) $(TOP_FINISH_MARGINS))
 TOP_FINISH3    := $(call hash,flow/top_eco_fix_second.tcl flow/top_eco_fix.tcl,$(TOP_FINISH2) $(TOP_FINISH_MARGINS))
 # The stage that writes each layout, and its hash
@@ -172,7 +161,7 @@ TOP_CHECK      := $(call hash,flow/check_floorplan.py flow/check_placed.tcl,$(TO
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-check
 .PHONY: lane-eco lane-routed-views
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-launch top-eco-swap top-eco-fix top-eco-fix2 top-check
-.PHONY: top-routed-views top-eco-repair top-eco-finish lane-base
+.PHONY: top-routed-views top-eco-repair top-eco-finish
 
 all: lane-final top-final
 
@@ -204,7 +193,6 @@ top-eco-repair: $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
 top-eco-finish: $(STAMPS)/top-eco-finish.$(TOP_FINISH)
 top-eco-finish2: $(STAMPS)/top-eco-finish2.$(TOP_FINISH2)
 top-eco-finish3: $(STAMPS)/top-eco-finish3.$(TOP_FINISH3)
-lane-base:      $(STAMPS)/lane-base.$(LANE_BASE_COMMIT)
 top-routed-views: $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS)
 top-check:      $(STAMPS)/top-check.$(TOP_CHECK)
 
@@ -296,40 +284,27 @@ $(STAMPS)/lane-check.$(LANE_CHECK): | $(STAMPS)/lane-place.$(LANE_PLACE)
 	$(call stamp,lane-check,$(LANE_CHECK))
 
 # ----------------------------------------------------------------------------
-# Lane that the top is laid out on
-# ----------------------------------------------------------------------------
-
-# The commit's files, and its own make, in build/lane-base. The make that this one
-# runs takes none of this one's settings.
-$(STAMPS)/lane-base.$(LANE_BASE_COMMIT): | $(STAMPS)
-	rm -rf $(LANE_BASE)
-	mkdir -p $(LANE_BASE)/build
-	git -C $(ROOT) archive $(LANE_BASE_COMMIT) | tar -x -C $(LANE_BASE)
-	unset MAKEFLAGS MFLAGS MAKEOVERRIDES; $(MAKE) --no-print-directory -C $(LANE_BASE) lane-routed-views
-	$(call stamp,lane-base,$(LANE_BASE_COMMIT))
-
-# ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/top-synth.$(TOP_SYNTH): | $(STAMPS)/lane-base.$(LANE_BASE_COMMIT)
-	$(TOP_BASE_ORFS) clean_synth
-	$(TOP_BASE_ORFS) synth
+$(STAMPS)/top-synth.$(TOP_SYNTH): | $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
 	$(call stamp,top-synth,$(TOP_SYNTH))
 
 $(STAMPS)/top-floorplan.$(TOP_FLOORPLAN): | $(STAMPS)/top-synth.$(TOP_SYNTH)
 	$(PYTHON) flow/floorplan.py top --stat $(TOP_REPORTS)/synth_stat.txt \
-	  --lane $(LANE_BASE)/build/flow/bf_lane --out $(FLOW_BUILD)/bf_top
-	$(TOP_BASE_ORFS) do-floorplan
+	  --lane $(FLOW_BUILD)/bf_lane --out $(FLOW_BUILD)/bf_top
+	$(TOP_ORFS) do-floorplan
 	$(call stamp,top-floorplan,$(TOP_FLOORPLAN))
 
 $(STAMPS)/top-place.$(TOP_PLACE): | $(STAMPS)/top-floorplan.$(TOP_FLOORPLAN)
-	$(TOP_BASE_ORFS) do-place
+	$(TOP_ORFS) do-place
 	$(call stamp,top-place,$(TOP_PLACE))
 
 $(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE)
-	$(TOP_BASE_ORFS) do-cts
-	$(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  SHIFT_HOLD_STAGE=cts
 	$(call stamp,top-cts,$(TOP_CTS))
 
@@ -337,12 +312,12 @@ $(STAMPS)/top-cts.$(TOP_CTS): | $(STAMPS)/top-place.$(TOP_PLACE)
 # delay cells took 223 ps of functional setup on AXI to core paths (run top-route-15).
 # The top's ECO repairs shift hold within the functional setup budgets instead.
 $(STAMPS)/top-route.$(TOP_ROUTE): | $(STAMPS)/top-cts.$(TOP_CTS)
-	$(call route,$(TOP_BASE_ORFS))
+	$(call route,$(TOP_ORFS))
 	$(call stamp,top-route,$(TOP_ROUTE))
 
 $(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE)
-	$(TOP_BASE_ORFS) do-finish
-	$(TOP_BASE_ORFS) do-gds
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 	$(call stamp,top-final,$(TOP_FINAL))
 
 # Timing ECO of the routed top, one session a step: slew, capacitance and functional
@@ -350,21 +325,21 @@ $(STAMPS)/top-final.$(TOP_FINAL): | $(STAMPS)/top-route.$(TOP_ROUTE)
 # functional setup budget that the steps before it leave (7_eco_budget.tcl), then
 # detailed routing, extraction and the stream, as 7_eco.* beside 6_final. Functional
 # steps load one corner, since the forwarded clock's latency mixes corners otherwise.
-TOP_ECO_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco.tcl \
+TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco.tcl \
               ECO_BUDGET=$(TOP_RESULTS)/7_eco_budget.tcl $(TOP_ECO_MARGINS)
 $(STAMPS)/top-eco.$(TOP_ECO): | $(STAMPS)/top-final.$(TOP_FINAL)
 	$(TOP_ECO_RUN) ECO_STEP=design CORNERS=slow RUN_LOG_NAME_STEM=7_1_eco_design
 	$(TOP_ECO_RUN) ECO_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=7_2_eco_hold
 	$(TOP_ECO_RUN) ECO_STEP=shift RUN_LOG_NAME_STEM=7_3_eco_shift
 	$(TOP_ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=7_4_eco_route
-	$(TOP_BASE_ORFS) -f $(ROOT)/flow/eco_gds.mk eco-gds
+	$(TOP_ORFS) -f $(ROOT)/flow/eco_gds.mk eco-gds
 	$(call stamp,top-eco,$(TOP_ECO))
 
 # Repair on the routed and extracted 7_eco: slew and setup at SS, then every hold path
 # below the margin, in shift mode at SS and FF and in the functional mode at FF, gets
 # delay cells at the pin along it of most setup slack at SS; every net is routed again
 # from a fresh global routing and the results written as 8_eco.*.
-TOP_LAUNCH_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
+TOP_LAUNCH_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_launch.tcl $(TOP_LAUNCH_MARGINS)
 $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=list ECO_LAUNCH_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
 	  ECO_LAUNCH_LIST=$(TOP_RESULTS)/8_launch_shift.tcl RUN_LOG_NAME_STEM=8_1_launch_shift
@@ -373,7 +348,7 @@ $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 	$(TOP_LAUNCH_RUN) ECO_STEP=insert CORNERS=slow RUN_LOG_NAME_STEM=8_2_launch_insert \
 	  ECO_LAUNCH_LISTS="$(TOP_RESULTS)/8_launch_shift.tcl $(TOP_RESULTS)/8_launch_func.tcl"
 	$(TOP_LAUNCH_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=8_3_launch_route
-	$(TOP_BASE_ORFS) -f $(ROOT)/flow/launch_gds.mk launch-gds
+	$(TOP_ORFS) -f $(ROOT)/flow/launch_gds.mk launch-gds
 	$(call stamp,top-eco-launch,$(TOP_LAUNCH))
 
 # Threshold swaps on the routed and extracted 8_eco (R, L and SL cells share their
@@ -382,7 +357,7 @@ $(STAMPS)/top-eco-launch.$(TOP_LAUNCH): | $(STAMPS)/top-eco.$(TOP_ECO)
 # slew are mended one threshold lower off those paths and the listed cells go one
 # threshold higher within the setup margin, in the functional mode at SS; the results
 # are written and extracted as 9_eco.*
-TOP_SWAP_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_swap.tcl $(TOP_SWAP_MARGINS)
+TOP_SWAP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_swap.tcl $(TOP_SWAP_MARGINS)
 $(STAMPS)/top-eco-swap.$(TOP_SWAP): | $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 	$(TOP_SWAP_RUN) ECO_STEP=list ECO_SWAP_SDC=$(ROOT)/constraints/bf_top.shift.sdc \
 	  ECO_SWAP_LIST=$(TOP_RESULTS)/9_swap_shift.tcl RUN_LOG_NAME_STEM=9_1_swap_shift
@@ -390,7 +365,7 @@ $(STAMPS)/top-eco-swap.$(TOP_SWAP): | $(STAMPS)/top-eco-launch.$(TOP_LAUNCH)
 	  ECO_SWAP_LIST=$(TOP_RESULTS)/9_swap_func.tcl RUN_LOG_NAME_STEM=9_1_swap_func
 	$(TOP_SWAP_RUN) ECO_STEP=swap CORNERS=slow RUN_LOG_NAME_STEM=9_2_swap \
 	  ECO_SWAP_LISTS="$(TOP_RESULTS)/9_swap_shift.tcl $(TOP_RESULTS)/9_swap_func.tcl"
-	$(TOP_BASE_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=9_eco
+	$(TOP_ORFS) -f $(ROOT)/flow/layout_gds.mk layout-gds LAYOUT=9_eco
 	$(call stamp,top-eco-swap,$(TOP_SWAP))
 
 # The steps of the last repair (flow/top_eco_fix.tcl) with its session command
@@ -411,9 +386,9 @@ endef
 # the margin listed in shift mode at SS and FF and in the functional mode at FF, then
 # slew repaired and delay cells put in, the changed nets routed among the kept
 # wires, and the results written as 10_eco.*
-TOP_FIX_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX_MARGINS)
+TOP_FIX_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX_MARGINS)
 $(STAMPS)/top-eco-fix.$(TOP_FIX): | $(STAMPS)/top-eco-swap.$(TOP_SWAP)
-	$(call fix_steps,$(TOP_FIX_RUN),10,$(TOP_BASE_ORFS))
+	$(call fix_steps,$(TOP_FIX_RUN),10,$(TOP_ORFS))
 	$(call stamp,top-eco-fix,$(TOP_FIX))
 
 # The last repair once more, on its own routed and extracted result (10_eco to
@@ -421,24 +396,21 @@ $(STAMPS)/top-eco-fix.$(TOP_FIX): | $(STAMPS)/top-eco-swap.$(TOP_SWAP)
 # among the kept wires moved hold at FF by up to about 8 ps from the insert step's
 # estimate (run top-fix-26); repair_design runs only where the extracted wires of
 # 10_eco have slew or capacitance violations
-TOP_FIX2_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX2_MARGINS) \
+TOP_FIX2_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_FIX2_MARGINS) \
   ECO_FIX_FROM=10_eco ECO_FIX_TO=11_eco
 $(STAMPS)/top-eco-fix2.$(TOP_FIX2): | $(STAMPS)/top-eco-fix.$(TOP_FIX)
-	$(call fix_steps,$(TOP_FIX2_RUN),11,$(TOP_BASE_ORFS))
+	$(call fix_steps,$(TOP_FIX2_RUN),11,$(TOP_ORFS))
 	$(call stamp,top-eco-fix2,$(TOP_FIX2))
 
 # Repair of the routed 7_eco: hold lists, slew and setup repair with delay cells, the
 # changed nets routed among the kept wires, the results written as 12_eco.*
-TOP_REPAIR_RUN = $(TOP_BASE_ORFS) run RUN_SCRIPT=$(TOP_REPAIR_BASE)/flow/top_eco_fix.tcl $(TOP_REPAIR_MARGINS) \
+TOP_REPAIR_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_REPAIR_MARGINS) \
   ECO_FIX_FROM=7_eco ECO_FIX_TO=12_eco
 $(STAMPS)/top-eco-repair.$(TOP_REPAIR): | $(STAMPS)/top-eco.$(TOP_ECO)
-	rm -rf $(TOP_REPAIR_BASE)
-	mkdir -p $(TOP_REPAIR_BASE)
-	git -C $(ROOT) archive $(TOP_REPAIR_COMMIT) flow | tar -x -C $(TOP_REPAIR_BASE)
-	$(call fix_steps,$(TOP_REPAIR_RUN),12,$(TOP_BASE_ORFS))
+	$(call fix_steps,$(TOP_REPAIR_RUN),12,$(TOP_ORFS))
 	$(call stamp,top-eco-repair,$(TOP_REPAIR))
 
-# Last ECO on 12_eco and the lane of this revision: the slice clock gates cloned
+# Last ECO on 12_eco: the slice clock gates cloned
 # beside their registers (13_0_gates), long clock leaves split, the
 # early flops' split buffers put beside them and their tap delayed (13_0_clock), the
 # drivers of signal pins over their slew limit at SS one threshold lower where no
@@ -450,7 +422,7 @@ TOP_FINISH_RUN1 = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix.tcl $(TOP_
   ECO_FIX_FROM=13_0_eco ECO_FIX_TO=13_5_eco
 TOP_FINISH2_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_fix_second.tcl $(TOP_FINISH_MARGINS) \
   ECO_FIX_FROM=13_5_eco ECO_FIX_TO=13_eco
-$(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR) $(STAMPS)/lane-routed-views.$(LANE_ROUTED_VIEWS)
+$(STAMPS)/top-eco-finish.$(TOP_FINISH): | $(STAMPS)/top-eco-repair.$(TOP_REPAIR)
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=gates \
 	  ECO_CLOCK_FROM=12_eco ECO_CLOCK_TO=13_0_gates RUN_LOG_NAME_STEM=13_0_gates CORNERS="slow fast"
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top_eco_clock.tcl $(TOP_FINISH_MARGINS) ECO_CLOCK_PART=clock \
@@ -490,7 +462,7 @@ $(STAMPS)/top-routed-views.$(TOP_ROUTED_VIEWS): | $(word 2,$(TOP_LAYOUT_ENTRY))
 	$(call stamp,top-routed-views,$(TOP_ROUTED_VIEWS))
 
 $(STAMPS)/top-check.$(TOP_CHECK): | $(STAMPS)/top-place.$(TOP_PLACE)
-	$(call check_placed,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
+	$(call check_placed,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),check_placed)
 	$(PYTHON) flow/check_floorplan.py top --odb $(TOP_RESULTS)/3_place.odb \
 	  --config flow/bf_top/config.mk --plan $(FLOW_BUILD)/bf_top/floorplan.json
 	$(call stamp,top-check,$(TOP_CHECK))
@@ -519,10 +491,10 @@ lane-place-timing:
 	grep -h -A1 '^report: .* corner\|^worst slack\|^tns' $(BUILD)/bf_lane/logs/asap7/bf_lane/base/timing_*.log
 
 top-place-timing:
-	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,func,slow,max)
-	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,shift,slow,max)
-	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,func,fast,min)
-	$(call report_timing,$(TOP_BASE_ORFS),$(TOP_RESULTS)/3_place.odb,shift,fast,min)
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,slow,max)
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,shift,slow,max)
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,func,fast,min)
+	$(call report_timing,$(TOP_ORFS),$(TOP_RESULTS)/3_place.odb,shift,fast,min)
 	grep -h -A1 '^report: .* corner\|^worst slack\|^tns' $(BUILD)/bf_top/logs/asap7/bf_top/base/timing_*.log
 
 # Clock arrival at every core_clk register, gate and memory of the top after the
@@ -530,7 +502,7 @@ top-place-timing:
 .PHONY: top-clock-arrivals
 ARRIVALS_STAGE ?= 4_cts
 top-clock-arrivals:
-	$(TOP_BASE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals_$(ARRIVALS_STAGE) \
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals_$(ARRIVALS_STAGE) \
 	  CORNERS=slow ARRIVALS_ODB=$(TOP_RESULTS)/$(ARRIVALS_STAGE).odb ARRIVALS_SDC=$(TOP_SDC) \
 	  ARRIVALS_TSV=$(TOP_REPORTS)/clock_arrivals_$(ARRIVALS_STAGE).tsv > /dev/null
 	$(PYTHON) flow/clock_arrivals.py $(TOP_REPORTS)/clock_arrivals_$(ARRIVALS_STAGE).tsv

@@ -104,9 +104,7 @@ The ``.sdc`` beside each layout holds the functional constraints as the flow
 wrote them. The abstract and the Liberty views are written by
 flow/write_views.tcl, one corner a session. For ``bf_lane``, ``make`` writes
 them from ``7_eco`` with its extracted parasitics (target lane-routed-views).
-The top is built up to its repair on those of the lane of commit 3f2e0b5,
-whose abstract is the same (target lane-base), and its last ECO on the
-current ones. For ``bf_top`` they are
+The top is built on them from synthesis on. For ``bf_top`` they are
 written the same way from its sign-off layout (target top-routed-views).
 
 The constraints of each mode are listed below. They hold the clocks, the case

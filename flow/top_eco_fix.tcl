@@ -209,8 +209,16 @@ proc delay_at {load need} {
   return $delay
 }
 
+# A load pin on a dont_touch net or cell can take no delay cell in front of it
+# (insert_buffer stops with RSZ-3017): the forwarded clock's path from the early
+# flops' split buffers to tx_fclk is kept so by flow/post_cts.tcl
+proc kept_load {load} {
+  set iterm [sta::sta_to_db_pin [get_pins $load]]
+  return [expr {[[$iterm getNet] isDoNotTouch] || [[$iterm getInst] isDoNotTouch]}]
+}
+
 # A path's shortfall at SS, less the delay already put on its pins; the pin of most
-# setup room takes a cell, up to four cells a path
+# setup room, of those that may take a cell, takes one, up to four cells a path
 proc repair_path {slack loads} {
   global cost_scale hold_margin setup_margin inserted
   for {set cells 0} {$cells < 4} {incr cells} {
@@ -226,6 +234,9 @@ proc repair_path {slack loads} {
     set best ""
     set room $setup_margin
     foreach load $loads {
+      if {[kept_load $load]} {
+        continue
+      }
       set through [setup_through [get_pins $load]]
       if {$through > $room} {
         set best $load

@@ -114,11 +114,10 @@ One command rebuilds each stage from the committed files, and a stage reruns whe
 make lane                # lane to GDS, its timing ECO, its routed timing views and the floorplan check
 make lane-eco            # the lane's timing ECO on its routed database (7_eco)
 make lane-routed-views   # the LEF and Liberty of the lane after its ECO, one session a corner
-make lane-base           # the lane of commit 3f2e0b5 (run lane-eco-30), built from that commit's files in build/lane-base
-make top                 # top to GDS on the lane of lane-base, its timing ECO (7_eco), the repair on its wires (12_eco), then the last ECO on the current lane (13_5_eco, 13_eco, 14_eco)
+make top                 # top to GDS on the lane's routed views, its timing ECO (7_eco), the repair on its wires (12_eco), then the last ECO (13_5_eco, 13_eco, 14_eco)
 make top-eco             # the top's timing ECO on its routed database (7_eco)
-make top-eco-repair      # slew, setup and hold repaired on the routed and extracted 7_eco with its wires kept (12_eco), with the flow scripts of commit 6a47697
-make top-eco-finish      # on 12_eco with the current lane: slice clock gates cloned beside their registers, scan trunk matched to the core trunk,
+make top-eco-repair      # slew, setup and hold repaired on the routed and extracted 7_eco with its wires kept (12_eco)
+make top-eco-finish      # on 12_eco: slice clock gates cloned beside their registers, scan trunk matched to the core trunk,
                          #   the output flops' tap delayed, then the repair's steps (13_5_eco)
 make top-eco-finish2     # the repair's steps once more on 13_5_eco's routed wires (13_eco)
 make top-eco-finish3     # and once more on 13_eco's routed wires (14_eco, the top's layout of record)
@@ -134,7 +133,7 @@ make top-clock-arrivals  # core_clk arrival at every top register, gate and memo
 make pictures            # doc/figures from the placed databases
 ```
 
-The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `bf_top.lef`, `bf_top_{slow,fast,typical}.lib` (`make top-routed-views`) and `14_eco.*` (`.odb`, `.def`, `.v`, `.spef`, `.sdc`, `.gds`) in the same place under `bf_top`. The integration notes (doc/integration.rst) list them with the constraints of each mode. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. Up to 12_eco these are the views of the lane of commit 3f2e0b5, which `make lane-base` builds from that commit's own files with that commit's make (it needs the repository's history). The repair that writes 12_eco runs the flow scripts of commit 6a47697, taken from the history into `build/top-repair-base`, since `flow/top_eco_fix.tcl` has changed since then for the last ECO alone (its setup through a pin is now the worst of all path groups). The lane's RTL has changed since commit 3f2e0b5 in its reader alone, so its ports, abstract and floorplan are the same, and the last ECO (13_5_eco, 13_eco and 14_eco), the top's routed views, sign-off and checks/ read the current lane. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
+The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.lib`, `7_eco.v`, `7_eco.spef`, `7_eco.gds` and `7_eco.sdc` in `build/bf_lane/results/asap7/bf_lane/base/` (the ECO keeps the LEF abstract of `6_final`); the top's are `bf_top.lef`, `bf_top_{slow,fast,typical}.lib` (`make top-routed-views`) and `14_eco.*` (`.odb`, `.def`, `.v`, `.spef`, `.sdc`, `.gds`) in the same place under `bf_top`. The integration notes (doc/integration.rst) list them with the constraints of each mode. The top's sign-off configuration takes its results folders and both layouts as variables (`-D top_results=...`, `-D lane_results=...`, `-D layout=6_final`, `-D lane_layout=6_final`), and the lane's takes `-D layout=6_final` for the layout before its ECO. The top is built on the lane's routed views from synthesis on, because a top balanced to the lane's clock latency before routing meets a different latency in the final views. These are the views that `make lane-routed-views` writes from the lane's 7_eco, and the top's later stages, its routed views, sign-off and checks/ read the same lane. The OpenROAD steps of both levels run at 14 threads (`NUM_CORES`, `TOP_CORES`), each pinned; runs up to lane-eco-16 built the lane at 8. A second build of the lane from commit 18cf6bd at 8 threads matched the first in every cell position and connection up to the clock tree, and its detailed routing then took another course from the same guides (9,504 against 9,577 violations after the first pass), so routed results do not repeat bit for bit.
 
 `build/` holds every result and is not kept in the repository.
 
