@@ -4,9 +4,9 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 ![Top after its last ECO, 14_eco](runs/figures/top-finish-35.png)
 
-The picture shows the top of this revision as laid out, 14_eco of run top-finish-35: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
+The picture shows the top as laid out in run top-finish-35 (14_eco), a layout of the flow of commit f1973d8 (below): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. Both levels of the current RTL (commit 8d8fc97) read SIGNOFF PASS: the lane on the database of run lane-eco-35 (26 checks passed), whose ECO also takes three of the tree builder's delay buffers off its latest core_clk paths, and the top on 14_eco of run top-finish-35 (29 checks passed), its 12_eco of run top-repair-31 taken through the last ECO with that lane (the accumulator slices' clock gates cloned beside their registers, the scan trunk matched to the core trunk, three repair passes). Of the project's own checks, the flat timing of both modes at SS and FF (shift hold at FF +9.52 ps), output skew (17.1 ps at SS), capture skew, the lane's core_clk insertion share (247.3 ps), IR drop summed over the levels, SLVT share, utilization and channels pass; core_clk insertion (604.0 ps, below the 606.6 ps of run top-fix-26) and skew (113.5 ps) miss their 595 ps and 100 ps (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`. The last ECO of run top-finish-33 (13_eco without the gate copies, the scan trunk match or the later repair passes) ran at commit b712aaf; its steps are the same scripts' clock and slew parts, and its stage is no longer in `make top`.
+The design is not signed off. `make signoff` builds the lane, then the top on that lane's routed views, and runs sign-off and the project's checks on both. From a clean checkout of this revision's flow, the lane (run lane-eco-37) reads SIGNOFF PASS (26 checks passed). The top has not been built to its last ECO (14_eco) by this revision's flow, so it has no sign-off of its own: run top-build-37 records how far that build got. The top figures in the table below and in runs/signoff.csv are those of 14_eco of run top-finish-35 (SIGNOFF PASS, 29 checks passed), built by the flow of commit f1973d8, whose top stages up to 12_eco ran on the lane of commit 3f2e0b5 and the repair scripts of commit 6a47697; that flow is no longer in the Makefile, and routed results do not repeat from one build to the next (Building), so this revision's top will not have the same figures. Of the project's own checks on that layout with the lane of run lane-eco-35, the flat timing of both modes at SS and FF (shift hold at FF +9.52 ps), output skew (17.1 ps at SS), capture skew, the lane's core_clk insertion share (247.3 ps), IR drop summed over the levels, SLVT share, utilization and channels pass; core_clk insertion (604.0 ps) and skew (113.5 ps) miss their 595 ps and 100 ps (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
 
 ## Targets and results
 
@@ -18,15 +18,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Top own cells at synthesis | about 18,000 | 29,833, over the plan | top-place-9 | dc2dde1 |
 | Lane placed setup, func, SS | slack at least -47 ps | +116.5 ps | lane-place-8 | b66644b |
 | Top placed setup, func, SS | slack at least -47 ps | -17.1 ps | top-place-8 | ed879e8 |
-| Lane setup, routed, func, SS (signoff) | slack at least 0 | +74.4 ps (u_reader.read_pointer[0] to u_correct.shadow[26]/D) | lane-eco-35 | f3e088f |
-| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +5.1 ps (FF, u_config.g_coefficient[1].coefficient[23] to u_correct.shadow[23]/D; +11.5 ps in lane-eco-33, before the gate of coefficient[1] lost its delay buffer) | lane-eco-35 | f3e088f |
-| Lane hold, routed, shift, SS and FF (signoff) | slack at least 0 | +70.6 ps (SS), +9.9 ps (FF, u_fft.vq_even_imag[11]/SI); output hold of scan_out[3] +44.3 ps (SS), +27.1 ps (FF) with one HB4xp67 ahead of its port buffer | lane-eco-35 | f3e088f |
-| Lane routing violations (signoff checker) and DRC | 0 | pass and pass; the ECO router's own report ends at 279 violations (304 in lane-eco-33), a difference not traced | lane-eco-35 | f3e088f |
-| Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-eco-35 | f3e088f |
-| Lane static IR drop | 1.0% (the lane's share) | 0.24% VDD (1.66 mV), 0.23% VSS | lane-eco-35 | f3e088f |
-| Lane clock slew, TT (signoff) | 60 ps | 32.6 ps | lane-eco-35 | f3e088f |
-| Lane slew, SS (signoff) | Liberty's 320 ps | 280.7 ps (place2581/A) | lane-eco-35 | f3e088f |
-| Lane power, workload | none | 6.74 mW | lane-eco-35 | f3e088f |
+| Lane setup, routed, func, SS (signoff) | slack at least 0 | +73.7 ps (u_reader.read_pointer[0] to u_correct.shadow[26]/D) | lane-eco-37 | e7e0f7c |
+| Lane hold, routed, func, worst corner (signoff) | slack at least 0 | +4.8 ps (FF, u_config.g_coefficient[1].coefficient[23] to u_correct.shadow[23]/D) | lane-eco-37 | e7e0f7c |
+| Lane hold, routed, shift, SS and FF (signoff) | slack at least 0 | +70.0 ps (SS), +9.8 ps (FF, u_fft.up_imag[12]/SI); output hold of scan_out[3] +44.4 ps (SS), +26.9 ps (FF) with one HB4xp67 ahead of its port buffer | lane-eco-37 | e7e0f7c |
+| Lane routing violations (signoff checker) and DRC | 0 | pass and pass; the ECO router's own report ends at 513 violations, a difference not traced | lane-eco-37 | e7e0f7c |
+| Lane LVS, equivalence, gate-level bench, port buffers | pass | pass | lane-eco-37 | e7e0f7c |
+| Lane static IR drop | 1.0% (the lane's share) | 0.24% VDD (1.66 mV), 0.23% VSS | lane-eco-37 | e7e0f7c |
+| Lane clock slew, TT (signoff) | 60 ps | 32.9 ps | lane-eco-37 | e7e0f7c |
+| Lane slew, SS (signoff) | Liberty's 320 ps | 288.6 ps (place2612/A) | lane-eco-37 | e7e0f7c |
+| Lane power, workload | none | 6.74 mW | lane-eco-37 | e7e0f7c |
 | Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 10.89 ps at SS, 5.03 ps at FF, worst lane (lane 7) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 247.31 ps, earliest register 209.59 ps (255.41 ps in lane-eco-33, before the ECO took three delay buffers off the latest paths) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 603.95 ps and 113.46 ps, open; latest sink an accumulator slice flop behind a copy of its clock gate, earliest the output flops' tap (707.25 ps and 278.97 ps in top-finish-33 before the gates were cloned, 720.54 ps and 421.13 ps on 12_eco in top-repair-31, 606.6 ps and 295.6 ps on 11_eco in top-fix-26) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
@@ -34,9 +34,9 @@ The table below gives each target with its limit, the measured result and the ru
 | Output pin-to-pin skew (checks/) | 60 ps at most | 17.13 ps at SS, 3.58 ps at FF (67.26 ps at SS on 12_eco) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +12.64 ps (SS), func hold +5.13 ps (FF, inside the lanes), shift hold +63.13 ps (SS) and +9.52 ps (FF; -1.80 ps inside lane 4 in top-finish-33, before the scan trunk was matched) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.15% VDD, 1.30% VSS | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Scan shift simulation, lane netlist after its ECO (tests/scan/scan_shift.py) | every chain flushes | pass, 5 chains, 47 s | lane-eco-35 | f3e088f |
+| Scan shift simulation, lane netlist after its ECO (tests/scan/scan_shift.py) | every chain flushes | pass, 5 chains, 54 s | lane-eco-37 | e7e0f7c |
 | Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,986 of 6,986 scan flops, top 6,402 of 6,402 | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Scan flop D pins unused in shift mode (checks/scan_data_pins.py) | no SDF cell loads D with SE at 1, and the lane's functional inputs end only on scan flop D pins | 0 of 72 cells, 0 other endpoints | lane-eco-35 | f3e088f |
+| Scan flop D pins unused in shift mode (checks/scan_data_pins.py) | no SDF cell loads D with SE at 1, and the lane's functional inputs end only on scan flop D pins | 0 of 72 cells, 0 other endpoints | lane-eco-37 | e7e0f7c |
 | SLVT share (checks/) | 28% at most | 10.36% overall (lane 10.65%, top 8.72%), routed | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
 | Top setup, routed, func, SS (signoff) | slack at least 0 | +12.6 ps (u_lag.update_select[0] to u_packetizer.next_word[25]/D); +182.2 ps at TT | top-finish-35 (14_eco) | f1973d8 |
@@ -45,7 +45,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Top slew and capacitance (signoff) | Liberty's limits | met at every corner, worst 312.4 ps at SS (eco_gate_input5_019666/A); clock pins 46.3 ps at TT against 60 ps | top-finish-35 (14_eco) | f1973d8 |
 | Top static IR drop (signoff) | 1.5% (the top's share) | 0.91% VDD, 1.08% VSS | top-finish-35 (14_eco) | f1973d8 |
 | Top DRC (signoff) | 0 beyond a stock block's classes | pass | top-finish-35 (14_eco) | f1973d8 |
-| Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; 28 min at -j 4 | lane-eco-35 | f3e088f |
+| Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; 28 min at -j 4 (a build from a clean checkout) | lane-eco-37 | e7e0f7c |
 | Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 29 passed; 41 min at -j 10 (13_eco: SIGNOFF FAIL, 28 passed, shift hold -3.6 ps at one endpoint) | top-finish-35 (14_eco) | f1973d8 |
 | Top detailed-routing violations | 0 | 0 (95 min at 14 threads, 25.6 GB) | top-eco-24 | c839307 |
 | Top timing ECO (flow/top_eco.tcl) | routed, 0 violations | 0 violations (77.8 min, 25.4 GB); routed and extracted it reads setup -23.2 ps and 117 slew pins at SS where its estimate read +7.3 ps and none | top-eco-24 (7_eco) | c839307 |
@@ -63,7 +63,7 @@ The table below gives each target with its limit, the measured result and the ru
 | Lanes' scan_clk pins against their core_clk pins in shift mode, SS (scan trunk, flow's estimate) | one arrival, as the lane's sign-off times them | 497.0 against 504.0 ps | top-grt-20 | 1bc7cdd |
 | Lane capture clock latency, SS | short first branch | 47 ps (was 295 ps) | lane-cts-10 | dc2dde1 |
 | Lane core_clk latency, SS | within 250 ps of the 595 ps flat budget | 108 to 242 ps (134 ps apart) | lane-cts-10 | dc2dde1 |
-| Lane utilization (checks/) | 58% | 58.40% after the ECO, on the goal outline | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Lane utilization (checks/) | 58% | 58.40% after the ECO, on the goal outline | lane-eco-37 | e7e0f7c |
 | Lane outline | strip, the frozen goal | 157.248 x 66.96 um | lane-eco-20 | 1a741e6 |
 | Top outline | about 1.75:1 | 314.928 x 550.8 um (1.75:1) | top-place-9 | b3b4f96 |
 | Snapshot period (bench) | 68.5 cycles at most | 68.0 | bench, workload | f75e600 |
@@ -81,9 +81,9 @@ The figures marked checks/ come from the project's own scripts (`make checks`), 
 
 RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed three times since, each time for a reason from a report or a failing test. The lane's RTL changed in commit 18cf6bd for the bench time that the sign-off report gave (55 s against 40 s), with no change to the synthesized hardware (runs/bench-15.rst). Both levels changed in commit 3f267ce for faults that directed simulations found at the ports: a SHIFTS write could split a beam word between two OUT_SHIFT values, a `row_release` that met `link_reset` streamed nothing and the gate was sent with that lane's stale row, `link_locked` showed the old lock for one or two cycles after a short core reset, and a link clock that stopped for one snapshot went unseen. The lane's reader changed in commit 8d8fc97, because a `row_release` in the first cycles after a short core or link reset streamed a row that the reset had dropped. The bench runs that show each fault are listed in tb/README.md. The die-area goal frozen with the RTL is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (plan, section Floorplan). The lane's floorplan has been built on that goal since run lane-eco-18, and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, and both levels of the RTL of commit 8d8fc97 through routing, their ECOs and GDS, each read SIGNOFF PASS in a whole `signoff` run (runs lane-eco-35 and top-finish-35).
+Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, the lane of the RTL of commit 8d8fc97 through routing, its ECO and GDS from a clean checkout of this revision's flow, SIGNOFF PASS in a whole `signoff` run (run lane-eco-37).
 
-Open: core_clk insertion and skew (signoff/pending). The second and third repair passes of the top's last ECO run repair_design ahead of repair_timing, since OpenROAD stopped three times in the global router's callback without it (flow/top_eco_fix_second.tcl); why was not traced. The routers of both ECOs report violations of their own (279 in the lane's; the top's passes ended at 598 and 270, its last at 0) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
+Open: the top of this revision's flow, not yet built to its last ECO and not signed off (run top-build-37); core_clk insertion and skew (signoff/pending, figures of the earlier top layout). The second and third repair passes of the top's last ECO run repair_design ahead of repair_timing, since OpenROAD stopped three times in the global router's callback without it (flow/top_eco_fix_second.tcl); why was not traced. The routers of both ECOs report violations of their own (513 in the lane's of run lane-eco-37; the top's passes in run top-finish-35 ended at 598 and 270, its last at 0) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
 
 ## Layout of the repository
 
