@@ -64,6 +64,7 @@ top-grt-30        top    global route   -130.9    -598        -12.5       0     
 lane-eco-35       lane   ECO, GDS       +74.4     0           +5.1        not read       0     5,886          lane-eco-35.rst
 top-finish-35     top    ECO, GDS       +12.6     0           +12.5       not read       0     7,799          top-finish-35.rst
 lane-eco-37       lane   ECO, GDS       +73.7     0           +4.8        not read       0     5,885          lane-eco-37.rst
+top-build-37      top    repair, GDS    not read  not read    not read    not read       0     not recorded   top-build-37.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
