@@ -64,7 +64,7 @@ top-grt-30        top    global route   -130.9    -598        -12.5       0     
 lane-eco-35       lane   ECO, GDS       +74.4     0           +5.1        not read       0     5,886          lane-eco-35.rst
 top-finish-35     top    ECO, GDS       +12.6     0           +12.5       not read       0     7,799          top-finish-35.rst
 lane-eco-37       lane   ECO, GDS       +73.7     0           +4.8        not read       0     5,885          lane-eco-37.rst
-top-build-37      top    repair, GDS    not read  not read    not read    not read       0     not recorded   top-build-37.rst
+top-build-37      top    last ECO, GDS  +13.4     0           +8.3        not read       0     7,799          top-build-37.rst
 ================= ====== ============== ========= =========== =========== ============== ===== ============== ===================
 
 Overflow 813 / 12 is the most tracks wanted against those available in one
@@ -75,8 +75,8 @@ corner loaded (lane-grt-11 and top-cts-12, by flow/report_timing.tcl); the
 hold column of top-cts-12 is shift mode at FF (functional hold -48.1 ps), and
 that of top-eco-21 is shift mode at FF (functional hold -17.5 ps at FF).
 Runs lane-eco-30 and top-grt-30 are of the RTL and constraints of commit
-3f267ce. The figures of lane-eco-35, top-finish-35 and lane-eco-37 are the sign-off
-command's whole runs: setup in functional mode at SS, the worst hold of any
+3f267ce. The figures of lane-eco-35, top-finish-35, lane-eco-37 and top-build-37 are
+the sign-off command's whole runs: setup in functional mode at SS, the worst hold of any
 mode and corner (functional at FF for the lane, shift at FF for the top). The hold column of top-grt-30 is shift mode at FF, read by
 flow/report_timing.tcl after global routing (functional hold +7.7 ps at FF).
 The figures of top-cts-24 are the flow's own at the end of the top's clock

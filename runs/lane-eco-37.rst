@@ -92,9 +92,10 @@ What is open
 ============
 
 - The project's checks that read the lane in the flat design (core_clk
-  insertion share, flat timing, capture skew) read it together with the top's last layout and
-  were not run on this lane: the top of this revision was not built to its
-  last ECO in this run's time (runs/top-build-37.rst).
+  insertion share, flat timing, capture skew) ran on this lane with the
+  top's 14_eco of run top-build-37 (runs/top-build-37.rst): the insertion
+  share reads 247.72 ps against 250 ps, flat hold at FF +4.82 ps inside the
+  lanes, capture skew 11.07 ps at most.
 - The functional hold at FF into u_correct.shadow, +4.8 ps, is the lane's
   worst, as in lane-eco-35 (the coefficient[1] gate's registers are the
   lane's earliest).

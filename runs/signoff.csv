@@ -18,18 +18,18 @@ bf_lane,wire_length_um,172262
 bf_top,bench_cycles,23229
 bf_top,bench_latency_cycles,44
 bf_top,bench_snapshot_cycles,68
-bf_top,cell_area_um2,7799.35
+bf_top,cell_area_um2,7799.02
 bf_top,core_area_um2,193996
 bf_top,die_area_um2,195979
 bf_top,excepted_endpoints,7268
 bf_top,exceptions,21
-bf_top,hold_slack_ns,0.012545
+bf_top,hold_slack_ns,0.008287
 bf_top,latency_spread_cycles,1
 bf_top,max_delays_ns,6.7059
 bf_top,multicycles,8
 bf_top,period_ns,0.94118
-bf_top,power_mw,225.156
-bf_top,setup_slack_ns,0.012635
+bf_top,power_mw,225.136
+bf_top,setup_slack_ns,0.013431
 bf_top,synth_cells,30156
-bf_top,timed_endpoints,33025
-bf_top,wire_length_um,874599
+bf_top,timed_endpoints,33023
+bf_top,wire_length_um,875697

@@ -2,11 +2,11 @@
 
 Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, taken from SystemVerilog RTL to GDS in the ASAP7 kit at 1.0625 GHz. Eight hardened lane partitions (`bf_lane`) each capture one digitizer's DDR link, correct the gain and phase of eight subarrays and run an 8-point row FFT. The top (`bf_top`) corner-turns the rows in SRAM, runs the column FFT, rotates and gates 64 beams, forms lag products over an integration and sends gates and lag dumps on one 4-pin DDR output link. The top holds 21 SRAMs.
 
-![Top after its last ECO, 14_eco](runs/figures/top-finish-35.png)
+![Top after its last ECO, 14_eco](runs/figures/top-build-37.png)
 
-The picture shows the top as laid out in run top-finish-35 (14_eco), a layout of the flow of commit f1973d8 (below): the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
+The picture shows the top as laid out in run top-build-37 (14_eco), the layout of this revision's flow from a clean checkout: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-The design is not signed off. `make signoff` builds the lane, then the top on that lane's routed views, and runs sign-off and the project's checks on both. From a clean checkout of this revision's flow, the lane (run lane-eco-37) reads SIGNOFF PASS (26 checks passed). The top has not been built to its last ECO (14_eco) by this revision's flow, so it has no sign-off of its own: run top-build-37 records how far that build got. The top figures in the table below and in runs/signoff.csv are those of 14_eco of run top-finish-35 (SIGNOFF PASS, 29 checks passed), built by the flow of commit f1973d8, whose top stages up to 12_eco ran on the lane of commit 3f2e0b5 and the repair scripts of commit 6a47697; that flow is no longer in the Makefile, and routed results do not repeat from one build to the next (Building), so this revision's top will not have the same figures. Of the project's own checks on that layout with the lane of run lane-eco-35, the flat timing of both modes at SS and FF (shift hold at FF +9.52 ps), output skew (17.1 ps at SS), capture skew, the lane's core_clk insertion share (247.3 ps), IR drop summed over the levels, SLVT share, utilization and channels pass; core_clk insertion (604.0 ps) and skew (113.5 ps) miss their 595 ps and 100 ps (signoff/pending). The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
+`make signoff` builds the lane, then the top on that lane's routed views, and runs sign-off and the project's checks on both. From a clean checkout of this revision's flow (runs lane-eco-37 and top-build-37), both levels read SIGNOFF PASS (the lane 27 checks passed, the top 30), and the scan shift simulations, the reset X simulation and the scan-port checks pass. Of the project's own checks on the top's 14_eco with that lane, eight of nine pass: flat timing of both modes at SS and FF (func hold at FF +4.82 ps, shift hold at FF +13.51 ps), capture skew, output skew (17.21 ps at SS), the lane's core_clk insertion share (247.72 ps), tx_fclk insertion, IR drop summed over the levels, SLVT share, utilization, channels and scan data pins. The clock_tree check fails: core_clk insertion 603.67 ps and skew 121.16 ps at SS miss the specification's 595 ps and 100 ps (signoff/pending, flat_core_clk), so `make signoff` exits with status 2 while they stand. The design therefore meets every limit that the sign-off command holds and misses those two targets. Routed results do not repeat from one build to the next (Building), so another clean build gives figures a few picoseconds apart. The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
 
 ## Targets and results
 
@@ -27,34 +27,34 @@ The table below gives each target with its limit, the measured result and the ru
 | Lane clock slew, TT (signoff) | 60 ps | 32.9 ps | lane-eco-37 | e7e0f7c |
 | Lane slew, SS (signoff) | Liberty's 320 ps | 288.6 ps (place2612/A) | lane-eco-37 | e7e0f7c |
 | Lane power, workload | none | 6.74 mW | lane-eco-37 | e7e0f7c |
-| Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 10.89 ps at SS, 5.03 ps at FF, worst lane (lane 7) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 247.31 ps, earliest register 209.59 ps (255.41 ps in lane-eco-33, before the ECO took three delay buffers off the latest paths) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 603.95 ps and 113.46 ps, open; latest sink an accumulator slice flop behind a copy of its clock gate, earliest the output flops' tap (707.25 ps and 278.97 ps in top-finish-33 before the gates were cloned, 720.54 ps and 421.13 ps on 12_eco in top-repair-31, 606.6 ps and 295.6 ps on 11_eco in top-fix-26) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 628.48 ps (the output flops' tap thirteen BUFx2 steps later than on 12_eco) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Output pin-to-pin skew (checks/) | 60 ps at most | 17.13 ps at SS, 3.58 ps at FF (67.26 ps at SS on 12_eco) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +12.64 ps (SS), func hold +5.13 ps (FF, inside the lanes), shift hold +63.13 ps (SS) and +9.52 ps (FF; -1.80 ps inside lane 4 in top-finish-33, before the scan trunk was matched) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.15% VDD, 1.30% VSS | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Capture skew per lane (flat, routed levels, checks/) | 40 ps at most | 11.07 ps at SS, 5.08 ps at FF, worst lane (lane 7) | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Lane core_clk insertion, from its pin, SS (checks/) | 250 ps share of 595 ps | 247.72 ps | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Flat core_clk insertion and skew, SS (checks/) | 595 ps and 100 ps at most | 603.67 ps and 121.16 ps, open (signoff/pending); latest sink an accumulator slice flop (g_slice[1].slice_value[30]), earliest the forwarded clock's flop u_link_out.tx_fclk at 482.51 ps; lanes' flops 523.87 to 576.27 ps | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Flat tx_fclk insertion at its pin, SS (checks/) | 714 ps at most | 620.51 ps | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Output pin-to-pin skew (checks/) | 60 ps at most | 17.21 ps at SS, 3.61 ps at FF | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Flat timing, both routed netlists (checks/) | slack at least 0 | func setup +13.43 ps (SS), func hold +4.82 ps (FF, inside the lanes), shift hold +70.28 ps (SS) and +13.51 ps (FF) | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Static IR drop summed over the levels (checks/) | 2.5% per rail | 1.176% VDD, 1.306% VSS | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
 | Scan shift simulation, lane netlist after its ECO (tests/scan/scan_shift.py) | every chain flushes | pass, 5 chains, 54 s | lane-eco-37 | e7e0f7c |
-| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,986 of 6,986 scan flops, top 6,402 of 6,402 | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Scan enables and scan ports in functional mode (checks/scan_select.py) | SE at 0, scan ports reach chain ends only | pass: lane 6,986 of 6,986 scan flops, top 6,402 of 6,402 | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
 | Scan flop D pins unused in shift mode (checks/scan_data_pins.py) | no SDF cell loads D with SE at 1, and the lane's functional inputs end only on scan flop D pins | 0 of 72 cells, 0 other endpoints | lane-eco-37 | e7e0f7c |
-| SLVT share (checks/) | 28% at most | 10.36% overall (lane 10.65%, top 8.72%), routed | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
-| Top setup, routed, func, SS (signoff) | slack at least 0 | +12.6 ps (u_lag.update_select[0] to u_packetizer.next_word[25]/D); +182.2 ps at TT | top-finish-35 (14_eco) | f1973d8 |
-| Top hold, routed, func, FF (signoff) | slack at least 0 | +15.1 ps at FF; +35.1 ps at SS | top-finish-35 (14_eco) | f1973d8 |
-| Top hold, routed, shift, SS and FF (signoff) | slack at least 0 | +63.1 ps at SS, +36.3 ps at TT, +12.5 ps at FF (g_slice[0].slice_value[6] to g_ram[4] wd_in[6], -3.6 ps on 13_eco before the third repair pass); output hold +20.9 ps at FF (s_axi_rdata[0]) | top-finish-35 (14_eco) | f1973d8 |
-| Top slew and capacitance (signoff) | Liberty's limits | met at every corner, worst 312.4 ps at SS (eco_gate_input5_019666/A); clock pins 46.3 ps at TT against 60 ps | top-finish-35 (14_eco) | f1973d8 |
-| Top static IR drop (signoff) | 1.5% (the top's share) | 0.91% VDD, 1.08% VSS | top-finish-35 (14_eco) | f1973d8 |
-| Top DRC (signoff) | 0 beyond a stock block's classes | pass | top-finish-35 (14_eco) | f1973d8 |
+| SLVT share (checks/) | 28% at most | 10.35% overall (lane 10.65%, top 8.69%), routed | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Channels between lanes (checks/) | 12 um at most | 4.32 um, routed | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
+| Top setup, routed, func, SS (signoff) | slack at least 0 | +13.4 ps (u_lag.update_select[4] to u_packetizer.next_word[18]/D); +190.3 ps at TT | top-build-37 (14_eco) | e7e0f7c |
+| Top hold, routed, func, FF (signoff) | slack at least 0 | +15.3 ps at FF (u_axi_slave.gates[0] to u_integration.gate_limit[0]/D); +34.3 ps at SS | top-build-37 (14_eco) | e7e0f7c |
+| Top hold, routed, shift, SS and FF (signoff) | slack at least 0 | +70.3 ps at SS, +38.7 ps at TT, +8.3 ps at FF (g_slice[6].slice_value[11] to g_ram[2] wd_in[203]); output hold +25.6 ps at FF (s_axi_bresp[1]) | top-build-37 (14_eco) | e7e0f7c |
+| Top slew and capacitance (signoff) | Liberty's limits | met at every corner, worst 295.6 ps at SS (eco_gate_input3_019582/A); clock pins 49.9 ps at TT against 60 ps | top-build-37 (14_eco) | e7e0f7c |
+| Top static IR drop (signoff) | 1.5% (the top's share) | 0.94% VDD, 1.08% VSS | top-build-37 (14_eco) | e7e0f7c |
+| Top DRC (signoff) | 0 beyond a stock block's classes | pass | top-build-37 (14_eco) | e7e0f7c |
 | Lane whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 26 passed; 28 min at -j 4 (a build from a clean checkout) | lane-eco-37 | e7e0f7c |
-| Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 29 passed; 41 min at -j 10 (13_eco: SIGNOFF FAIL, 28 passed, shift hold -3.6 ps at one endpoint) | top-finish-35 (14_eco) | f1973d8 |
+| Top whole signoff run (--record) | SIGNOFF PASS | SIGNOFF PASS, 30 passed in `make signoff` (26.5 min); with --record 29 passed (record not applicable), 36.5 min at -j 10 beside the project's checks (a build from a clean checkout) | top-build-37 (14_eco) | e7e0f7c |
 | Top detailed-routing violations | 0 | 0 (95 min at 14 threads, 25.6 GB) | top-eco-24 | c839307 |
 | Top timing ECO (flow/top_eco.tcl) | routed, 0 violations | 0 violations (77.8 min, 25.4 GB); routed and extracted it reads setup -23.2 ps and 117 slew pins at SS where its estimate read +7.3 ps and none | top-eco-24 (7_eco) | c839307 |
 | Top repair on the routed ECO database (flow/top_eco_launch.tcl, 8_eco) | routed, 0 violations | every net routed again: 0 violations (86.5 min, 25.3 GB); routed and extracted it reads setup -52.7 ps and 77 slew pins at SS where its estimate read +10.1 ps and none; the threshold swaps (9_eco) then met setup with 5 cells (an earlier try with the kept wires, in top-eco-24, ended its first pass at 5,004 violations and was stopped) | top-launch-25 | 652cb35 |
 | Top last repair with the wires kept, two passes (flow/top_eco_fix.tcl, 10_eco, 11_eco) | routed, 0 violations | 0 violations each: 55 delay cells, 60.6 min, 25.8 GB (10_eco); 129 delay cells, 55.6 min, 25.6 GB (11_eco) | top-fix-26 | f8c0617 |
-| Top last ECO on the current lane (flow/top_eco_clock.tcl, then flow/top_eco_fix.tcl three times, 13_5_eco, 13_eco and 14_eco) | routed, 0 violations | 80 gate copies, 1 scan trunk delay buffer out, 13 tap steps, 1,291, 301 and 61 delay cells; sign-off's routing check and DRC pass, the router's own count ends at 598, 270 and 0; routing 25.5, 24.3 and 30.1 min, peak 27.8 GB | top-finish-35 | f1973d8 |
+| Top last ECO on the current lane (flow/top_eco_clock.tcl, then flow/top_eco_fix.tcl three times, 13_5_eco, 13_eco and 14_eco) | routed, 0 violations | 79 gate copies, 13 tap steps, 1,293, 324 and 26 delay cells; sign-off's routing check and DRC pass, the router's own count ends at 0 in each pass; routing 40.2, 34.2 and 25.9 min, peak 26.6 GB | top-build-37 | e7e0f7c |
 | Top global routing with the new grid | no overflow | 0 after 5 extra iterations (28 with a 20% slew margin in top-route-14) | top-route-15 | ae1fa51 |
-| Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-finish-35 (14_eco) | f1973d8 |
-| Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 253 s (the top's 14_eco netlist, with its ICGx3 gate copies) | top-finish-35 (14_eco) with lane-eco-35 | f1973d8 |
+| Top LVS, equivalence, gate-level bench, RTL match (signoff) | pass | pass | top-build-37 (14_eco) | e7e0f7c |
+| Scan shift simulation, routed top netlist with the lanes' after the ECO (make scan-sim) | every chain flushes | pass, 48 chains, 257 s | top-build-37 (14_eco) with lane-eco-37 | e7e0f7c |
 | Lane global routing overflow | 0 | 0 (M2 49.8% used) | lane-grt-11 | b3b4f96 |
 | Top global routing overflow | 0 | 0 (8.06% of the tracks) | top-eco-24 | c839307 |
 | Top on lane-eco-20, after global routing (flow/report_timing.tcl, one corner, placement parasitics, clock wires on M5) | slack at least 0 | setup -37.6 ps at SS (13 endpoints, TNS -0.27 ns), hold +18.4 ps at FF, shift hold -21.9 ps at FF; 0 overflow with clock nets on M5 to M7; not yet routed | top-grt-20 | 1bc7cdd |
@@ -75,15 +75,15 @@ The table below gives each target with its limit, the measured result and the ru
 | Mutants, lane | caught or argued | 30 of 30 and 18 of 20 caught, 2 argued unobservable (tb/README.md, section 6) | signoff mutants, this revision's bench | RTL 8d8fc97 |
 | Bench CPU time | 40 s | 24.1 s (top), 18.8 s (lane), sign-off's rtl_simulation_s figure, at a machine load of 5 to 16 | signoff bench, this revision's bench | RTL 8d8fc97 |
 
-The figures marked checks/ come from the project's own scripts (`make checks`), each with one corner loaded at a time. Those of run top-finish-35 read the top's 14_eco with the lane of run lane-eco-35 after its ECO (checks/run_checks.py with the stage 14_eco); the rows still marked with earlier runs were not read again.
+The figures marked checks/ come from the project's own scripts (`make checks`), each with one corner loaded at a time. Those of run top-build-37 read the top's 14_eco with the lane of run lane-eco-37 (checks/run_checks.py with the stage 14_eco, in `make signoff`); the rows still marked with earlier runs were not read again.
 
 ## Status
 
 RTL freeze: the RTL of both levels was frozen at commit 5faddab and has changed three times since, each time for a reason from a report or a failing test. The lane's RTL changed in commit 18cf6bd for the bench time that the sign-off report gave (55 s against 40 s), with no change to the synthesized hardware (runs/bench-15.rst). Both levels changed in commit 3f267ce for faults that directed simulations found at the ports: a SHIFTS write could split a beam word between two OUT_SHIFT values, a `row_release` that met `link_reset` streamed nothing and the gate was sent with that lane's stale row, `link_locked` showed the old lock for one or two cycles after a short core reset, and a link clock that stopped for one snapshot went unseen. The lane's reader changed in commit 8d8fc97, because a `row_release` in the first cycles after a short core or link reset streamed a row that the reset had dropped. The bench runs that show each fault are listed in tb/README.md. The die-area goal frozen with the RTL is the outline that gives the routed lane 58% utilization: 157.248 x 66.96 um (10,529 um2) for `bf_lane` and 334.8 x 585.36 um (195,979 um2) for `bf_top` (plan, section Floorplan). The lane's floorplan has been built on that goal since run lane-eco-18, and the top's floorplan generator derives the goal's top outline from it.
 
-Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, the lane of the RTL of commit 8d8fc97 through routing, its ECO and GDS from a clean checkout of this revision's flow, SIGNOFF PASS in a whole `signoff` run (run lane-eco-37).
+Closed: the specification, the integration notes (doc/integration.rst), the review table, the reference model, the RTL of both levels, the testbench (twelve runs at each level, each fault of commits 3f267ce and 8d8fc97 shown by a run that fails on the RTL before it; `signoff run --only lock,design,bench,mutants,coverage` passes at both levels), constraints for both modes at both levels, scan chains stitched at both levels with a port buffer at every scan input, the lane of the RTL of commit 8d8fc97 through routing, its ECO and GDS from a clean checkout of this revision's flow, SIGNOFF PASS in a whole `signoff` run (run lane-eco-37); the top of this revision's flow on that lane through routing, its ECO and repair passes to 14_eco and GDS from a clean checkout, SIGNOFF PASS in a whole `signoff` run (run top-build-37).
 
-Open: the top of this revision's flow, not yet built to its last ECO and not signed off (run top-build-37); core_clk insertion and skew (signoff/pending, figures of the earlier top layout). The second and third repair passes of the top's last ECO run repair_design ahead of repair_timing, since OpenROAD stopped three times in the global router's callback without it (flow/top_eco_fix_second.tcl); why was not traced. The routers of both ECOs report violations of their own (513 in the lane's of run lane-eco-37; the top's passes in run top-finish-35 ended at 598 and 270, its last at 0) that sign-off's routing check and DRC do not show, not traced. flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
+Open: core_clk insertion 603.67 ps and skew 121.16 ps at SS against 595 ps and 100 ps (signoff/pending, run top-build-37), for which `make signoff` exits with status 2. The second and third repair passes of the top's last ECO run repair_design ahead of repair_timing, since OpenROAD stopped three times in the global router's callback without it (flow/top_eco_fix_second.tcl); why was not traced. The routers of both ECOs report violations of their own (513 in the lane's of run lane-eco-37; in run top-build-37 the top's three last passes each ended at 0) that sign-off's routing check and DRC do not show, not traced. Whether the skip of load pins on kept nets in flow/top_eco_fix.tcl acted in run top-build-37 was not read, since it prints nothing (runs/top-build-37.rst). flow/eco_procs.tcl takes the first path of one path group in worst_slack_to and hold_through, the fault mended in the top's last ECO (runs/lane-eco-33.rst).
 
 ## Layout of the repository
 
