@@ -143,4 +143,4 @@ The hand-off views of the lane are `bf_lane.lef`, `bf_lane_{slow,fast,typical}.l
 make ci
 ```
 
-It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit 07de1fc with an empty HOME gave `14 passed, 0 failed` in 9 minutes on this machine (15 cores), beside a 14-thread routing run (7 minutes on an idle machine for commit a19af5e). `.ci/run` installs what is missing and runs it.
+It runs the model tests and case checks, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through global placement (with its scan chains stitched) with its constraint, placement and supply checks and the floorplan check, the top's synthesis, and `signoff run --early` at both levels. Its last line counts the items that passed and failed. `.ci/run` on a clean clone of commit d8d303e with an empty HOME gave `14 passed, 0 failed` in 7 minutes on this machine (15 cores), with no other run beside it. `.ci/run` installs what is missing and runs it.
