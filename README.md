@@ -6,7 +6,7 @@ Anianiau-BF is the receive beamformer of an ionospheric imaging radar receiver, 
 
 The picture shows the top as laid out in run top-build-37 (14_eco), the layout of this revision's flow from a clean checkout: the eight lanes along the west edge, the beam path in the middle, and the SRAMs in two columns at the east side.
 
-`make signoff` builds the lane, then the top on that lane's routed views, and runs sign-off and the project's checks on both. From a clean checkout of this revision's flow (runs lane-eco-37 and top-build-37), both levels read SIGNOFF PASS (the lane 27 checks passed, the top 30), and the scan shift simulations, the reset X simulation and the scan-port checks pass. Of the project's own checks on the top's 14_eco with that lane, eight of nine pass: flat timing of both modes at SS and FF (func hold at FF +4.82 ps, shift hold at FF +13.51 ps), capture skew, output skew (17.21 ps at SS), the lane's core_clk insertion share (247.72 ps), tx_fclk insertion, IR drop summed over the levels, SLVT share, utilization, channels and scan data pins. The clock_tree check fails: core_clk insertion 603.67 ps and skew 121.16 ps at SS miss the specification's 595 ps and 100 ps (signoff/pending, flat_core_clk), so `make signoff` exits with status 2 while they stand. The design therefore meets every limit that the sign-off command holds and misses those two targets. Routed results do not repeat from one build to the next (Building), so another clean build gives figures a few picoseconds apart. The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
+`make signoff` builds the lane, then the top on that lane's routed views, and runs sign-off and the project's checks on both. From a clean checkout of this revision's flow (runs lane-eco-37 and top-build-37), both levels read SIGNOFF PASS (the lane 27 checks passed, the top 30), and the scan shift simulations, the reset X simulation and the scan-port checks pass. Of the project's own checks on the top's 14_eco with that lane, eight of nine pass: flat timing of both modes at SS and FF (func hold at FF +4.82 ps, shift hold at FF +13.51 ps), capture skew, output skew (17.21 ps at SS), IR drop summed over the levels, SLVT share, utilization, channels and scan data pins. The ninth, clock_tree, meets the lane's core_clk insertion share (247.72 ps against 250 ps) and tx_fclk insertion (620.51 ps against 714 ps) and fails: core_clk insertion 603.67 ps and skew 121.16 ps at SS miss the specification's 595 ps and 100 ps (signoff/pending, flat_core_clk), so `make signoff` exits with status 2 while they stand. The design therefore meets every limit that the sign-off command holds and misses those two targets. Routed results do not repeat from one build to the next (Building), so another clean build gives figures a few picoseconds apart. The rows of the table below that name runs before top-repair-31 are of the RTL before commit 3f267ce. The repair stages after 7_eco that the layout of run top-fix-26 needed (make top-eco-launch, -swap, -fix, -fix2) ran at commit f8c0617 and are outside `make top`.
 
 ## Targets and results
 
